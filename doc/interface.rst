@@ -232,6 +232,12 @@ Each of the following is an error. Every error sets the sequence's error flag an
    * - a score outside ``-512 <= s < 512``
      - the score is saturated, and the group is kept
 
+A dropped query segment leaves the sequence without a valid query, and a later query segment does not
+replace it. Groups accepted before a second query segment are dropped as well, so such a sequence gives the
+error result. Beats without a start bit at the beginning of a sequence are discarded like those after a
+complete segment, and a complete segment followed by discarded beats is kept. Every recent segment that starts
+counts toward the sixteen and ends the quantized groups, also one that is dropped.
+
 ``tlast`` ends the sequence in every case, also on a beat that is being discarded. A sequence always gives
 exactly one result, which is the error result when it has no valid token.
 

@@ -47,7 +47,7 @@ whose magnitude is at most 127 (``255 * 255 / 512 < 127.5``). The weight's value
 A shift of more than 17 places gives zero.
 
 The bias is the query times the key zeros. With ``Pz[c] = mq * mz`` and ``epz[c] = eq + ez``, the bias block
-exponent is ``Bz = max epz[c]`` over channels where neither is zero, and
+exponent is ``Bz = max epz[c]`` over channels where neither is zero (``Bz = 0`` when there is none), and
 
     ``T = sum over c of (-1)^(sq xor sz) * rne(Pz[c] * 2^(epz[c] - Bz))``
 
@@ -57,7 +57,8 @@ the sum is exact.
 Weights of a recent group
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Recent groups use the query in 8-bit block-floating form. With ``Bq = max eq`` over non-zero channels,
+Recent groups use the query in 8-bit block-floating form. With ``Bq = max eq`` over non-zero channels
+(``Bq = 0`` when there is none),
 
     ``wq[c] = (-1)^sq * min(127, rne(mq * 2^(eq - Bq - 1)))``
 
@@ -138,7 +139,8 @@ The first token of a sequence clears the sums in place of the shift. The terms u
 
 A zero scale or zero gives ``u = 0`` or ``z = 0``. Because ``X`` follows the largest token exponent and ``G``
 follows the running sum, every term is at most ``2^12 * (p >> G)`` plus one, so ``|A[c]| < 2^33`` for any
-sequence that a caller can send in practice (the carry into ``L``'s guard bit keeps ``L`` below 2^19).
+sequence that a caller can send in practice (the carry into ``L``'s guard bit keeps ``L`` below 2^19). A sum
+that overflows wraps in two's complement, in the model as in the RTL.
 
 Normalizer and log-sum-exp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,7 +155,8 @@ it with a reciprocal of ``L`` that is computed once per sequence:
 3. ``Q = Nn * R``. Its top 8 bits give the BF16 significand, rounded RNE over all lower bits of ``Q``; a carry
    out of the rounding raises the exponent.
 4. The biased exponent is ``lQ + lN - lL - 34 + XB + 16 + 127``, with ``lQ`` the leading-one position of
-   ``Q``. At 255 or above the result is infinity, and at 0 or below it is zero, both with the sign of ``N``.
+   ``Q``, plus the carry of step 3. At 255 or above the result is infinity, and at 0 or below it is zero, both
+   with the sign of ``N``.
 
 The log-sum-exp is base 2: ``lse = M + G - 16 + log2(L)``. With ``j`` the 8 fraction bits below the leading
 one of ``Ln`` and ``LOG_TABLE[j] = floor(2^16 * log2(1 + j / 256) + 1/2)``, the fixed-point value
