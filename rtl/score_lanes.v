@@ -1,0 +1,484 @@
+// Score lanes: lane operands, products, reduction tree and the phase accumulate of each token.
+`default_nettype none
+
+module score_lanes #(
+  parameter integer LANES = 32
+) (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          scan_en,
+
+  // lane cycle, aligned with the key read data
+  input  wire          key_lane_valid,
+  input  wire          key_lane_end,
+  input  wire          key_lane_recent,
+  input  wire          key_lane_width,
+  input  wire [2:0]    key_lane_index,
+  input  wire [2:0]    key_lane_word,
+  input  wire [1:0]    key_lane_step,
+  input  wire          key_lane_slot,
+  input  wire [2:0]    key_lane_token,
+  input  wire          key_lane_first,
+  input  wire          key_lane_last,
+  input  wire          key_lane_seq_first,
+  input  wire          key_lane_seq_error,
+  input  wire          key_lane_seq_void,
+
+  // memories and weights
+  input  wire [255:0]  key_rd_data0,
+  input  wire [255:0]  key_rd_data1,
+  input  wire [63:0]   scale_rd_data,
+  input  wire [2047:0] weight_bank,
+
+  // token score
+  output reg           score_s5_valid,
+  output reg           score_s5_end,
+  output reg  [26:0]   score_s5_sum,
+  output reg  [12:0]   score_s5_info
+);
+
+  localparam integer HALVES = LANES / 16;
+
+  // Only 16 and 32 lanes can be fed with recent rows from one key read a cycle.
+  generate
+    if (LANES != 16 && LANES != 32) begin : g_lanes_check
+      score_lanes_supports_only_16_or_32_lanes u_invalid_lanes ();
+    end
+  endgenerate
+
+  // INFO FIELDS
+  // {seq_void, seq_error, seq_first, recent, slot, row exponent[7:0]}
+  localparam integer INFO_BITS = 13;
+
+  // HALF SELECTS
+
+  // Each half of 16 lanes takes a block of 16 channels, and either the codes, a slice of the recent
+  // mantissas of the read word, or the lowest slice held from the previous word.
+  localparam [1:0] SOURCE_CODE = 2'd0;
+  localparam [1:0] SOURCE_SLICE = 2'd1;
+  localparam [1:0] SOURCE_HOLD = 2'd2;
+
+  reg [2:0] half_block [0:HALVES-1];
+  reg [1:0] half_source [0:HALVES-1];
+  reg [1:0] half_slice [0:HALVES-1];
+  integer   h;
+
+  always @* begin
+    for (h = 0; h < HALVES; h = h + 1) begin
+      half_block[h]  = key_lane_index;
+      half_source[h] = SOURCE_CODE;
+      half_slice[h]  = 2'd0;
+      if (HALVES == 1) begin
+        if (key_lane_recent) begin
+          half_block[h]  = key_lane_word;
+          half_source[h] = SOURCE_SLICE;
+          half_slice[h]  = 2'd2 - key_lane_step;
+        end
+      end else if (key_lane_recent) begin
+        half_source[h] = SOURCE_SLICE;
+        case (key_lane_step)
+          2'd0: begin
+            half_block[h] = {key_lane_word[1:0], 1'b0};
+            half_slice[h] = (h == 0) ? 2'd2 : 2'd1;
+          end
+          2'd1: begin
+            half_block[h]  = {key_lane_word[1:0], (h == 0) ? 1'b0 : 1'b1};
+            half_source[h] = (h == 0) ? SOURCE_HOLD : SOURCE_SLICE;
+            half_slice[h]  = (h == 0) ? 2'd0 : 2'd2;
+          end
+          default: begin
+            half_block[h] = {key_lane_word[1:0], 1'b1};
+            half_slice[h] = (h == 0) ? 2'd1 : 2'd0;
+          end
+        endcase
+      end else begin
+        half_block[h] = {key_lane_index[1:0], h[0]};
+      end
+    end
+  end
+
+  // STAGE 0: KEY READ REGISTER
+
+  wire stage0_enable = key_lane_valid | key_lane_end | ~rst_n;
+  wire clk_stage0;
+
+  clock_gate u_gate_stage0 (
+    .clk         (clk),
+    .enable      (stage0_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage0)
+  );
+
+  reg                  score_s0_valid;
+  reg                  score_s0_end;
+  reg                  score_s0_first;
+  reg                  score_s0_last;
+  reg                  score_s0_width;
+  reg                  score_s0_hold;
+  reg  [255:0]         score_s0_key;
+  reg  [3*HALVES-1:0]  score_s0_block;
+  reg  [2*HALVES-1:0]  score_s0_source;
+  reg  [2*HALVES-1:0]  score_s0_slice;
+  reg  [INFO_BITS-1:0] score_s0_info;
+  integer              s0_half;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      score_s0_valid <= 1'b0;
+      score_s0_end   <= 1'b0;
+    end else begin
+      score_s0_valid <= key_lane_valid;
+      score_s0_end   <= key_lane_end;
+    end
+  end
+
+  always @(posedge clk_stage0) begin
+    score_s0_first  <= key_lane_first;
+    score_s0_last   <= key_lane_last;
+    score_s0_width  <= key_lane_width;
+    score_s0_hold   <= key_lane_valid && key_lane_recent && key_lane_step == 2'd0;
+    score_s0_key    <= key_lane_slot ? key_rd_data1 : key_rd_data0;
+    for (s0_half = 0; s0_half < HALVES; s0_half = s0_half + 1) begin
+      score_s0_block[3*s0_half +: 3]  <= half_block[s0_half];
+      score_s0_source[2*s0_half +: 2] <= half_source[s0_half];
+      score_s0_slice[2*s0_half +: 2]  <= half_slice[s0_half];
+    end
+    score_s0_info[12:8] <= {key_lane_seq_void, key_lane_seq_error, key_lane_seq_first, key_lane_recent,
+                            key_lane_slot};
+    // row exponent read with the first word of a recent token
+    if (key_lane_first) begin
+      score_s0_info[7:0] <= scale_rd_data[8*key_lane_token +: 8];
+    end
+  end
+
+  // STAGE 1: OPERANDS AND WEIGHTS
+
+  // Recent mantissas go to the lanes as sign and magnitude: the magnitude is sliced, and the sign negates the
+  // weight. The rounding increment joins the lowest slice, which then runs from 0 to 16. The sum over the
+  // slices is the same integer as with two's complement slices of the rounded mantissa.
+  reg [10:0] magnitude [0:15];
+  reg [15:0] increment;
+  integer    m;
+  reg  [7:0] significand;
+  reg  [7:0] exponent_gap;
+  reg  [3:0] gap;
+  reg [22:0] shifted;
+
+  always @* begin
+    for (m = 0; m < 16; m = m + 1) begin
+      significand  = (score_s0_key[16*m+7 +: 8] == 8'd0) ? 8'd0 : {1'b1, score_s0_key[16*m +: 7]};
+      exponent_gap = score_s0_info[7:0] - score_s0_key[16*m+7 +: 8];
+      gap          = (exponent_gap > 8'd12) ? 4'd12 : exponent_gap[3:0];
+      shifted      = {significand, 15'd0} >> gap;
+      magnitude[m] = shifted[22:12];
+      increment[m] = shifted[11] & ((|shifted[10:0]) | shifted[12]);
+    end
+  end
+
+  reg  [LANES*5-1:0] operand;
+  reg  [LANES-1:0]   negative;
+  reg  [LANES*8-1:0] weight;
+  reg  [HALVES*2-1:0] slice_shift;
+  reg  [3:0]         code;
+  reg  [7:0]         lane_weight;
+  integer            lane;
+  integer            lane_half;
+  integer            channel;
+
+  reg  [LANES*5-1:0] score_s1_operand;
+  reg  [191:0]       score_s1_magnitude;
+  reg  [HALVES-1:0]  score_s1_sliced;
+  reg  [HALVES*2-1:0] score_s1_slice;
+  reg  [LANES*8-1:0] score_s1_weight;
+  reg  [HALVES*2-1:0] score_s1_shift;
+  reg  [95:0]        score_s1_hold;
+  reg                score_s1_valid;
+  reg                score_s1_end;
+  reg                score_s1_first;
+  reg                score_s1_last;
+  reg  [INFO_BITS-1:0] score_s1_info;
+
+  // block of 16 channels for each half: weights of the slot's bank and codes of the read word
+  wire [1023:0] slot_bank = score_s0_info[8] ? weight_bank[2047:1024] : weight_bank[1023:0];
+  reg  [127:0]  block_weights [0:HALVES-1];
+  reg  [63:0]   block_codes [0:HALVES-1];
+  integer       block_half;
+
+  always @* begin
+    for (block_half = 0; block_half < HALVES; block_half = block_half + 1) begin
+      block_weights[block_half] = slot_bank[{score_s0_block[3*block_half +: 3], 7'd0} +: 128];
+      if (score_s0_width) begin
+        block_codes[block_half] = {32'd0, score_s0_key[{score_s0_block[3*block_half +: 3], 5'd0} +: 32]};
+      end else begin
+        block_codes[block_half] = score_s0_key[{score_s0_block[3*block_half +: 2], 6'd0} +: 64];
+      end
+    end
+  end
+
+  always @* begin
+    for (lane = 0; lane < LANES; lane = lane + 1) begin
+      lane_half = lane / 16;
+      channel   = lane % 16;
+      if (score_s0_width) begin
+        code = {2'b00, block_codes[lane_half][2*channel +: 2]};
+      end else begin
+        code = block_codes[lane_half][4*channel +: 4];
+      end
+      case (score_s0_source[2*lane_half +: 2])
+        SOURCE_SLICE: begin
+          negative[lane]       = score_s0_key[16*channel + 15];
+          operand[5*lane +: 5] = 5'd0;
+        end
+        SOURCE_HOLD: begin
+          negative[lane]       = score_s1_hold[6*channel + 5];
+          operand[5*lane +: 5] = {1'b0, score_s1_hold[6*channel +: 4]} + {4'd0, score_s1_hold[6*channel + 4]};
+        end
+        default: begin
+          negative[lane]       = 1'b0;
+          operand[5*lane +: 5] = {1'b0, code};
+        end
+      endcase
+      lane_weight         = block_weights[lane_half][8*channel +: 8];
+      weight[8*lane +: 8] = negative[lane] ? -lane_weight : lane_weight;
+    end
+    for (lane_half = 0; lane_half < HALVES; lane_half = lane_half + 1) begin
+      slice_shift[2*lane_half +: 2] = (score_s0_source[2*lane_half +: 2] == SOURCE_SLICE) ? score_s0_slice[2*lane_half +: 2]
+                                                                                       : 2'd0;
+    end
+  end
+
+  wire clk_stage1;
+
+  clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (score_s0_valid | score_s0_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage1)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      score_s1_valid <= 1'b0;
+      score_s1_end   <= 1'b0;
+    end else begin
+      score_s1_valid <= score_s0_valid;
+      score_s1_end   <= score_s0_end;
+    end
+  end
+
+  integer s1_index;
+
+  always @(posedge clk_stage1) begin
+    for (s1_index = 0; s1_index < 16; s1_index = s1_index + 1) begin
+      score_s1_magnitude[12*s1_index +: 12] <= {increment[s1_index], magnitude[s1_index]};
+    end
+    for (s1_index = 0; s1_index < HALVES; s1_index = s1_index + 1) begin
+      score_s1_sliced[s1_index] <= (score_s0_source[2*s1_index +: 2] == SOURCE_SLICE);
+    end
+    score_s1_slice   <= score_s0_slice;
+    score_s1_operand <= operand;
+    score_s1_weight  <= weight;
+    score_s1_shift   <= slice_shift;
+    score_s1_first   <= score_s0_first;
+    score_s1_last    <= score_s0_last;
+    score_s1_info    <= score_s0_info;
+  end
+
+  // The lowest slice of the first word of a pair is used by the next lane cycle, with the second word.
+  integer hold_lane;
+
+  always @(posedge clk_stage1) begin
+    if (score_s0_hold) begin
+      for (hold_lane = 0; hold_lane < 16; hold_lane = hold_lane + 1) begin
+        score_s1_hold[6*hold_lane +: 6] <= {score_s0_key[16*hold_lane + 15], increment[hold_lane], magnitude[hold_lane][3:0]};
+      end
+    end
+  end
+
+  // STAGE 2: PRODUCTS
+
+  wire clk_stage2;
+
+  clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (score_s1_valid | score_s1_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage2)
+  );
+
+  reg  [LANES*12-1:0] score_s2_product;
+  reg  [HALVES*2-1:0] score_s2_shift;
+  reg                 score_s2_valid;
+  reg                 score_s2_end;
+  reg                 score_s2_first;
+  reg                 score_s2_last;
+  reg  [INFO_BITS-1:0] score_s2_info;
+
+  // slices of the recent magnitudes are taken here, in front of the multiply
+  reg  [LANES*12-1:0] product;
+  reg  [4:0]          lane_operand;
+  reg  [11:0]         lane_magnitude;
+  integer             product_lane;
+
+  always @* begin
+    for (product_lane = 0; product_lane < LANES; product_lane = product_lane + 1) begin
+      lane_magnitude = score_s1_magnitude[12*(product_lane % 16) +: 12];
+      if (!score_s1_sliced[product_lane / 16]) begin
+        lane_operand = score_s1_operand[5*product_lane +: 5];
+      end else begin
+        case (score_s1_slice[2*(product_lane / 16) +: 2])
+          2'd2:    lane_operand = {2'b00, lane_magnitude[10:8]};
+          2'd1:    lane_operand = {1'b0, lane_magnitude[7:4]};
+          default: lane_operand = {1'b0, lane_magnitude[3:0]} + {4'd0, lane_magnitude[11]};
+        endcase
+      end
+      product[12*product_lane +: 12] = $signed(score_s1_weight[8*product_lane +: 8]) * $signed({1'b0, lane_operand});
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      score_s2_valid <= 1'b0;
+      score_s2_end   <= 1'b0;
+    end else begin
+      score_s2_valid <= score_s1_valid;
+      score_s2_end   <= score_s1_end;
+    end
+  end
+
+  always @(posedge clk_stage2) begin
+    score_s2_product <= product;
+    score_s2_shift   <= score_s1_shift;
+    score_s2_first   <= score_s1_first;
+    score_s2_last    <= score_s1_last;
+    score_s2_info    <= score_s1_info;
+  end
+
+  // STAGE 3: FOUR-LANE SUMS WITH THE SLICE SHIFT
+
+  wire clk_stage3;
+
+  clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (score_s2_valid | score_s2_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage3)
+  );
+
+  reg  [HALVES*4*22-1:0] score_s3_sum;
+  reg                    score_s3_valid;
+  reg                    score_s3_end;
+  reg                    score_s3_first;
+  reg                    score_s3_last;
+  reg  [INFO_BITS-1:0]   score_s3_info;
+
+  reg  [HALVES*4*22-1:0] quarter_sum;
+  reg  [13:0]            quarter_total;
+  integer                quarter;
+
+  always @* begin
+    for (quarter = 0; quarter < HALVES * 4; quarter = quarter + 1) begin
+      quarter_total = {{2{score_s2_product[48*quarter + 11]}}, score_s2_product[48*quarter +: 12]}
+                    + {{2{score_s2_product[48*quarter + 23]}}, score_s2_product[48*quarter + 12 +: 12]}
+                    + {{2{score_s2_product[48*quarter + 35]}}, score_s2_product[48*quarter + 24 +: 12]}
+                    + {{2{score_s2_product[48*quarter + 47]}}, score_s2_product[48*quarter + 36 +: 12]};
+      quarter_sum[22*quarter +: 22] = {{8{quarter_total[13]}}, quarter_total} << {score_s2_shift[2*(quarter / 4) +: 2], 2'b00};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      score_s3_valid <= 1'b0;
+      score_s3_end   <= 1'b0;
+    end else begin
+      score_s3_valid <= score_s2_valid;
+      score_s3_end   <= score_s2_end;
+    end
+  end
+
+  always @(posedge clk_stage3) begin
+    score_s3_sum   <= quarter_sum;
+    score_s3_first <= score_s2_first;
+    score_s3_last  <= score_s2_last;
+    score_s3_info  <= score_s2_info;
+  end
+
+  // STAGE 4: LANE-CYCLE SUM
+
+  wire clk_stage4;
+
+  clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .enable      (score_s3_valid | score_s3_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage4)
+  );
+
+  reg  [24:0]          score_s4_combined;
+  reg                  score_s4_valid;
+  reg                  score_s4_end;
+  reg                  score_s4_first;
+  reg                  score_s4_last;
+  reg  [INFO_BITS-1:0] score_s4_info;
+
+  reg  [24:0]          combined;
+  integer              tree_quarter;
+
+  always @* begin
+    combined = 25'd0;
+    for (tree_quarter = 0; tree_quarter < HALVES * 4; tree_quarter = tree_quarter + 1) begin
+      combined = combined + {{3{score_s3_sum[22*tree_quarter + 21]}}, score_s3_sum[22*tree_quarter +: 22]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      score_s4_valid <= 1'b0;
+      score_s4_end   <= 1'b0;
+    end else begin
+      score_s4_valid <= score_s3_valid;
+      score_s4_end   <= score_s3_end;
+    end
+  end
+
+  always @(posedge clk_stage4) begin
+    score_s4_combined <= combined;
+    score_s4_first    <= score_s3_first;
+    score_s4_last     <= score_s3_last;
+    score_s4_info     <= score_s3_info;
+  end
+
+  // STAGE 5: PHASE ACCUMULATE
+
+  wire clk_stage5;
+
+  clock_gate u_gate_stage5 (
+    .clk         (clk),
+    .enable      (score_s4_valid | score_s4_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage5)
+  );
+
+  wire [26:0] phase_base = score_s4_first ? 27'd0 : score_s5_sum;
+  wire [26:0] phase_sum = phase_base + {{2{score_s4_combined[24]}}, score_s4_combined};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      score_s5_valid <= 1'b0;
+      score_s5_end   <= 1'b0;
+    end else begin
+      score_s5_valid <= score_s4_valid & score_s4_last;
+      score_s5_end   <= score_s4_end;
+    end
+  end
+
+  always @(posedge clk_stage5) begin
+    if (score_s4_valid) begin
+      score_s5_sum <= phase_sum;
+    end
+    score_s5_info <= score_s4_info;
+  end
+
+endmodule
+
+`default_nettype wire
