@@ -1,0 +1,82 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+SIGNOFF_CONFIG = signoff/attn_engine.toml
+
+# FLOW
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
+FLOW_WORK = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/attn_engine/base
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(FLOW_ARGS)
+
+RTL = $(wildcard rtl/*.v)
+LIBRARY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+STAGE_LIBS = $(foreach flavour,LVT RVT SLVT,$(LIBRARY_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+	$(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz) \
+	$(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32,$(LIBRARY_DIR)/$(macro).lib)
+SDC = $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan global-place place timing-placed ci-flow ci signoff check-floorplan clean-flow
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(RTL) flow/synth.tcl
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(SDC)
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/floorplan.tcl \
+		flow/scan_flops.tcl flow/scan_swap.tcl
+	$(ORFS) do-2_1_floorplan
+	FLOORPLAN_DB=$@ openroad -no_init -no_splash -exit flow/scan_swap.tcl
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_1_floorplan.odb
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pdn_channels.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CHECKS
+check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Placed timing at the slow corner, then the score stages.
+timing-placed: $(FLOW_RESULTS)/3_place.odb
+	openroad -no_init -no_splash -exit scripts/placed_timing.tcl
+	STAGE_DB=$(FLOW_RESULTS)/3_place.odb STAGE_SDC=constraints/func.sdc STAGE_SPEF=build/flow/placed_slow.spef \
+	STAGE_REPORT=build/flow/stage_balance.txt STAGE_LIBS="$(STAGE_LIBS)" \
+	openroad -no_init -no_splash -exit scripts/stage_balance.tcl
+
+ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
+	CHECK_MODE=func openroad -no_init -no_splash -exit scripts/check_placed.tcl
+	CHECK_MODE=shift openroad -no_init -no_splash -exit scripts/check_placed.tcl
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) ci-flow
+
+# Routing, the clock tree and the hand-off views are not written yet.
+signoff:
+	@echo "make signoff: the flow stops at placement; clock tree, routing and views are not in place" >&2
+	@exit 1
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

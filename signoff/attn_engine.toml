@@ -1,0 +1,65 @@
+include = "signoff/attn_engine.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/attn_engine/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/attn_engine/base/6_final.odb"
+gds = "build/flow/results/asap7/attn_engine/base/6_final.gds"
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the resets reach the flops directly; the tester keeps them inactive while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_req", "u_reg_port.cross_ack"]
+reason = "request and acknowledge of the four-phase register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "each domain's released reset is synchronized into the other domain, which then clears its handshake state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_we", "u_reg_port.cross_status", "u_reg_port.cross_wdata", "u_reg_port.cross_rdata"]
+reason = "payload held stable from the request until the acknowledge returns and read only after the synchronized handshake"
