@@ -4,7 +4,9 @@ import sys
 
 import numpy as np
 
-from attn_model import CHANNELS, GROUP_TOKENS, run_stream
+import attn_model
+from attn_model import (CHANNELS, GROUP_TOKENS, OnlineSoftmax, QuantizedGroup, normalizer, run_stream, to_fixed,
+                        token_stream, weight_folder)
 from cache_stream import (CacheSource, bf16_bits, quantize_values, quantized_segment, query_segment,
                           recent_segment, sequence, tuser_of)
 
@@ -325,6 +327,201 @@ def case_random(k):
     return beats
 
 
+# TABLE PROBE
+
+class RecordingTable(list):
+    def __init__(self, values, reached):
+        super().__init__(values)
+        self.reached = reached
+
+    def __getitem__(self, index):
+        self.reached.add(index)
+        return super().__getitem__(index)
+
+
+class TableProbe:
+    """Collects the exp2 and log2 table entries that the model reads while the probe is open."""
+
+    # The model reads the exp2 table only for shifts below 17 while the RTL reads it for every token, so the
+    # exp2 entries counted here are a subset of those the RTL reaches.
+
+    def __init__(self):
+        self.exp_indices = set()
+        self.log_indices = set()
+
+    def __enter__(self):
+        self.saved = attn_model.EXP_TABLE, attn_model.LOG_TABLE
+        attn_model.EXP_TABLE = RecordingTable(self.saved[0], self.exp_indices)
+        attn_model.LOG_TABLE = RecordingTable(self.saved[1], self.log_indices)
+        return self
+
+    def __exit__(self, *exception):
+        attn_model.EXP_TABLE, attn_model.LOG_TABLE = self.saved
+        return False
+
+
+# COVERAGE
+
+def model_group(group):
+    return QuantizedGroup(group["width"], group["key_scales"], group["key_zeros"], group["key_codes"].tolist(),
+                          group["value_scales"], group["value_zeros"], group["value_codes"].tolist())
+
+
+def table_entries(query, group):
+    """Table entries that one sequence of a query and one quantized group reads, from the score path alone."""
+    with TableProbe() as probe:
+        softmax = OnlineSoftmax()
+        for _, score, _ in token_stream(query, [model_group(group)]):
+            softmax.step(to_fixed(score)[0])
+        normalizer([0], 0, softmax.L, softmax.G, softmax.M, 0)
+    return probe.exp_indices, probe.log_indices
+
+
+def search_candidate(rng):
+    """Query with four random channels and a 2-bit group of random keys, without its values."""
+    query = [0] * CHANNELS
+    for c in range(4):
+        query[c] = bf16_bits([rng.choice([-1.0, 1.0]) * 2.0 ** rng.uniform(-1.0, 1.0)])[0]
+    group = dict(width=2,
+                 key_scales=bf16_bits(2.0 ** rng.uniform(-3.0, 1.0, CHANNELS)),
+                 key_zeros=bf16_bits(rng.normal(0.0, 2.0, CHANNELS)),
+                 key_codes=rng.integers(0, 4, (GROUP_TOKENS, CHANNELS)),
+                 value_scales=[0] * GROUP_TOKENS, value_zeros=[0] * GROUP_TOKENS,
+                 value_codes=np.zeros((GROUP_TOKENS, CHANNELS), dtype=np.int64))
+    return query, group
+
+
+def table_search(rng, tries=40000):
+    """Short sequences, kept only when they read a log2 or exp2 entry that no kept sequence has read."""
+    exp_reached, log_reached = set(), set()
+    kept = []
+    for _ in range(tries):
+        if len(exp_reached) == 256 and len(log_reached) == 256:
+            break
+        query, group = search_candidate(rng)
+        exp_indices, log_indices = table_entries(query, group)
+        if log_indices - log_reached or (len(log_reached) == 256 and exp_indices - exp_reached):
+            exp_reached |= exp_indices
+            log_reached |= log_indices
+            value_scales, value_zeros, value_codes = quantize_values_random(rng, 2)
+            group.update(value_scales=value_scales, value_zeros=value_zeros, value_codes=value_codes)
+            kept.append((query, group))
+    assert len(exp_reached) == 256 and len(log_reached) == 256, "table search did not reach every entry"
+    return kept
+
+
+def gap_group(rng, key_scale, key_zero):
+    """2-bit group on query channel 0 whose scores are key_scale times codes 0 to 3, plus the bias key_zero."""
+    group = constant_group(2, key_scale, key_zero, 0, 0, 0, 0)
+    group["key_codes"][:, 0] = np.arange(GROUP_TOKENS) % 4
+    value_scales, value_zeros, value_codes = quantize_values_random(rng, 2)
+    group.update(value_scales=value_scales, value_zeros=value_zeros, value_codes=value_codes)
+    return group
+
+
+# Every channel of the cancellation query is 0x3FFF and every key zero 0xBEFF, so the bias T is near -2^23 and
+# its unit is 2^-16. Key scales a place below the zeros make the score unit 2^-8, and weights of 127 and of
+# 64 down to 1 let the codes hit any score, so a token's score can cancel T down to its last bits.
+CANCEL_QUERY = 0x3FFF
+CANCEL_ZERO = 0xBEFF
+CANCEL_SCALE = 0x3E7F
+
+
+def cancel_codes(weights, target):
+    codes = [0] * CHANNELS
+    remaining = target
+    for c in sorted(range(CHANNELS), key=lambda c: -weights[c]):
+        if weights[c] > 0:
+            codes[c] = min(3, remaining // weights[c])
+            remaining -= codes[c] * weights[c]
+    assert remaining == 0
+    return codes
+
+
+def cancel_group(rng, residue):
+    """2-bit group whose bias leaves score plus bias at residue units of 2^-16 for its first four tokens."""
+    query = [CANCEL_QUERY] * CHANNELS
+    key_scales = [CANCEL_SCALE] * 100 + [((124 - d) << 7) | 0x7F for d in range(1, 8)] + [0] * 21
+    key_zeros = [CANCEL_ZERO] * CHANNELS
+
+    # last zero sets T modulo the score unit
+    for bits in range(CANCEL_ZERO, 0xBC00, -1):
+        key_zeros[CHANNELS - 1] = bits
+        weights = weight_folder(query, key_scales, key_zeros)
+        if (weights.T - residue) % 256 == 0:
+            break
+    assert weights.B - 259 == weights.Bz - 268 + 8 and (weights.T - residue) % 256 == 0
+
+    # near cancellation, a unit of the score either side, then lower scores
+    closest = (residue - weights.T) // 256
+    targets = [closest] * 4 + [closest - 1, closest + 1] + [int(v) for v in rng.integers(0, closest - 64, 26)]
+    key_codes = np.array([cancel_codes(weights.w, target) for target in targets], dtype=np.int64)
+    value_scales, value_zeros, value_codes = quantize_values_random(rng, 2)
+    return dict(width=2, key_scales=key_scales, key_zeros=key_zeros, key_codes=key_codes,
+                value_scales=value_scales, value_zeros=value_zeros, value_codes=value_codes)
+
+
+def case_coverage():
+    rng = np.random.default_rng(700)
+    source = CacheSource(rng)
+    filler = random_bits_filler(rng)
+    beats = []
+
+    # log-sum-exp of exactly zero, one token at score 0, and 32 tokens at score -5 with two guard steps
+    rows = source.recent_group(1)
+    rows["key_rows"][0] = [0] * CHANNELS
+    beats += sequence(query_segment(source.query()), recent(rows, filler))
+    group = constant_group(2, ONE, bf16_bits([-5.0])[0], 0, 0, 0, 0)
+    value_scales, value_zeros, value_codes = quantize_values_random(rng, 2)
+    group.update(value_scales=value_scales, value_zeros=value_zeros, value_codes=value_codes)
+    beats += sequence(query_segment(one_hot_query(ONE)), quantized(group))
+
+    # outputs of half the smallest normal, which underflow to zero of either sign
+    rows = source.recent_group(2)
+    rows["key_rows"] = [[0] * CHANNELS, [0] * CHANNELS]
+    rows["value_rows"][0] = [0x8080 if c % 4 == 3 else 0x0080 for c in range(CHANNELS)]
+    rows["value_rows"][1] = [rows["value_rows"][0][c] if c % 2 == 0 else 0 for c in range(CHANNELS)]
+    beats += sequence(query_segment(source.query()), recent(rows, filler))
+
+    # outputs above the largest finite value, of either sign
+    largest = 0x7F7F
+    group = constant_group(2, ONE, bf16_bits([0.5])[0], 0, 0, 0, 0)
+    group["value_scales"] = [largest] * 16 + [largest | 0x8000] * 16
+    group["value_zeros"] = list(group["value_scales"])
+    for t in range(GROUP_TOKENS):
+        group["value_codes"][t] = [3 if (c + t // 16) % 2 == 0 else 0 for c in range(CHANNELS)]
+    beats += sequence(query_segment(one_hot_query(ONE)), quantized(group))
+
+    # recent groups beyond the sixteenth, with bad counts among them
+    counts = [1] * 16 + [0, 2, 9, 1]
+    segments = []
+    for count in counts:
+        group = source.recent_group(min(max(count, 1), 8))
+        segment = recent(group, filler)
+        if count in (0, 9):
+            segment = [(word, (tuser & 0x0F) | (count << 4) if n == 0 else tuser, last)
+                       for n, (word, tuser, last) in enumerate(segment)]
+        segments.append(segment)
+    beats += sequence(query_segment(source.query()), *segments)
+
+    # bias far below the score, then score far below the bias, gaps of 28 to 120 places
+    gaps = (28, 29, 30, 31, 32, 33, 34, 40, 64, 120)
+    small = [bf16_bits([(-1.0) ** k * 1.25 * 2.0 ** -k])[0] for k in gaps]
+    groups = [gap_group(rng, ONE, zero) for zero in small]
+    beats += sequence(query_segment(one_hot_query(ONE)), *[quantized(group) for group in groups])
+    groups = [gap_group(rng, scale ^ 0x8000, bf16_bits([1.0 + 0.5 * (k % 2)])[0]) for k, scale in zip(gaps, small)]
+    beats += sequence(query_segment(one_hot_query(ONE)), *[quantized(group) for group in groups])
+
+    # score plus bias cancelled to a few units of the last place, or exactly
+    groups = [cancel_group(rng, residue) for residue in (1, -1, 2, -3, 0)]
+    beats += sequence(query_segment([CANCEL_QUERY] * CHANNELS), *[quantized(group) for group in groups])
+
+    # short sequences that read every log2 and exp2 table entry
+    for query, group in table_search(rng):
+        beats += sequence(query_segment(query), quantized(group))
+    return beats
+
+
 CASES = {
     "workload_4bit": lambda: case_workload(4),
     "workload_2bit": lambda: case_workload(2),
@@ -335,6 +532,7 @@ CASES = {
     "random_0": lambda: case_random(0),
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
+    "coverage": case_coverage,
 }
 
 
@@ -364,15 +562,22 @@ def main(argv):
     args = parser.parse_args(argv)
 
     names = args.cases or list(CASES)
+    exp_reached, log_reached = set(), set()
     for name in names:
         beats = CASES[name]()
-        results = run_stream(beats)
+        with TableProbe() as probe:
+            results = run_stream(beats)
+        exp_reached |= probe.exp_indices
+        log_reached |= probe.log_indices
         assert sum(last for _, _, last in beats) == len(results)
         write_words(os.path.join(args.out, f"{name}.in.hex"), input_words(beats), 67)
         write_words(os.path.join(args.out, f"{name}.out.hex"), output_words(results), 33)
         flagged = sum(result.flag for result in results)
         print(f"{name}: {len(beats)} beats in, {len(results)} sequences ({flagged} flagged), "
-              f"{17 * len(results)} result beats")
+              f"{17 * len(results)} result beats, table entries read: exp2 {len(probe.exp_indices)}, "
+              f"log2 {len(probe.log_indices)}")
+    print(f"table entries read by these cases together: exp2 {len(exp_reached)} of 256, "
+          f"log2 {len(log_reached)} of 256")
 
 
 if __name__ == "__main__":
