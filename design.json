@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 6,
+    "seconds": 9,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -63,6 +63,7 @@
       "+test=malformed +seed=3",
       "+test=extremes +seed=4",
       "+test=random +seed=5",
+      "+test=coverage +seed=10",
       "+test=registers +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_register +seed=8",

@@ -18,6 +18,7 @@ module attn_engine_tb;
   //   R12 malformed: short, long, unknown and out-of-order segments
   //   R13 malformed, extremes: empty sequences, infinite and NaN inputs
   //   R14 timing only, covered by sign-off timing in both modes
+  // The coverage run sends many short sequences that between them reach every entry of the log2 table.
 
   localparam logic [31:0] ID_VALUE = 32'h4154_0020;
   localparam logic [5:0] ADDRESS_ID = 6'd0;
@@ -1428,6 +1429,10 @@ module attn_engine_tb;
           random_traffic();
           play_and_check($sformatf("random_%0d", k), 2'b00);
         end
+      end
+      "coverage": begin
+        set_traffic(GAPS_RANDOM, 10, READY_RANDOM, 20);
+        play_and_check("coverage", 2'b00);
       end
       "registers": run_registers();
       "reset_core": run_reset_core();
