@@ -21,14 +21,14 @@ named as in design.json.
        score latency alone, the value lanes would need its probability before it exists.
      - The distance D is counted from a token's first key read and includes the longest read span. A
        four-entry queue holds probabilities of quantized tokens, which are ready early.
-     - bench ``test=recent``, ``test=mixed``
+     - bench ``test=recent``, ``test=mixed``, ``test=random``
    * - R2
      - high
      - A sequence ending on a short group lets the next sequence's first value update overwrite sums that
        the normalizer has not yet sent, more so under output stall.
      - The next sequence's first key read waits until the normalizer has read those sums. Running sum and
        maximum are copied at the last probability, and the first token clears the sums.
-     - bench ``test=mixed`` (back-to-back short sequences with output backpressure)
+     - bench ``test=mixed`` (back-to-back short sequences, results held, pile-up behind a held result)
    * - R3
      - medium
      - A recent value word holds 16 channels, so filling 32 lanes would put two slices of one channel on one
@@ -47,13 +47,13 @@ named as in design.json.
      - A key word read once and reused gives each token kind its own latency.
      - The key side reads the word of every lane cycle in the cycle before it, so the last read always feeds
        the last lane cycle and the latency is fixed.
-     - stage-balance report, score latency script, bench ``test=mixed``
+     - stage-balance report; every token kind against the model in the bench
    * - R6
      - low
      - The reduction tree at 17 bits overflows when two half sums of recent slices are combined with an 8-bit
        relative shift.
      - The recent-slice combine is 25 bits wide.
-     - bench ``test=extremes`` (recent rows of extreme mantissas)
+     - bench ``test=recent``, ``test=extremes``
    * - R7
      - high
      - Thousands of tokens with equal scores overflow the sums, a value scale of 2^40 after 1.0 lands above
@@ -85,7 +85,7 @@ named as in design.json.
        that the unpacker drops, and gated flops see no edge during reset.
      - The handshake outputs are gated by the asynchronously asserted reset after their flops, and every
        clock gate is on during its domain's reset.
-     - bench ``test=resets``, four-state reset simulation
+     - bench ``test=reset_core``, ``test=reset_register``, ``test=reset_both``; four-state reset simulation
    * - R12
      - medium
      - Without a segment-start mark, a short group makes every later group of the sequence be read out of
@@ -125,12 +125,12 @@ named as in design.json.
        it.
      - Crossing payload registers have no reset and stay stable from request to acknowledge. Each reset's
        assertion is synchronized into the other domain before it clears handshake state there.
-     - bench ``test=resets`` (reset swept over a transfer), crossings check
+     - bench ``test=reset_register`` and ``test=reset_both`` (reset swept over a transfer); crossings check
    * - S4
      - medium
      - Writes to core registers are acknowledged and lost while the core is in reset.
      - Such a write completes with reg_err and has no effect, also when the reset cuts it off.
-     - bench ``test=resets``
+     - bench ``test=reset_core``
    * - S5
      - medium
      - Unused rows of a partial recent group carry stale memory that often holds NaN patterns, which would

@@ -202,7 +202,8 @@ channel ``c`` of the beat in bits ``4c + 3 : 4c``. A 2-bit code beat ``n`` holds
 bits ``2c + 1 : 2c``. A recent row beat holds 16 BF16 channels, as a query beat does. The rows of a recent
 group beyond its count are carried but ignored: their contents are never checked or used.
 
-The query is accepted at one beat per eight cycles. Every other beat can be accepted in every cycle, unless
+The query is accepted at one beat per eight cycles once the input skid buffer is full, so its first beats
+may be taken on consecutive cycles. Every other beat can be accepted in every cycle, unless
 both slots of the memories are still in use.
 
 Errors
@@ -239,7 +240,9 @@ complete segment, and a complete segment followed by discarded beats is kept. Ev
 counts toward the sixteen and ends the quantized groups, also one that is dropped.
 
 ``tlast`` ends the sequence in every case, also on a beat that is being discarded. A sequence always gives
-exactly one result, which is the error result when it has no valid token.
+exactly one result, which is the error result when it has no valid token. A sequence without a valid token
+that had no stream error (a query followed by ``tlast``) sets the error flag of its result but not the
+sticky bits of ``STATUS``.
 
 Result stream
 -------------
