@@ -70,7 +70,7 @@ ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
 # Routing, the clock tree and the hand-off views are not written yet.

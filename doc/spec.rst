@@ -286,6 +286,40 @@ At the end of a sequence the running sum, the maximum, ``G`` and ``XB`` are copi
 so the next sequence's first token can clear its sums instead of shifting them. The next sequence's first key
 read is held until the normalizer has read the sums that its first value updates overwrite.
 
+Floorplan
+---------
+
+The core is a rectangle of aspect 1.5 sized so that standard cells and macros fill 56% of it at the
+floorplan, counted with the scan flops (SDFH) that replace every flop right after the floorplan is made
+(``flow/outline.tcl``). The outline is derived from the synthesized netlist in every run. From the netlist of
+run p01 (14,892 flops) it is 265.5 by 177.1 um of core inside a 2.16 um margin, 269.8 by 181.4 um of die.
+
+Data flows west to east. The four code macros stand flush in the core corners with their pin edges facing
+the lanes: ``u_key_mem0`` (MY) and ``u_key_mem1`` (R180) in the west, ``u_value_mem0`` (R0) and
+``u_value_mem1`` (MX) in the east. Each pair is turned so that both read bands (``rd_out``, the low end of the
+pin edge) lie next to the gap between them. A soft placement blockage 15 um wide in front of each macro
+keeps that strip free of logic, since the 512 nets that leave a macro on M4 turn onto vertical layers there.
+The scale, query and zero memories stand along the north edge, around a central gap that takes the clock
+pin.
+
+The cache stream pins are on the west edge between the key macros, less their halos, alternating between M4
+and M6. The result pins are on the east edge between the value macros in the same way. The register port,
+the test ports, both clocks and both resets are on the north edge. Signals route on M2 to M7. M8 and M9 carry
+only supply.
+
+Power grid
+~~~~~~~~~~
+
+The cell rails on M1 and M2 are fed by via stacks at every crossing with the M9 straps. The M9 straps are
+1.6 um wide and alternate between VDD and VSS every 15 um, so each net's straps stand 30 um apart and every
+row segment of 17 um or more meets both. A ring on M8 and M9 in the core margin joins the straps at both
+ends, and the M9 straps are the block's supply pins. Each memory has its own M9 straps at a 4 um pitch that
+cross its M4 supply bars.
+
+The plan puts horizontal straps on M8 across the core. A horizontal M8 strap covers whole rows, so the rails
+of the other net beneath it would have no way up to M9. M8 is therefore used only in the ring until the
+static drop shows whether straps are needed.
+
 Clocks and resets
 -----------------
 

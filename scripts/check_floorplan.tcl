@@ -1,5 +1,3 @@
-# Usage: openroad -no_init -exit scripts/check_floorplan.tcl
-# FLOW_CONFIG, FLOORPLAN_DB and PLACED_DB select other inputs.
 set results build/flow/results/asap7/attn_engine/base
 set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
 set floorplan [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$results/2_1_floorplan.odb"}]
@@ -118,7 +116,7 @@ proc macro {wrapper} {
 }
 
 # MACROS
-# Code macros in the core corners with the plan's orientations; small macros against the north edge.
+# Code macros in the core corners with the plan's orientations, small macros against the north edge
 set corners [dict create \
   u_key_mem0 {MY xMin yMax} u_key_mem1 {R180 xMin yMin} \
   u_value_mem0 {R0 xMax yMax} u_value_mem1 {MX xMax yMin}]
@@ -269,7 +267,7 @@ if {$checked != $signal_pins} {
 }
 
 # SUPPLY LAYERS
-# Supply straps only on the rails (M1, M2) and on M8 and M9; supply pins only on M9.
+# Supply straps only on the rails (M1, M2) and on M8 and M9, supply pins only on M9
 set strap_layers {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

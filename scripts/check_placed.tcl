@@ -1,4 +1,3 @@
-# Usage: CHECK_MODE=func|shift openroad -no_init -exit scripts/check_placed.tcl (PLACED_DB: another database)
 set results build/flow/results/asap7/attn_engine/base
 set mode $::env(CHECK_MODE)
 set placed [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$results/3_3_place_gp.odb"}]

@@ -1,4 +1,3 @@
-# Usage: openroad -no_init -exit scripts/placed_timing.tcl  (PLACED_DB and PLACED_SPEF select other paths)
 set results build/flow/results/asap7/attn_engine/base
 set placed [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$results/3_place.odb"}]
 set spef [expr {[info exists ::env(PLACED_SPEF)] ? $::env(PLACED_SPEF) : "build/flow/placed_slow.spef"}]
@@ -23,7 +22,7 @@ read_db $placed
 read_sdc constraints/func.sdc
 
 # PARASITICS
-# Wires estimated from placement with the platform's layer values; the SPEF serves the stage report.
+# Wires are estimated from placement with the platform's layer values. The SPEF feeds the stage report.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement -spef_file $spef
 

@@ -11,8 +11,12 @@ foreach lib $::env(STAGE_LIBS) {
 }
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
+# Extracted parasitics where given, else the placement estimate with the platform's layer RC.
 if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
   read_spef $::env(STAGE_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
 }
 
 set clock [get_clocks clk]

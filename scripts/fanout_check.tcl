@@ -1,0 +1,127 @@
+# SETUP
+foreach name {FANOUT_DB FANOUT_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "fanout_check: FAIL, $name is not set"
+    exit 1
+  }
+}
+if {![file exists $::env(FANOUT_DB)]} {
+  puts "fanout_check: FAIL, $::env(FANOUT_DB) not found"
+  exit 1
+}
+read_db $::env(FANOUT_DB)
+set block [ord::get_db_block]
+set limit 24
+
+# BROADCAST REGISTERS
+# The value scale word and the shift h are the broadcast registers of the value lanes. The lane phase is
+# the sum group and slice step of the value lanes and the block, source and slice of each half of the
+# score lanes. A clone keeps its register's name as a prefix, so the patterns find it as well.
+set groups {
+  "value scale word" {u_value.broadcast_scale* u_value.broadcast_negative* u_value.broadcast_zero*}
+  "shift h"          {u_value.broadcast_shift* u_value.broadcast_drop* u_value.broadcast_clear*}
+  "value lane phase" {u_value.lane4_group* u_value.lane4_step* u_value.lane4_recent* u_value.lane5_group*
+                      u_value.lane5_touch*}
+  "score lane phase" {u_score.score_s0_block* u_score.score_s0_source* u_score.score_s0_slice*}
+}
+
+# Loads are counted through buffers and inverters, since a repair tree spreads a register's fanout but
+# does not split it. Direct loads are the pins on the register's own output net.
+proc sinks {net depth} {
+  if {$depth > 64} {
+    error "buffer chain deeper than 64 on [$net getName]"
+  }
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        incr count [sinks [$output getNet] [expr {$depth + 1}]]
+      }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc direct_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {group patterns} $groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend registers [list $group $inst]
+        break
+      }
+    }
+  }
+}
+
+# REPORT
+set report [open $::env(FANOUT_REPORT) w]
+puts $report "group register direct_loads loads limit verdict"
+set failed 0
+set over 0
+set worst 0
+array set found {}
+foreach entry [lsort -index 0 $registers] {
+  lassign $entry group inst
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  set direct 0
+  set loads 0
+  foreach net $outputs {
+    incr direct [direct_loads $net]
+    incr loads [sinks $net 0]
+  }
+  incr found($group)
+  set verdict PASS
+  if {$loads > $limit} {
+    set verdict FAIL
+    set failed 1
+    incr over
+  }
+  if {$loads > $worst} {
+    set worst $loads
+  }
+  puts $report "{$group} [$inst getName] $direct $loads $limit $verdict"
+}
+foreach {group patterns} $groups {
+  if {![info exists found($group)]} {
+    puts $report "{$group} none found FAIL"
+    set failed 1
+  }
+}
+close $report
+
+set text [open $::env(FANOUT_REPORT) r]
+puts -nonewline [read $text]
+close $text
+if {$failed} {
+  puts "fanout_check: FAIL, $over of [llength $registers] registers over the limit, worst $worst loads, limit $limit"
+  exit 1
+}
+puts "fanout_check: PASS, [llength $registers] registers, worst $worst loads, limit $limit"
