@@ -53,11 +53,11 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CHECKS
-check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
+check-floorplan:
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Placed timing at the slow corner, then the score stages.
-timing-placed: $(FLOW_RESULTS)/3_place.odb
+# Placed timing at the slow corner, then the score stages, on the database as it stands.
+timing-placed:
 	openroad -no_init -no_splash -exit scripts/placed_timing.tcl
 	STAGE_DB=$(FLOW_RESULTS)/3_place.odb STAGE_SDC=constraints/func.sdc STAGE_SPEF=build/flow/placed_slow.spef \
 	STAGE_REPORT=build/flow/stage_balance.txt STAGE_LIBS="$(STAGE_LIBS)" \
@@ -70,6 +70,8 @@ ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 ci:
+	python3 tests/model/run_tests.py
+	scripts/reset_xprop.sh
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
@@ -80,3 +82,30 @@ signoff:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# PROJECT CHECKS
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_OUT = build/checks
+CHECK_TOOL = timeout 900 openroad -no_init -no_splash -threads 4 -exit
+
+check-scan:
+	SCAN_DB=$(CHECK_DB) SCAN_OUT=$(CHECK_OUT)/scan SCAN_REPORT=$(CHECK_OUT)/scan_shift.txt SCAN_THREADS=4 scripts/scan_shift.sh
+
+check-fanout:
+	mkdir -p $(CHECK_OUT)
+	FANOUT_DB=$(CHECK_DB) FANOUT_REPORT=$(CHECK_OUT)/fanout.txt $(CHECK_TOOL) scripts/fanout_check.tcl
+
+check-slvt:
+	mkdir -p $(CHECK_OUT)
+	SLVT_DB=$(CHECK_DB) SLVT_REPORT=$(CHECK_OUT)/slvt_share.txt $(CHECK_TOOL) scripts/slvt_share.tcl
+
+check-latency:
+	mkdir -p $(CHECK_OUT)
+	LATENCY_DB=$(CHECK_DB) LATENCY_REPORT=$(CHECK_OUT)/score_latency.txt $(CHECK_TOOL) scripts/score_latency.tcl
+
+check-reset:
+	scripts/reset_xprop.sh
+
+checks-placed: check-scan check-fanout check-slvt check-latency check-reset
+
+.PHONY: check-scan check-fanout check-slvt check-latency check-reset checks-placed

@@ -48,7 +48,7 @@ set_output_delay {*}$register_edge -max 2000 $register_outputs
 set_output_delay {*}$register_edge -min 0 $register_outputs
 
 # RESETS
-# Each reset is asserted asynchronously: it reaches its reset synchronizer, the synchronizer that carries
+# Each reset is asserted asynchronously. It reaches its reset synchronizer, the synchronizer that carries
 # the assertion into the other domain, and the gate after its handshake output flops. Its paths are bounded
 # to one period of its own clock and have no hold check.
 set_max_delay -ignore_clock_latency [get_property [get_clocks clk] period] -from [get_ports rst_n]

@@ -3,9 +3,9 @@ create_clock -name clk -period 909 [get_ports clk]
 create_clock -name clk_reg -period 4000 [get_ports clk_reg]
 
 # TEST PINS
-# Functional mode: scan shift is off.
+# Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the reset synchronizers are in use, not bypassed.
+# The reset synchronizers are in use, not bypassed.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/common.sdc

@@ -33,7 +33,7 @@ export CHANNEL_UM = 15
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 # Timing repair before placement works on wire-load estimates and took minutes, so the floorplan only
-# removes the synthesis buffers and placement does the rest.
+# removes the synthesis buffers and timing is repaired once cells have places.
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL = flow/floorplan.tcl
@@ -41,7 +41,7 @@ export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/pdn_channels.tcl
 
 # ROUTING LAYERS
-# Signals route on M2 to M7 (M1 inside the cells); M8 and M9 carry only supply.
+# Signals route on M2 to M7, with M1 inside the cells. M8 and M9 carry only supply.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

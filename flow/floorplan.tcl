@@ -129,28 +129,28 @@ proc ports {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Cache stream: west, in the opening between the key macros less their halos.
+# Cache stream on the west edge, in the opening between the key macros less their halos
 set stream [concat [ports s_axis_kv_tdata*] [ports s_axis_kv_tuser*] [ports s_axis_kv_tlast] \
   [ports s_axis_kv_tvalid] [ports s_axis_kv_tready]]
 spread_pins $stream west {M4 M6} [expr {$core_bottom + $code_height + $halo}] \
   [expr {$core_top - $code_height - $halo}]
 
-# Results: east, in the opening between the value macros less their halos.
+# Results on the east edge, in the opening between the value macros less their halos
 set results [concat [ports m_axis_out_tdata*] [ports m_axis_out_tuser*] [ports m_axis_out_tlast] \
   [ports m_axis_out_tvalid] [ports m_axis_out_tready]]
 spread_pins $results east {M4 M6} [expr {$core_bottom + $code_height + $halo}] \
   [expr {$core_top - $code_height - $halo}]
 
-# Register port: north, between the key channel and the scale memory.
+# Register port on the north edge, between the key channel and the scale memory
 set register [concat [ports reg_req] [ports reg_we] [ports reg_addr*] [ports reg_wdata*] \
   [ports reg_ack] [ports reg_err] [ports reg_rdata*]]
 spread_pins $register north {M5 M7} [expr {$key_front + $channel + $halo}] [expr {$scale_x - $halo}]
 
-# Core clock and reset: north centre, in the gap between query and zero memory.
+# Core clock and reset at the north centre, in the gap between query and zero memory
 spread_pins [list rst_n clk] north {M5 M7} [expr {$query_x + [[$query_mem getMaster] getWidth] + $halo}] \
   [expr {$zero_x - $halo}]
 
-# Register clock and reset, then test: north, between the zero memory and the value channel.
+# Register clock and reset, then test pins, between the zero memory and the value channel
 set test [concat [ports clk_reg] [ports rst_reg_n] [ports test_mode] [ports scan_en] [ports scan_in*] \
   [ports scan_out*]]
 spread_pins $test north {M5 M7} [expr {$zero_x + [[$zero_mem getMaster] getWidth] + $halo}] \

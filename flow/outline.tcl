@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Height in whole row pairs, so both rails of the last row are full; width on a multiple of four sites.
+# Height in whole row pairs, so both rails of the last row are full, and width in multiples of four sites.
 set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION_TARGET)}]
 set core_width [expr {sqrt($core_area * $::env(ASPECT_RATIO))}]
 set core_height [expr {$core_area / $core_width}]

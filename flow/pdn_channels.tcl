@@ -1,6 +1,7 @@
 # CHANNELS
-# The channels in front of the code macros take no supply via stacks, which would block the turns of
-# the macro nets. The M9 straps still cross them, and the rails there are fed from both sides.
+# The channels in front of the code macros take no via stacks down to the rails, which would block the
+# turns of the macro nets. The straps still cross them, and the rails there are fed from both sides.
+# A stack is its vias from M2 to M5 and the metal pieces between them on M3 and M4.
 set block [ord::get_db_block]
 set channels {}
 foreach blockage [$block getBlockages] {
@@ -13,12 +14,15 @@ set removed 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} {
-        continue
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        set level [[$via getBottomLayer] getRoutingLevel]
+        set in_stack [expr {$level >= 2 && $level <= 4}]
+      } else {
+        set level [[$sbox getTechLayer] getRoutingLevel]
+        set in_stack [expr {$level == 3 || $level == 4}]
       }
-      set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-      set bottom [[$via getBottomLayer] getRoutingLevel]
-      if {$bottom < 2 || $bottom > 7} {
+      if {!$in_stack} {
         continue
       }
       set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
@@ -33,4 +37,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "Channels: removed $removed supply vias below M8"
+puts "Channels: removed $removed pieces of supply stacks to the rails"

@@ -133,3 +133,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   add_buffer "scan_out_${chain}_buffer" $x $y $previous $port_net
   puts "Scan stitch: chain $chain has [llength $flops] flops"
 }
+
+# SUPPLIES
+# The placer's timing repair and the port buffers above are new cells, so they are joined to the rails.
+global_connect

@@ -1,12 +1,11 @@
-# Usage: FLOORPLAN_DB=<2_1_floorplan.odb> openroad -no_init -exit flow/scan_swap.tcl
 source flow/scan_flops.tcl
 
 # SCAN FLOPS
 # scan_replace crashes on this platform, and an in-place swap needs equal pins, so each flop is rebuilt
 # under its own name as the scan flop of the same drive, which has the same inverted output. This runs
-# on the written floorplan, outside the flow's session: the constraints there hold the old flops, while
-# the SDC written beside the database names them by name and finds the new ones. SE goes to scan_en
-# here; SI is stitched after global placement.
+# on the written floorplan (FLOORPLAN_DB), outside the flow's session, whose constraints would keep the
+# old flops. The SDC written beside the database names flops by name and finds the new ones. SE goes to
+# scan_en here, and SI is stitched after global placement.
 read_db $::env(FLOORPLAN_DB)
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]

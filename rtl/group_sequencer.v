@@ -151,9 +151,15 @@ module group_sequencer #(
       slot_recent[grp_slot]          <= (grp_kind == 2'd2);
       slot_width[grp_slot]           <= grp_width;
       slot_last_token[grp_slot]      <= grp_count - 6'd1;
-      slot_exp[10*grp_slot +: 10]      <= grp_exp;
-      slot_bias[25*grp_slot +: 25]     <= grp_bias << bias_shift;
-      slot_bias_exp[10*grp_slot +: 10] <= grp_bias_exp - 10'd245 - {5'd0, bias_shift};
+      if (grp_slot) begin
+        slot_exp[19:10]      <= grp_exp;
+        slot_bias[49:25]     <= grp_bias << bias_shift;
+        slot_bias_exp[19:10] <= grp_bias_exp - 10'd245 - {5'd0, bias_shift};
+      end else begin
+        slot_exp[9:0]        <= grp_exp;
+        slot_bias[24:0]      <= grp_bias << bias_shift;
+        slot_bias_exp[9:0]   <= grp_bias_exp - 10'd245 - {5'd0, bias_shift};
+      end
     end
   end
 

@@ -127,13 +127,30 @@ module normalizer (
     .value (log_value)
   );
 
-  // two restoring division steps
-  wire [20:0] first_trial = {remainder, 1'b0} - {2'b00, sum_normal};
-  wire        first_bit = !first_trial[20];
-  wire [19:0] first_rest = first_bit ? first_trial[19:0] : {remainder[18:0], 1'b0};
-  wire [20:0] second_trial = {first_rest, 1'b0} - {2'b00, sum_normal};
-  wire        second_bit = !second_trial[20];
-  wire [19:0] second_rest = second_bit ? second_trial[19:0] : {first_rest[18:0], 1'b0};
+  // one radix-4 digit a cycle, the three trial subtractions side by side
+  reg  [20:0] sum_triple;
+  wire [21:0] quadruple = {remainder, 2'b00};
+  wire [21:0] trial_one = quadruple - {3'd0, sum_normal};
+  wire [21:0] trial_two = quadruple - {2'd0, sum_normal, 1'b0};
+  wire [21:0] trial_three = quadruple - {1'b0, sum_triple};
+  reg  [1:0]  digit;
+  reg  [19:0] digit_rest;
+
+  always @* begin
+    if ($signed(trial_three) >= 22'sd0) begin
+      digit      = 2'd3;
+      digit_rest = trial_three[19:0];
+    end else if ($signed(trial_two) >= 22'sd0) begin
+      digit      = 2'd2;
+      digit_rest = trial_two[19:0];
+    end else if ($signed(trial_one) >= 22'sd0) begin
+      digit      = 2'd1;
+      digit_rest = trial_one[19:0];
+    end else begin
+      digit      = 2'd0;
+      digit_rest = quadruple[19:0];
+    end
+  end
 
   // log-sum-exp to FP32, |V| below 2^27
   wire        lse_sign = lse_fixed[27];
@@ -164,7 +181,8 @@ module normalizer (
         sum_normal <= running_sum[18:0] << (5'd18 - lead20(running_sum));
       end
       4'd1: begin
-        remainder <= 20'h20000;
+        remainder  <= 20'h20000;
+        sum_triple <= {2'b00, sum_normal} + {1'b0, sum_normal, 1'b0};
         lse_fixed <= {running_max[10], running_max, 16'd0}
                    + {22'd0, guard_count} * 28'd65536
                    - 28'd1048576
@@ -172,8 +190,8 @@ module normalizer (
                    + {12'd0, log_value};
       end
       default: begin
-        remainder  <= second_rest;
-        reciprocal <= {reciprocal[17:0], first_bit, second_bit};
+        remainder  <= digit_rest;
+        reciprocal <= {reciprocal[17:0], digit};
       end
     endcase
     if (step == 4'd2) begin
@@ -237,16 +255,16 @@ module normalizer (
   assign sum_read_beat = beat[3:0];
 
   // stage valids and beat kinds
-  reg  [5:0] stage_valid;
-  reg  [5:0] stage_last;
+  reg  [6:0] stage_valid;
+  reg  [6:0] stage_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 6'd0;
-      stage_last  <= 6'd0;
+      stage_valid <= 7'd0;
+      stage_last  <= 7'd0;
     end else if (advance) begin
-      stage_valid <= {stage_valid[4:0], issue};
-      stage_last  <= {stage_last[4:0], issue && beat == 5'd16};
+      stage_valid <= {stage_valid[5:0], issue};
+      stage_last  <= {stage_last[5:0], issue && beat == 5'd16};
     end
   end
 
@@ -266,30 +284,29 @@ module normalizer (
     pipe_sum <= sum_read_data;
   end
 
-  // stage 2: N = A + Z as sign and magnitude
-  reg  [34:0]  total [0:7];
-  reg  [34:0]  magnitude [0:7];
-  integer      o2;
-
-  always @* begin
-    for (o2 = 0; o2 < 8; o2 = o2 + 1) begin
-      total[o2]     = {pipe_sum[34*o2 + 33], pipe_sum[34*o2 +: 34]} + {zero_sum[33], zero_sum};
-      magnitude[o2] = total[o2][34] ? -total[o2] : total[o2];
-    end
-  end
-
-  reg  [34:0]  pipe_magnitude [0:7];
-  reg  [7:0]   pipe_sign;
+  // stage 2: N = A + Z
+  reg  [34:0]  pipe_total [0:7];
   integer      r2;
 
   always @(posedge clk_pipe) begin
     for (r2 = 0; r2 < 8; r2 = r2 + 1) begin
-      pipe_sign[r2]      <= total[r2][34];
-      pipe_magnitude[r2] <= magnitude[r2];
+      pipe_total[r2] <= {pipe_sum[34*r2 + 33], pipe_sum[34*r2 +: 34]} + {zero_sum[33], zero_sum};
     end
   end
 
-  // stage 3: leading one and the magnitude taken to 16 bits, truncated
+  // stage 3: sign and magnitude
+  reg  [34:0]  pipe_magnitude [0:7];
+  reg  [7:0]   pipe_sign;
+  integer      r2m;
+
+  always @(posedge clk_pipe) begin
+    for (r2m = 0; r2m < 8; r2m = r2m + 1) begin
+      pipe_sign[r2m]      <= pipe_total[r2m][34];
+      pipe_magnitude[r2m] <= (pipe_total[r2m] ^ {35{pipe_total[r2m][34]}}) + {34'd0, pipe_total[r2m][34]};
+    end
+  end
+
+  // stage 4: leading one and the magnitude taken to 16 bits, truncated
   reg  [5:0]   lead [0:7];
   reg  [34:0]  normal [0:7];
   reg  [15:0]  normal_top [0:7];
@@ -325,7 +342,7 @@ module normalizer (
     pipe_sign3 <= pipe_sign;
   end
 
-  // stage 4: Nn times the two halves of R, with R = 2^19 only for a running sum that is a power of two
+  // stage 5: Nn times the two halves of R, with R = 2^19 only for a running sum that is a power of two
   reg  [25:0]  pipe_low [0:7];
   reg  [24:0]  pipe_high [0:7];
   reg  [5:0]   pipe_lead4 [0:7];
@@ -333,17 +350,36 @@ module normalizer (
   reg  [7:0]   pipe_sign4;
   integer      r4;
 
+  // partial products summed as one multi-operand addition, which maps to a carry-save tree
+  reg  [25:0]  low [0:7];
+  reg  [24:0]  high [0:7];
+  integer      o4;
+  integer      row;
+
+  always @* begin
+    for (o4 = 0; o4 < 8; o4 = o4 + 1) begin
+      low[o4]  = 26'd0;
+      high[o4] = reciprocal[19] ? {pipe_normal[o4], 9'd0} : 25'd0;
+      for (row = 0; row < 10; row = row + 1) begin
+        low[o4] = low[o4] + ((reciprocal[row] ? {10'd0, pipe_normal[o4]} : 26'd0) << row);
+      end
+      for (row = 0; row < 9; row = row + 1) begin
+        high[o4] = high[o4] + ((reciprocal[10 + row] ? {9'd0, pipe_normal[o4]} : 25'd0) << row);
+      end
+    end
+  end
+
   always @(posedge clk_pipe) begin
     for (r4 = 0; r4 < 8; r4 = r4 + 1) begin
-      pipe_low[r4]   <= pipe_normal[r4] * reciprocal[9:0];
-      pipe_high[r4]  <= reciprocal[19] ? {pipe_normal[r4], 9'd0} : pipe_normal[r4] * reciprocal[18:10];
+      pipe_low[r4]   <= low[r4];
+      pipe_high[r4]  <= high[r4];
       pipe_lead4[r4] <= pipe_lead[r4];
     end
     pipe_zero4 <= pipe_zero;
     pipe_sign4 <= pipe_sign3;
   end
 
-  // stage 5: Q = Nn * R
+  // stage 6: Q = Nn * R
   reg  [34:0]  pipe_product [0:7];
   reg  [5:0]   pipe_lead5 [0:7];
   reg  [7:0]   pipe_zero5;
@@ -359,7 +395,7 @@ module normalizer (
     pipe_sign5 <= pipe_sign4;
   end
 
-  // stage 6: BF16 rounding and exponent
+  // stage 7: BF16 rounding and exponent
   reg  [8:0]   rounded [0:7];
   reg  [11:0]  exponent [0:7];
   reg  [14:0]  body [0:7];
@@ -397,8 +433,8 @@ module normalizer (
     pipe_beat <= beat_data;
   end
 
-  wire         push = advance && stage_valid[5];
-  wire         push_last = stage_last[5];
+  wire         push = advance && stage_valid[6];
+  wire         push_last = stage_last[6];
   wire [127:0] push_data = push_last ? {96'd0, sequence_void ? 32'hFF800000 : lse} : pipe_beat;
 
   always @(posedge clk) begin

@@ -521,7 +521,10 @@ module value_lanes #(
 
   reg  [LANES*34-1:0] lane5_base;
   reg  [LANES*5-1:0]  lane5_operand;
-  reg  [31:0]         lane5_scale;
+  reg  [33:0]         lane5_once;
+  reg  [33:0]         lane5_thrice;
+  reg  [31:0]         lane5_minus_once;
+  reg  [31:0]         lane5_minus_thrice;
   reg                 lane5_end;
 
   always @(posedge clk) begin
@@ -536,18 +539,21 @@ module value_lanes #(
     end
   end
 
-  // the slice weight of a recent lane cycle goes onto the scale
+  // The lanes multiply by selecting multiples of the scale, which carries the slice weight of a recent
+  // lane cycle. Four multiples are broadcast instead of the scale, so each bit drives two selects a lane.
+  wire [33:0] scale_once = (lane4_recent && lane4_step == 2'd0) ? {2'd0, broadcast_scale, 8'd0}
+                         : (lane4_recent && lane4_step == 2'd1) ? {6'd0, broadcast_scale, 4'd0}
+                                                                : {10'd0, broadcast_scale};
+  wire [33:0] scale_thrice = scale_once + {scale_once[32:0], 1'b0};
+
   always @(posedge clk_base) begin
-    lane5_base    <= base;
-    lane5_operand <= operand;
-    lane5_group   <= lane4_group;
-    if (lane4_recent && lane4_step == 2'd0) begin
-      lane5_scale <= {broadcast_scale, 8'd0};
-    end else if (lane4_recent && lane4_step == 2'd1) begin
-      lane5_scale <= {4'd0, broadcast_scale, 4'd0};
-    end else begin
-      lane5_scale <= {8'd0, broadcast_scale};
-    end
+    lane5_base         <= base;
+    lane5_operand      <= operand;
+    lane5_group        <= lane4_group;
+    lane5_once         <= scale_once;
+    lane5_thrice       <= scale_thrice;
+    lane5_minus_once   <= -scale_once[31:0];
+    lane5_minus_thrice <= -scale_thrice[31:0];
   end
 
   // zero sum, once per token
@@ -572,12 +578,32 @@ module value_lanes #(
 
   // LANE CYCLE 5: SUM UPDATE
 
-  integer sum_lane;
+  // operand = 4 * operand[4:2] (signed) + operand[1:0]
+  reg  [33:0] low_row;
+  reg  [31:0] high_row;
+  reg  [4:0]  lane_operand;
+  integer     sum_lane;
 
   always @* begin
     for (sum_lane = 0; sum_lane < LANES; sum_lane = sum_lane + 1) begin
-      sum_next[sum_lane] = $signed(lane5_base[34*sum_lane +: 34])
-                         + $signed({1'b0, lane5_scale}) * $signed(lane5_operand[5*sum_lane +: 5]);
+      lane_operand = lane5_operand[5*sum_lane +: 5];
+      case (lane_operand[1:0])
+        2'd0:    low_row = 34'd0;
+        2'd1:    low_row = lane5_once;
+        2'd2:    low_row = {lane5_once[32:0], 1'b0};
+        default: low_row = lane5_thrice;
+      endcase
+      case (lane_operand[4:2])
+        3'd0:    high_row = 32'd0;
+        3'd1:    high_row = lane5_once[31:0];
+        3'd2:    high_row = {lane5_once[30:0], 1'b0};
+        3'd3:    high_row = lane5_thrice[31:0];
+        3'd4:    high_row = {lane5_minus_once[29:0], 2'b00};
+        3'd5:    high_row = lane5_minus_thrice[31:0];
+        3'd6:    high_row = {lane5_minus_once[30:0], 1'b0};
+        default: high_row = lane5_minus_once[31:0];
+      endcase
+      sum_next[sum_lane] = lane5_base[34*sum_lane +: 34] + low_row + {high_row, 2'b00};
     end
   end
 

@@ -143,7 +143,7 @@ foreach wrapper {u_scale_mem u_query_mem u_zero_mem} {
 
 # CHANNELS
 # A soft blockage of the channel width in front of each code macro's pin edge, over its full height,
-# with no supply via below M8 inside it.
+# with no supply stack down to the rails (vias V2 to V4) inside it.
 set channels {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -177,7 +177,8 @@ foreach net_name {VDD VSS} {
         continue
       }
       set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-      if {[[$via getBottomLayer] getRoutingLevel] >= 8} {
+      set level [[$via getBottomLayer] getRoutingLevel]
+      if {$level < 2 || $level > 4} {
         continue
       }
       set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
@@ -191,9 +192,9 @@ foreach net_name {VDD VSS} {
   }
 }
 if {$stacked} {
-  fail "$stacked supply vias below M8 stand in the channels"
+  fail "$stacked supply vias from the rails stand in the channels"
 } else {
-  pass "no supply via below M8 in the channels"
+  pass "no supply via stack from the rails in the channels"
 }
 
 # PINS
@@ -267,7 +268,8 @@ if {$checked != $signal_pins} {
 }
 
 # SUPPLY LAYERS
-# Supply straps only on the rails (M1, M2) and on M8 and M9, supply pins only on M9
+# Supply straps only on the rails (M1, M2), the narrow M5 and M6 straps, and M8 and M9, supply pins only
+# on M9
 set strap_layers {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -288,7 +290,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-set stray [lsearch -all -inline -not -regexp [dict keys $strap_layers] {^M[1289]$}]
+set stray [lsearch -all -inline -not -regexp [dict keys $strap_layers] {^M[125689]$}]
 if {[llength $stray]} {
   fail "supply straps on signal layers $stray"
 } else {
