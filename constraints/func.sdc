@@ -10,6 +10,10 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/common.sdc
 
-# SCAN OUTPUTS
-# The chain outputs carry data only while scan_en is high, and the shift mode times them.
-set_false_path -to [get_ports {scan_out[*]}]
+# SCAN PORTS
+# The chains carry data only in shift mode, which times them against its own clock. Here they get the
+# cache stream's budget, so no port is left without one.
+set_input_delay {*}$core_edge -max 410 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max 410 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
