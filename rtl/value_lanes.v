@@ -581,6 +581,8 @@ module value_lanes #(
   // operand = 4 * operand[4:2] (signed) + operand[1:0]
   reg  [33:0] low_row;
   reg  [31:0] high_row;
+  reg  [33:0] row_sum;
+  reg  [32:0] row_carry;
   reg  [4:0]  lane_operand;
   integer     sum_lane;
 
@@ -603,7 +605,11 @@ module value_lanes #(
         3'd6:    high_row = {lane5_minus_once[30:0], 1'b0};
         default: high_row = lane5_minus_once[31:0];
       endcase
-      sum_next[sum_lane] = lane5_base[34*sum_lane +: 34] + low_row + {high_row, 2'b00};
+      // one carry-save step, then a single carry-propagate add
+      row_sum   = lane5_base[34*sum_lane +: 34] ^ low_row ^ {high_row, 2'b00};
+      row_carry = (lane5_base[34*sum_lane +: 33] & low_row[32:0]) | (lane5_base[34*sum_lane +: 33] & {high_row[30:0], 2'b00})
+                | (low_row[32:0] & {high_row[30:0], 2'b00});
+      sum_next[sum_lane] = row_sum + {row_carry, 1'b0};
     end
   end
 
@@ -625,10 +631,9 @@ module value_lanes #(
       for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
         reg [33:0] sum;
 
+        // the group's clock gate is the only enable, so the group select reaches no flop
         always @(posedge clk_group) begin
-          if (group_update) begin
-            sum <= sum_next[lane];
-          end
+          sum <= sum_next[lane];
         end
 
         assign sum_flat[34*(LANES*group + lane) +: 34] = sum;
