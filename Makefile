@@ -21,7 +21,7 @@ STAGE_LIBS = $(foreach flavour,LVT RVT SLVT,$(LIBRARY_DIR)/asap7sc7p5t_AO_$(flav
 	$(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32,$(LIBRARY_DIR)/$(macro).lib)
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan global-place place timing-placed ci-flow ci signoff check-floorplan clean-flow
+.PHONY: synth floorplan global-place place timing-placed placed-checks ci-flow ci signoff check-floorplan clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -54,20 +54,27 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # CHECKS
 check-floorplan:
+	FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Placed timing at the slow corner, then the score stages, on the database as it stands.
 timing-placed:
-	openroad -no_init -no_splash -exit scripts/placed_timing.tcl
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/placed_timing.tcl
 	STAGE_DB=$(FLOW_RESULTS)/3_place.odb STAGE_SDC=constraints/func.sdc STAGE_SPEF=build/flow/placed_slow.spef \
 	STAGE_REPORT=build/flow/stage_balance.txt STAGE_LIBS="$(STAGE_LIBS)" \
 	openroad -no_init -no_splash -exit scripts/stage_balance.tcl
 
-ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
-	CHECK_MODE=func openroad -no_init -no_splash -exit scripts/check_placed.tcl
-	CHECK_MODE=shift openroad -no_init -no_splash -exit scripts/check_placed.tcl
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+placed-checks: $(FLOW_RESULTS)/3_3_place_gp.odb
+	CHECK_MODE=func PLACED_DB=$< openroad -no_init -no_splash -exit scripts/check_placed.tcl
+	CHECK_MODE=shift PLACED_DB=$< openroad -no_init -no_splash -exit scripts/check_placed.tcl
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+	$(MAKE) check-floorplan
+
+# CI places in a work area of its own and leaves out the placer's routability and timing modes, which
+# took 43 of the 50 minutes of a full global placement.
+ci-flow:
+	$(MAKE) placed-checks FLOW_WORK=build/flow-ci \
+		FLOW_ARGS="GPL_ROUTABILITY_DRIVEN=0 GPL_TIMING_DRIVEN=0"
 
 ci:
 	python3 tests/model/run_tests.py

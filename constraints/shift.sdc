@@ -5,6 +5,10 @@ create_clock -name clk_reg -period 5000 [get_ports clk_reg]
 # TEST PINS
 # The tester holds test_mode high for the whole test session, which bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive while it shifts, and with the synchronizers bypassed nothing
+# else would time them.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports rst_reg_n]
 
 source constraints/common.sdc
 

@@ -1,5 +1,5 @@
 # SCAN CHAINS
-# Chains are stitched by placement: flops of clk_reg make the last chain, and the flops of clk are split
+# Chains are stitched by placement. The flops of clk_reg make the last chain, and the flops of clk are split
 # into vertical strips, one chain each. A chain runs south down the western half of its strip and back
 # north up the eastern half, so it starts and ends near the scan pins on the north edge. Each port gets a
 # buffer of its own.

@@ -269,13 +269,14 @@ if {$checked != $signal_pins} {
 
 # SUPPLY LAYERS
 # Supply straps only on the rails (M1, M2), the narrow M5 and M6 straps, and M8 and M9, supply pins only
-# on M9
+# on M9. Pieces under 5 um are the landings inside via stacks, not straps.
 set strap_layers {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} {
+      set length [expr {max([$sbox xMax] - [$sbox xMin], [$sbox yMax] - [$sbox yMin])}]
+      if {![$sbox isVia] && $length >= 5 * $micron} {
         dict set strap_layers [[$sbox getTechLayer] getName] 1
       }
     }

@@ -30,6 +30,13 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # SCAN
+# In the functional mode the chain ports carry nothing, and they get the cache stream's budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -47,7 +54,7 @@ reason = "each reset is asserted asynchronously and released through the reset s
 scheme = "other"
 from = ["rst_n", "rst_reg_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so in shift the resets reach the flops directly; the tester keeps them inactive while it shifts"
+reason = "in shift the tester holds test_mode, which bypasses the reset synchronizers, and keeps both resets inactive"
 
 [[crossing]]
 scheme = "synchroniser"
