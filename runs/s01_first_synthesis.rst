@@ -51,18 +51,22 @@ Cells by unit, each logic cell counted with the first register or macro it feeds
 Diagnosis
 ---------
 
-The value unit gave each of its 128 sums its own shifter and adder, where the plan has ``LANES`` lanes that
-each update one sum a cycle, selected by the lane phase. The normalizer read eight sums a cycle through a
-variable index into a flattened 128 by 35-bit vector, which Yosys builds as a shift tree. The same kind of
-indexed access is behind most of the synthesis time.
+The count was first taken for a structural fault: a value unit that gave every sum its own adder, and a
+normalizer that reads the sums through a wide variable index. Reading the RTL showed otherwise. The value unit
+already has ``LANES`` lanes, each with one multiply, one saturating shift and one add, and sums written only
+in their phase. Synthesis of each unit alone with the area-oriented ABC script gave value lanes 69,310 cells
+(6,857 flops), normalizer 21,537, score lanes 17,914, weight folder 10,501, unpacker 4,147 and softmax 3,631,
+127,309 for the whole block. The speed script and its buffers make the rest of the 209,331.
 
-``LANES`` moves only the score unit and the value lanes, so 16 lanes would not have come near 52,000 cells
-with this structure. We keep 32 lanes, the planned value, and fix the structure.
+So the plan's 52,000 was an estimate that the datapath as specified does not fit. The 128 sums of 34 bits with
+32 lanes of multiply, shift and add, eight BF16 divisions a cycle in the normalizer and the weight folder do
+not scale with ``LANES``. Sixteen lanes would halve the score and value lanes but break both throughput
+limits (4,096 / 16 = 256 cycles a group against 148 and 128).
 
-Fix
----
+Decision
+--------
 
-The value unit now has exactly ``LANES`` lanes with one multiplier, one saturating shift and one adder each,
-and four register banks of 32 sums written only in their phase. The normalizer reads the sums through the
-lanes' phase multiplexers. Wide indexed accesses were rewritten as case statements. The figures after the
-fix are in the run table.
+``LANES`` stays at the planned 32. Later RTL changes cut cells where the arithmetic allows it (multiples of
+the value scale selected per lane in place of an AND array, a carry-save step in the sum update), and the
+synthesized count is held under the size check's 1.5 times 104,000 without buffers. The counts of later runs
+are in the run table.

@@ -3,51 +3,88 @@
 Rabato-ATTN is a decode-attention engine for a low-bit KV cache. It attends one prescaled query head of 128
 channels to a cache streamed in groups of 32 quantized tokens (2- or 4-bit codes) and 8 recent BF16 tokens on
 a 256-bit AXI4-Stream port, and returns 128 BF16 outputs and a base-2 log-sum-exp on a 128-bit port. The
-block `attn_engine` is hardened flat in ASAP7 at 1.1 GHz with seven SRAM macros, 32 score lanes and 32 value
-lanes.
+block `attn_engine` is hardened flat in ASAP7 at 1.1 GHz with seven SRAM macros and 32 score and value lanes.
 
 ![placed layout](runs/layout.png)
 
+The picture is run p01 after detailed placement: flops coloured by unit (unpacker blue, weight folder orange,
+score lanes red, softmax purple, value lanes green, normalizer cyan, register port pink), other cells grey,
+macros outlined. Key memories stand in the west corners, value memories in the east corners, and the scale,
+query and zero memories on the north edge.
+
 ## Status
 
-The specification, the reference model, the RTL, the testbench, the constraints and the flow through
-placement are in place. Clock tree, routing, GDS and the full sign-off are not run yet, so the block is not
-signed off.
+The specification, the bit-exact reference model, the RTL, the testbench, the constraints by mode and the
+flow through placement are in place, and CI runs them. The block is not signed off: the clock tree, routing,
+GDS and the full `signoff run` are not done yet. Open items are listed in `signoff/pending`.
+
+What is closed:
+- the bench passes every run against the model, and meets both throughput limits;
+- coverage and mutants pass their bars;
+- the floorplan follows the plan (outline at 56% with scan flops counted, macro orientations, channels, pin
+  windows), and the eight scan chains shift end to end on the placed netlist.
+
+What is open:
+- placed timing at SS: the score stages are not yet balanced and several miss 909 ps by up to 440 ps at
+  placement, before any timing repair (runs p01 and c02);
+- the cell count is about three times the planned 52,000 (see below);
+- the lane-wide registers are not yet cloned (5,305 loads on the worst against 24);
+- the M8 straps of the plan are replaced by an M8/M9 ring and narrow M5/M6 straps, pending the drop analysis;
+- CI takes about 40 minutes, against an aim of 20, because synthesis of this netlist alone takes 13.
 
 ## Targets and results
 
+Figures marked (est.) rest on the fakeram abstracts, which have typical timing only.
+
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| cycles per 4-bit group | at most 148 | | |
-| cycles per 2-bit group | at most 128 | | |
-| cells at synthesis | about 52,000 | | |
-| core clock at SS | 909 ps | | |
-| utilization at floorplan | 56% | | |
-| stage balance | 0 to 136 ps each stage | | |
-| SLVT share | at most 28% | not measured yet | |
-| static IR drop | within 3% | not measured yet | |
+| cycles per 4-bit group | at most 148 | 148.00 | 49a74f0, c01 |
+| cycles per 2-bit group | at most 128 | 127.83 | 49a74f0, c01 |
+| bench line / branch coverage | 90% | 99.9% / 99.8% | 49a74f0, c01 |
+| mutants caught (all / control) | 85% / 70% | 93% / 90% | 49a74f0, c01 |
+| cells at synthesis | about 52,000 | 157,365 (12,927 buffers), 16,165 flops | 49a74f0, c01 |
+| utilization at floorplan | 56% | 55.92% (core 265.7 x 177.1 um) | 49a74f0, c01 |
+| score latency | 12 cycles | 12 (netlist stages) | p01 |
+| stage balance at SS | 0 to 136 ps each stage | -439 to +171 ps, no repair (est.) | p01 |
+| core clock at SS, placed | 909 ps, WNS within -45 ps | not met, see runs/ (est.) | p01 |
+| SLVT share | at most 28% | 7.8% | p01 |
+| fanout of lane-wide registers | at most 24 | 5,305 | p01 |
+| scan chains | 8, every chain shifts | 8 chains, 14,892 flops, all shift | p01 |
+| static IR drop | within 3% per rail | not measured yet | |
+| sign-off | SIGNOFF PASS | not run on a routed design | |
+
+Run c01 is the CI script on a clean clone of commit 49a74f0. Run p01 is recorded in `runs/`; it used an
+earlier netlist, so its timing figures predate the score-path rework.
+
+The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
+saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
+hold most of the cells, and none of them scales with `LANES`. Sixteen lanes would cut the score and value
+lanes by half but would break both throughput limits, so `LANES` stays at the planned 32.
 
 ## Use
 
-Tools: the `signoff` command (sign-off of the project), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
-read_slang, Verilator, Icarus Verilog, Python 3 with NumPy.
+Required tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with
+OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and
+Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and bench, the flow through global placement, the early sign-off on the placed database and the floorplan check |
+| `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
+| `make timing-placed` | placed timing at SS and the stage-balance report |
+| `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `scripts/reset_xprop.sh` | four-state reset simulation in Icarus |
+| `make signoff` | fails: the clock tree, routing and views are not written yet |
 
-## Layout of the repository
+## Repository
 
 | Folder | Content |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/`, `models/` | RTL, one module per file, and the behavioural models of the memory macros |
-| `model/`, `tests/` | bit-exact Python model, its tests and the generated bench vectors |
+| `rtl/`, `models/` | RTL, one module per file, and behavioural models of the memory macros |
+| `model/`, `tests/` | bit-exact Python model, its tests, generated bench vectors, check inputs |
 | `tb/` | self-checking testbench |
 | `constraints/`, `flow/` | SDC by mode, ORFS configuration and the flow's Tcl hooks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the layout picture |
 | `runs/` | run table and a record of each run that decided something |
