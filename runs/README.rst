@@ -37,3 +37,23 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 22,682 (188,294 cells)
      - p01_first_placement.rst
+   * - c01
+     - 49a74f0
+     - global placement (CI)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c01_c02_ci.rst
+   * - c02
+     - e8826e2
+     - global placement (CI)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25,200 at synthesis (149,974 cells)
+     - c01_c02_ci.rst

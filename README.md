@@ -30,7 +30,7 @@ What is open:
 - the cell count is about three times the planned 52,000 (see below);
 - the lane-wide registers are not yet cloned (5,305 loads on the worst against 24);
 - the M8 straps of the plan are replaced by an M8/M9 ring and narrow M5/M6 straps, pending the drop analysis;
-- CI takes about 40 minutes, against an aim of 20, because synthesis of this netlist alone takes 13.
+- CI takes 35 minutes, against an aim of 20, because synthesis of this netlist alone takes 13.
 
 ## Targets and results
 
@@ -38,23 +38,25 @@ Figures marked (est.) rest on the fakeram abstracts, which have typical timing o
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| cycles per 4-bit group | at most 148 | 148.00 | 49a74f0, c01 |
-| cycles per 2-bit group | at most 128 | 127.83 | 49a74f0, c01 |
-| bench line / branch coverage | 90% | 99.9% / 99.8% | 49a74f0, c01 |
-| mutants caught (all / control) | 85% / 70% | 93% / 90% | 49a74f0, c01 |
-| cells at synthesis | about 52,000 | 157,365 (12,927 buffers), 16,165 flops | 49a74f0, c01 |
-| utilization at floorplan | 56% | 55.92% (core 265.7 x 177.1 um) | 49a74f0, c01 |
+| cycles per 4-bit group | at most 148 | 148.00 | e8826e2, c02 |
+| cycles per 2-bit group | at most 128 | 127.83 | e8826e2, c02 |
+| bench line / branch coverage | 90% | 99.9% / 99.8% | e8826e2, c02 |
+| mutants caught (all / control) | 85% / 70% | 93% / 90% | e8826e2, c02 |
+| cells at synthesis | about 52,000 | 149,974 (11,951 buffers), 16,157 flops | e8826e2, c02 |
+| utilization at floorplan | 56% | 55.93% (core 262.2 x 175.0 um) | e8826e2, c02 |
 | score latency | 12 cycles | 12 (netlist stages) | p01 |
 | stage balance at SS | 0 to 136 ps each stage | -439 to +171 ps, no repair (est.) | p01 |
 | core clock at SS, placed | 909 ps, WNS within -45 ps | not met, see runs/ (est.) | p01 |
 | SLVT share | at most 28% | 7.8% | p01 |
 | fanout of lane-wide registers | at most 24 | 5,305 | p01 |
-| scan chains | 8, every chain shifts | 8 chains, 14,892 flops, all shift | p01 |
+| scan chains | 8, every chain shifts | 8 chains stitched (6 x 2,298, 2,292, 77 on clk_reg) | e8826e2, c02 |
+| scan shift simulation | every chain | 8 chains, 14,892 flops, all shift | p01 |
 | static IR drop | within 3% per rail | not measured yet | |
 | sign-off | SIGNOFF PASS | not run on a routed design | |
 
-Run c01 is the CI script on a clean clone of commit 49a74f0. Run p01 is recorded in `runs/`; it used an
-earlier netlist, so its timing figures predate the score-path rework.
+Run c02 is the CI script (`.ci/run`) on a clean clone of commit e8826e2 with an empty HOME; it passed in 35
+minutes. Run p01 is recorded in `runs/`; it used an earlier netlist, so its timing figures predate the
+score-path rework.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
 saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
