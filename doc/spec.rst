@@ -279,12 +279,51 @@ probability, the shift terms and the sequence flags of quantized tokens, whose p
 The per-token scale word, the shift ``h`` and the lane phase reach every lane and all 128 sums. Their
 registers are cloned after placement so that none drives more than 24 loads.
 
+The stages are allocated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - s0
+     - key read register, half selects, row exponent
+   * - s1
+     - recent BF16 element to magnitude and round bit, code extraction, slot weights
+   * - s2
+     - slice select and the 8 by 5 products
+   * - s3
+     - four-lane sums with the 0, 4 or 8 bit slice shift
+   * - s4
+     - 25-bit lane-cycle sum
+   * - s5
+     - 27-bit phase accumulate
+   * - s6
+     - normalize the score, exponent differences against the bias
+   * - s7
+     - order and align the operands with guard and sticky bits
+   * - s8
+     - two's-complement add
+   * - s9
+     - normalize and round to 24 bits
+   * - s10
+     - shift to 8 fraction bits and saturate to 18 bits
+   * - s11
+     - running maximum, ``d`` and ``a = 256 M - x``
+   * - s12
+     - exp2 table and shift into the probability register
+
+``D`` is the longest key-read span plus 14 cycles: 25 at 32 lanes and 37 at 16 lanes. ``LANES`` = 64 is not
+supported, since a recent token would need eight key words in six lane cycles from one read port, and
+elaboration stops on it.
+
 Sequence changes
 ~~~~~~~~~~~~~~~~
 
 At the end of a sequence the running sum, the maximum, ``G`` and ``XB`` are copied at the last probability,
 so the next sequence's first token can clear its sums instead of shifting them. The next sequence's first key
-read is held until the normalizer has read the sums that its first value updates overwrite.
+read is held until the normalizer has read the sums that its first value updates overwrite. Without output
+stall this costs 57 cycles a sequence at 32 lanes (69 at 16), plus any stall of the result stream.
 
 Floorplan
 ---------
