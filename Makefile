@@ -21,36 +21,86 @@ STAGE_LIBS = $(foreach flavour,LVT RVT SLVT,$(LIBRARY_DIR)/asap7sc7p5t_AO_$(flav
 	$(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32,$(LIBRARY_DIR)/$(macro).lib)
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan global-place place timing-placed placed-checks ci-flow ci signoff check-floorplan clean-flow
+# STAMPS
+# Each stage depends on a stamp that holds the hashes of its inputs, rewritten only when they change. A
+# checkout laid anew gives every file a new date, and the stages that build/ already holds stay put.
+STAMPS = $(FLOW_WORK)/stamps
+
+define stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL) flow/synth.tcl))
+$(eval $(call stamp,constraints,$(SDC)))
+$(eval $(call stamp,floorplan,flow/outline.tcl flow/floorplan.tcl flow/scan_flops.tcl flow/scan_swap.tcl))
+$(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_channels.tcl))
+$(eval $(call stamp,place,flow/scan_stitch.tcl))
+$(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl))
+$(eval $(call stamp,final,flow/final_rc.tcl))
+
+.PHONY: FORCE
+
+# STAGES
+.PHONY: synth floorplan global-place place cts global-route route final gds
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(RTL) flow/synth.tcl
+$(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(SDC)
-	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(STAMPS)/constraints
+	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/floorplan.tcl \
-		flow/scan_flops.tcl flow/scan_swap.tcl
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	$(ORFS) do-2_1_floorplan
 	FLOORPLAN_DB=$@ openroad -no_init -no_splash -exit flow/scan_swap.tcl
 
 $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_1_floorplan.odb
 	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pdn_channels.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+# Setup is repaired on the legal placement, ahead of the tree, and the repaired database feeds the tree.
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $@
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+.PHONY: timing-placed placed-checks ci-flow ci views signoff check-floorplan clean-flow
 
 # CHECKS
 check-floorplan:
@@ -82,10 +132,27 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
-# Routing, the clock tree and the hand-off views are not written yet.
+# HAND-OFF VIEWS
+# GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and the resolved constraints of both modes.
+VIEWS = build/handoff
+
+views: $(VIEWS)/attn_engine_FF.lib
+
+$(VIEWS)/attn_engine_FF.lib: $(FLOW_RESULTS)/6_final.gds flow/views.tcl
+	for step in slow shift fast; do \
+	  VIEW_STEP=$$step VIEW_RESULTS=$(FLOW_RESULTS) VIEW_DIR=$(VIEWS) \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl || exit 1; \
+	done
+
+# SIGN-OFF
+# The whole flow from a clean checkout to GDS and the views, the sign-off command, then the project's own
+# checks on the final layout. Every part runs even when an earlier one fails, and the target fails if any did.
 signoff:
-	@echo "make signoff: the flow stops at placement; clock tree, routing and views are not in place" >&2
-	@exit 1
+	status=0; \
+	$(MAKE) gds views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k checks-final || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
@@ -113,6 +180,21 @@ check-latency:
 check-reset:
 	scripts/reset_xprop.sh
 
-checks-placed: check-scan check-fanout check-slvt check-latency check-reset
+check-gates:
+	mkdir -p $(CHECK_OUT)
+	GATES_DB=$(CHECK_DB) GATES_REPORT=$(CHECK_OUT)/clock_gates.txt $(CHECK_TOOL) scripts/clock_gates.tcl
 
-.PHONY: check-scan check-fanout check-slvt check-latency check-reset checks-placed
+# Score stages at SS on the final layout, with the parasitics that the sign-off run extracted.
+check-stages:
+	mkdir -p $(CHECK_OUT)
+	STAGE_DB=$(CHECK_DB) STAGE_SDC=constraints/func.sdc STAGE_SPEF=$(STAGE_SPEF) \
+	STAGE_REPORT=$(CHECK_OUT)/stage_balance.txt STAGE_LIBS="$(STAGE_LIBS)" $(CHECK_TOOL) scripts/stage_balance.tcl
+
+checks-placed: check-scan check-fanout check-slvt check-latency check-reset check-gates
+
+checks-final:
+	$(MAKE) -k check-scan check-fanout check-slvt check-latency check-reset check-gates check-stages check-floorplan \
+		CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_OUT=build/checks-final \
+		STAGE_SPEF=build/signoff/attn_engine/parasitics/SS.spef
+
+.PHONY: check-scan check-fanout check-slvt check-latency check-reset check-gates check-stages checks-placed checks-final

@@ -3,7 +3,9 @@ export PLATFORM = asap7
 
 # SOURCES
 export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
-export SDC_FILE = constraints/func.sdc
+# The flow times both modes in one session with scan_en free. Sign-off reads func.sdc and shift.sdc.
+export SDC_FILE = constraints/flow.sdc
+export FLOW_SDC = constraints/flow.sdc
 
 export MEMORY_MACROS = fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach macro,$(MEMORY_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -24,6 +26,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_SCRIPT = flow/synth.tcl
+# The platform's area script maps for delay as well, and gave fewer cells than the speed script here.
+export ABC_AREA = 1
 
 # FLOORPLAN
 export UTILIZATION_TARGET = 0.56
@@ -49,6 +53,24 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS = 8
+
+# CLOCK TREE
+# The tree is built of LVT BUFx12 and routed from M5 up. Repair waits for the hook after the tree, where
+# the constraints are read again with the tree's mean arrival.
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

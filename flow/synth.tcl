@@ -2,9 +2,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# ELABORATE AND FLATTEN
+# ELABORATE, KEEP THE UNITS, THEN FLATTEN
+# Each module above the keep size is optimized on its own before the flatten, which keeps Yosys's passes
+# small.
 set kogge_stone "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS) {*}$kogge_stone
+synth -run :fine
+convert_liberty_areas
+keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) {*}$kogge_stone
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) {*}$kogge_stone
 chformal -remove
 delete {t:$print}
@@ -28,6 +33,8 @@ setundef -zero
 
 # LOGIC
 log_cmd abc {*}$abc_args
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
