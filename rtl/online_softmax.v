@@ -327,14 +327,10 @@ module online_softmax (
   wire        raise = token_first || ($signed(candidate) > $signed(score_s11_max));
   wire [9:0]  rise = candidate[9:0] - score_s11_max[9:0];
 
-  // a = 256 * M - x after the update, at least 1
-  wire [19:0] below_max = {score_s11_max[10], score_s11_max, 8'd0} - {{2{score_s10_fixed[17]}}, score_s10_fixed};
-  wire [19:0] distance = raise ? {11'd0, 9'd256 - {1'b0, score_s10_fixed[7:0]}} : below_max;
-
   reg                 score_s11_valid;
   reg                 score_s11_end;
   reg  [2:0]          score_s11_info;
-  reg  [19:0]         score_s11_distance;
+  reg  [17:0]         score_s11_fixed;
   reg  [9:0]          score_s11_rise;
   reg                 score_s11_saturated;
 
@@ -350,7 +346,7 @@ module online_softmax (
 
   always @(posedge clk_stage11) begin
     score_s11_info      <= score_s10_info;
-    score_s11_distance  <= distance;
+    score_s11_fixed     <= score_s10_fixed;
     score_s11_rise      <= (raise && !token_first) ? rise : 10'd0;
     score_s11_saturated <= score_s10_saturated;
     if (score_s10_valid && raise) begin
@@ -371,12 +367,16 @@ module online_softmax (
     .gated_clk   (clk_stage12)
   );
 
+  // a = 256 * M - x, at least 1. The maximum register already holds this token's update, and the next
+  // token reaches it no earlier than the edge that ends this stage.
+  wire [19:0] distance = {score_s11_max[10], score_s11_max, 8'd0} - {{2{score_s11_fixed[17]}}, score_s11_fixed};
+
   // p = TABLE[a mod 256] >> (a / 256)
-  wire [4:0]  whole = (score_s11_distance[19:8] > 12'd17) ? 5'd17 : score_s11_distance[12:8];
+  wire [4:0]  whole = (distance[19:8] > 12'd17) ? 5'd17 : distance[12:8];
   wire [16:0] table_value;
 
   exp2_table u_exp2_table (
-    .index (score_s11_distance[7:0]),
+    .index (distance[7:0]),
     .value (table_value)
   );
 

@@ -97,6 +97,27 @@ module score_lanes #(
     end
   end
 
+  // SLOT WEIGHTS
+
+  // The weights are selected into the key read register, since the block and slot are known with the
+  // read. At 32 lanes both halves draw from one pair of blocks: half 0 takes the even block and half 1 the
+  // odd one, except in the recent steps where both halves take the same block.
+  wire [128*HALVES-1:0] lane_weights;
+
+  generate
+    if (HALVES == 1) begin : g_weights_one
+      assign lane_weights = weight_bank[{key_lane_slot, half_block[0], 7'd0} +: 128];
+    end else begin : g_weights_pair
+      wire [1:0]   pair = key_lane_recent ? key_lane_word[1:0] : key_lane_index[1:0];
+      wire [255:0] pair_weights = weight_bank[{key_lane_slot, pair, 8'd0} +: 256];
+      wire         low_odd = key_lane_recent && key_lane_step[1];
+      wire         high_even = key_lane_recent && key_lane_step == 2'd0;
+
+      assign lane_weights[127:0]   = low_odd ? pair_weights[255:128] : pair_weights[127:0];
+      assign lane_weights[255:128] = high_even ? pair_weights[127:0] : pair_weights[255:128];
+    end
+  endgenerate
+
   // STAGE 0: KEY READ REGISTER
 
   wire stage0_enable = key_lane_valid | key_lane_end | ~rst_n;
@@ -116,6 +137,7 @@ module score_lanes #(
   reg                  score_s0_width;
   reg                  score_s0_hold;
   reg  [255:0]         score_s0_key;
+  reg  [LANES*8-1:0]   score_s0_weight;
   reg  [3*HALVES-1:0]  score_s0_block;
   reg  [2*HALVES-1:0]  score_s0_source;
   reg  [2*HALVES-1:0]  score_s0_slice;
@@ -138,6 +160,7 @@ module score_lanes #(
     score_s0_width  <= key_lane_width;
     score_s0_hold   <= key_lane_valid && key_lane_recent && key_lane_step == 2'd0;
     score_s0_key    <= key_lane_slot ? key_rd_data1 : key_rd_data0;
+    score_s0_weight <= lane_weights;
     for (s0_half = 0; s0_half < HALVES; s0_half = s0_half + 1) begin
       score_s0_block[3*s0_half +: 3]  <= half_block[s0_half];
       score_s0_source[2*s0_half +: 2] <= half_source[s0_half];
@@ -151,31 +174,34 @@ module score_lanes #(
     end
   end
 
-  // STAGE 1: OPERANDS AND WEIGHTS
+  // STAGE 1: OPERANDS AND SIGNED WEIGHTS
 
   // Recent mantissas go to the lanes as sign and magnitude: the magnitude is sliced, and the sign negates the
   // weight. The rounding increment joins the lowest slice, which then runs from 0 to 16. The sum over the
-  // slices is the same integer as with two's complement slices of the rounded mantissa.
+  // slices is the same integer as with two's complement slices of the rounded mantissa. The increment is
+  // kept as a lane's carry and added in the multiply, so this stage ends at the round bit.
+  //
+  // A gap of 12 or more leaves neither magnitude nor round bit, so the shift takes the low four bits of the
+  // gap at once, and only a gap of 16 or more is cleared, from the upper bits alone.
   reg [10:0] magnitude [0:15];
   reg [15:0] increment;
   integer    m;
   reg  [7:0] significand;
   reg  [7:0] exponent_gap;
-  reg  [3:0] gap;
   reg [22:0] shifted;
 
   always @* begin
     for (m = 0; m < 16; m = m + 1) begin
       significand  = (score_s0_key[16*m+7 +: 8] == 8'd0) ? 8'd0 : {1'b1, score_s0_key[16*m +: 7]};
       exponent_gap = score_s0_info[7:0] - score_s0_key[16*m+7 +: 8];
-      gap          = (exponent_gap > 8'd12) ? 4'd12 : exponent_gap[3:0];
-      shifted      = {significand, 15'd0} >> gap;
+      shifted      = (exponent_gap[7:4] != 4'd0) ? 23'd0 : {significand, 15'd0} >> exponent_gap[3:0];
       magnitude[m] = shifted[22:12];
       increment[m] = shifted[11] & ((|shifted[10:0]) | shifted[12]);
     end
   end
 
   reg  [LANES*5-1:0] operand;
+  reg  [LANES-1:0]   carry;
   reg  [LANES-1:0]   negative;
   reg  [LANES*8-1:0] weight;
   reg  [HALVES*2-1:0] slice_shift;
@@ -186,9 +212,7 @@ module score_lanes #(
   integer            channel;
 
   reg  [LANES*5-1:0] score_s1_operand;
-  reg  [191:0]       score_s1_magnitude;
-  reg  [HALVES-1:0]  score_s1_sliced;
-  reg  [HALVES*2-1:0] score_s1_slice;
+  reg  [LANES-1:0]   score_s1_carry;
   reg  [LANES*8-1:0] score_s1_weight;
   reg  [HALVES*2-1:0] score_s1_shift;
   reg  [95:0]        score_s1_hold;
@@ -198,19 +222,24 @@ module score_lanes #(
   reg                score_s1_last;
   reg  [INFO_BITS-1:0] score_s1_info;
 
-  // block of 16 channels for each half: weights of the slot's bank and codes of the read word
-  wire [1023:0] slot_bank = score_s0_info[8] ? weight_bank[2047:1024] : weight_bank[1023:0];
-  reg  [127:0]  block_weights [0:HALVES-1];
+  // codes of the block of 16 channels that each half takes from the read word
+  // Only quantized lane cycles use the codes, and there the lowest block bit of half h is h itself, so
+  // at 32 lanes each half chooses among the blocks of its own parity.
   reg  [63:0]   block_codes [0:HALVES-1];
+  reg  [2:0]    code_block;
   integer       block_half;
 
   always @* begin
     for (block_half = 0; block_half < HALVES; block_half = block_half + 1) begin
-      block_weights[block_half] = slot_bank[{score_s0_block[3*block_half +: 3], 7'd0} +: 128];
-      if (score_s0_width) begin
-        block_codes[block_half] = {32'd0, score_s0_key[{score_s0_block[3*block_half +: 3], 5'd0} +: 32]};
+      if (HALVES == 1) begin
+        code_block = score_s0_block[2:0];
       end else begin
-        block_codes[block_half] = score_s0_key[{score_s0_block[3*block_half +: 2], 6'd0} +: 64];
+        code_block = {score_s0_block[3*block_half+1 +: 2], block_half[0]};
+      end
+      if (score_s0_width) begin
+        block_codes[block_half] = {32'd0, score_s0_key[{code_block, 5'd0} +: 32]};
+      end else begin
+        block_codes[block_half] = score_s0_key[{code_block[1:0], 6'd0} +: 64];
       end
     end
   end
@@ -224,10 +253,18 @@ module score_lanes #(
       end else begin
         code = block_codes[lane_half][4*channel +: 4];
       end
+      carry[lane] = 1'b0;
       case (score_s0_source[2*lane_half +: 2])
         SOURCE_SLICE: begin
-          negative[lane]       = score_s0_key[16*channel + 15];
-          operand[5*lane +: 5] = 5'd0;
+          negative[lane] = score_s0_key[16*channel + 15];
+          case (score_s0_slice[2*lane_half +: 2])
+            2'd2:    operand[5*lane +: 5] = {2'b00, magnitude[channel][10:8]};
+            2'd1:    operand[5*lane +: 5] = {1'b0, magnitude[channel][7:4]};
+            default: begin
+              operand[5*lane +: 5] = {1'b0, magnitude[channel][3:0]};
+              carry[lane]          = increment[channel];
+            end
+          endcase
         end
         SOURCE_HOLD: begin
           negative[lane]       = score_s1_hold[6*channel + 5];
@@ -238,7 +275,7 @@ module score_lanes #(
           operand[5*lane +: 5] = {1'b0, code};
         end
       endcase
-      lane_weight         = block_weights[lane_half][8*channel +: 8];
+      lane_weight         = score_s0_weight[8*lane +: 8];
       weight[8*lane +: 8] = negative[lane] ? -lane_weight : lane_weight;
     end
     for (lane_half = 0; lane_half < HALVES; lane_half = lane_half + 1) begin
@@ -266,17 +303,9 @@ module score_lanes #(
     end
   end
 
-  integer s1_index;
-
   always @(posedge clk_stage1) begin
-    for (s1_index = 0; s1_index < 16; s1_index = s1_index + 1) begin
-      score_s1_magnitude[12*s1_index +: 12] <= {increment[s1_index], magnitude[s1_index]};
-    end
-    for (s1_index = 0; s1_index < HALVES; s1_index = s1_index + 1) begin
-      score_s1_sliced[s1_index] <= (score_s0_source[2*s1_index +: 2] == SOURCE_SLICE);
-    end
-    score_s1_slice   <= score_s0_slice;
     score_s1_operand <= operand;
+    score_s1_carry   <= carry;
     score_s1_weight  <= weight;
     score_s1_shift   <= slice_shift;
     score_s1_first   <= score_s0_first;
@@ -314,25 +343,18 @@ module score_lanes #(
   reg                 score_s2_last;
   reg  [INFO_BITS-1:0] score_s2_info;
 
-  // slices of the recent magnitudes are taken here, in front of the multiply
+  // weight times operand, plus the weight once more for a carried rounding increment
   reg  [LANES*12-1:0] product;
-  reg  [4:0]          lane_operand;
-  reg  [11:0]         lane_magnitude;
+  reg  [7:0]          multiplicand;
+  reg  [11:0]         carried;
   integer             product_lane;
 
   always @* begin
     for (product_lane = 0; product_lane < LANES; product_lane = product_lane + 1) begin
-      lane_magnitude = score_s1_magnitude[12*(product_lane % 16) +: 12];
-      if (!score_s1_sliced[product_lane / 16]) begin
-        lane_operand = score_s1_operand[5*product_lane +: 5];
-      end else begin
-        case (score_s1_slice[2*(product_lane / 16) +: 2])
-          2'd2:    lane_operand = {2'b00, lane_magnitude[10:8]};
-          2'd1:    lane_operand = {1'b0, lane_magnitude[7:4]};
-          default: lane_operand = {1'b0, lane_magnitude[3:0]} + {4'd0, lane_magnitude[11]};
-        endcase
-      end
-      product[12*product_lane +: 12] = $signed(score_s1_weight[8*product_lane +: 8]) * $signed({1'b0, lane_operand});
+      multiplicand = score_s1_weight[8*product_lane +: 8];
+      carried      = score_s1_carry[product_lane] ? {{4{multiplicand[7]}}, multiplicand} : 12'd0;
+      product[12*product_lane +: 12] = $signed(multiplicand) * $signed({1'b0, score_s1_operand[5*product_lane +: 5]})
+                                     + $signed(carried);
     end
   end
 
@@ -354,7 +376,7 @@ module score_lanes #(
     score_s2_info    <= score_s1_info;
   end
 
-  // STAGE 3: FOUR-LANE SUMS WITH THE SLICE SHIFT
+  // STAGE 3: FOUR-LANE SUMS
 
   wire clk_stage3;
 
@@ -365,24 +387,23 @@ module score_lanes #(
     .gated_clk   (clk_stage3)
   );
 
-  reg  [HALVES*4*22-1:0] score_s3_sum;
+  reg  [HALVES*4*14-1:0] score_s3_sum;
+  reg  [HALVES*2-1:0]    score_s3_shift;
   reg                    score_s3_valid;
   reg                    score_s3_end;
   reg                    score_s3_first;
   reg                    score_s3_last;
   reg  [INFO_BITS-1:0]   score_s3_info;
 
-  reg  [HALVES*4*22-1:0] quarter_sum;
-  reg  [13:0]            quarter_total;
+  reg  [HALVES*4*14-1:0] quarter_sum;
   integer                quarter;
 
   always @* begin
     for (quarter = 0; quarter < HALVES * 4; quarter = quarter + 1) begin
-      quarter_total = {{2{score_s2_product[48*quarter + 11]}}, score_s2_product[48*quarter +: 12]}
-                    + {{2{score_s2_product[48*quarter + 23]}}, score_s2_product[48*quarter + 12 +: 12]}
-                    + {{2{score_s2_product[48*quarter + 35]}}, score_s2_product[48*quarter + 24 +: 12]}
-                    + {{2{score_s2_product[48*quarter + 47]}}, score_s2_product[48*quarter + 36 +: 12]};
-      quarter_sum[22*quarter +: 22] = {{8{quarter_total[13]}}, quarter_total} << {score_s2_shift[2*(quarter / 4) +: 2], 2'b00};
+      quarter_sum[14*quarter +: 14] = {{2{score_s2_product[48*quarter + 11]}}, score_s2_product[48*quarter +: 12]}
+                                    + {{2{score_s2_product[48*quarter + 23]}}, score_s2_product[48*quarter + 12 +: 12]}
+                                    + {{2{score_s2_product[48*quarter + 35]}}, score_s2_product[48*quarter + 24 +: 12]}
+                                    + {{2{score_s2_product[48*quarter + 47]}}, score_s2_product[48*quarter + 36 +: 12]};
     end
   end
 
@@ -398,12 +419,13 @@ module score_lanes #(
 
   always @(posedge clk_stage3) begin
     score_s3_sum   <= quarter_sum;
+    score_s3_shift <= score_s2_shift;
     score_s3_first <= score_s2_first;
     score_s3_last  <= score_s2_last;
     score_s3_info  <= score_s2_info;
   end
 
-  // STAGE 4: LANE-CYCLE SUM
+  // STAGE 4: LANE-CYCLE SUM WITH THE SLICE SHIFT
 
   wire clk_stage4;
 
@@ -421,13 +443,22 @@ module score_lanes #(
   reg                  score_s4_last;
   reg  [INFO_BITS-1:0] score_s4_info;
 
+  // The four quarters of a half share its slice shift, so the shift is applied once to the half's sum.
+  reg  [15:0]          half_sum;
+  reg  [23:0]          half_shifted;
   reg  [24:0]          combined;
+  integer              tree_half;
   integer              tree_quarter;
 
   always @* begin
     combined = 25'd0;
-    for (tree_quarter = 0; tree_quarter < HALVES * 4; tree_quarter = tree_quarter + 1) begin
-      combined = combined + {{3{score_s3_sum[22*tree_quarter + 21]}}, score_s3_sum[22*tree_quarter +: 22]};
+    for (tree_half = 0; tree_half < HALVES; tree_half = tree_half + 1) begin
+      half_sum = 16'd0;
+      for (tree_quarter = 4 * tree_half; tree_quarter < 4 * tree_half + 4; tree_quarter = tree_quarter + 1) begin
+        half_sum = half_sum + {{2{score_s3_sum[14*tree_quarter + 13]}}, score_s3_sum[14*tree_quarter +: 14]};
+      end
+      half_shifted = {{8{half_sum[15]}}, half_sum} << {score_s3_shift[2*tree_half +: 2], 2'b00};
+      combined     = combined + {half_shifted[23], half_shifted};
     end
   end
 

@@ -285,7 +285,6 @@ module weight_folder (
   end
 
   // mantissa pass
-  reg [31:0] m1_query_exp;
   reg [31:0] m2_query_exp;
   reg [31:0] m2_sign_fraction;
   reg [63:0] m2_scale;
@@ -294,10 +293,9 @@ module weight_folder (
   wire [1023:0] job_bank = job_slot ? weight_bank[2047:1024] : weight_bank[1023:0];
 
   always @(posedge pipe_clk) begin
-    m1_query_exp     <= job_bank[32 * read_count[4:0] +: 32];
     m1_index         <= read_count[4:0];
     m1_last          <= (read_count == 6'd31);
-    m2_query_exp     <= m1_query_exp;
+    m2_query_exp     <= job_bank[32 * m1_index +: 32];
     m2_sign_fraction <= query_rdata;
     m2_scale         <= scale_rdata;
     m2_zero          <= zero_rdata;
@@ -483,6 +481,25 @@ module weight_folder (
   wire  [4:0] bank_index = m4_valid ? m4_index : e2_index;
   wire [31:0] bank_data  = m4_valid ? weight_word : e2_query_exp;
 
+  // Each write is registered once before it reaches the 64 entries, which are spread over the lanes. A
+  // write waiting here at an abort still lands in the aborted job's slot, which no lane reads.
+  reg        write_valid;
+  reg  [5:0] write_entry;
+  reg [31:0] write_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= bank_we;
+    end
+  end
+
+  always @(posedge pipe_clk) begin
+    write_entry <= {job_slot, bank_index};
+    write_data  <= bank_data;
+  end
+
   genvar g;
   generate
     for (g = 0; g < 64; g = g + 1) begin : gen_bank
@@ -491,13 +508,13 @@ module weight_folder (
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      ((bank_we & ({job_slot, bank_index} == g)) | ~rst_n),
+        .enable      ((write_valid & (write_entry == g)) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        entry <= bank_data;
+        entry <= write_data;
       end
 
       assign weight_bank[32 * g +: 32] = entry;
