@@ -182,6 +182,7 @@ module attn_engine #(
   wire [5:0]    softmax_guard_count;
   wire          softmax_error;
   wire          softmax_void;
+  wire          sum_read_active;
   wire [3:0]    sum_read_beat;
   wire [271:0]  sum_read_data;
   wire          value_done;
@@ -517,6 +518,7 @@ module attn_engine #(
     .value_lane_first (value_lane_first),
     .value_rd_data0   (value_rd_data0),
     .value_rd_data1   (value_rd_data1),
+    .sum_read_active  (sum_read_active),
     .sum_read_beat    (sum_read_beat),
     .sum_read_data    (sum_read_data),
     .value_done       (value_done),
@@ -537,6 +539,7 @@ module attn_engine #(
     .value_done          (value_done),
     .value_exp_base      (value_exp_base),
     .value_zero_sum      (value_zero_sum),
+    .sum_read_active     (sum_read_active),
     .sum_read_beat       (sum_read_beat),
     .sum_read_data       (sum_read_data),
     .norm_sums_free      (norm_sums_free),

@@ -18,6 +18,7 @@ module normalizer (
   input  wire          value_done,
   input  wire [9:0]    value_exp_base,
   input  wire [33:0]   value_zero_sum,
+  output wire          sum_read_active,
   output wire [3:0]    sum_read_beat,
   input  wire [271:0]  sum_read_data,
 
@@ -64,6 +65,7 @@ module normalizer (
   // R = floor(2^37 / Ln) two quotient bits a cycle, after two cycles that take the leading one and the table
   reg         pending;
   reg  [3:0]  step;
+  reg  [3:0]  lse_step;  // one-hot, steps 1 to 4
   reg         reciprocal_ready;
   reg         value_ready;
   reg         issuing;
@@ -74,7 +76,9 @@ module normalizer (
       pending          <= 1'b0;
       step             <= 4'd0;
       reciprocal_ready <= 1'b0;
+      lse_step         <= 4'd0;
     end else begin
+      lse_step <= {lse_step[2:0], pending && !softmax_done && step == 4'd0};
       if (softmax_done) begin
         pending          <= 1'b1;
         step             <= 4'd0;
@@ -104,6 +108,33 @@ module normalizer (
     end
   endfunction
 
+  // leading zeros of a word as a tree of (any one, count) pairs, six levels deep
+  function automatic [5:0] leading_zeros;
+    input [63:0] value;
+    reg   [63:0]  any;
+    reg   [383:0] count;
+    reg   [63:0]  any_next;
+    reg   [383:0] count_next;
+    integer level;
+    integer group;
+    begin
+      any   = value;
+      count = 384'd0;
+      for (level = 1; level <= 6; level = level + 1) begin
+        any_next   = 64'd0;
+        count_next = 384'd0;
+        for (group = 0; group < (64 >> level); group = group + 1) begin
+          any_next[group] = any[2*group + 1] | any[2*group];
+          count_next[6*group +: 6] = any[2*group + 1] ? count[6*(2*group + 1) +: 6]
+                                                       : (count[12*group +: 6] | (6'd1 << (level - 1)));
+        end
+        any   = any_next;
+        count = count_next;
+      end
+      leading_zeros = count[5:0];
+    end
+  endfunction
+
   wire clk_reciprocal;
 
   clock_gate u_gate_reciprocal (
@@ -118,7 +149,7 @@ module normalizer (
   reg  [19:0] remainder;
   reg  [19:0] reciprocal;
   reg  [27:0] lse_fixed;
-  reg  [31:0] lse;
+  reg  [4:0]  lse_lead;
 
   wire [15:0] log_value;
 
@@ -152,27 +183,47 @@ module normalizer (
     end
   end
 
-  // log-sum-exp to FP32, |V| below 2^27
-  wire        lse_sign = lse_fixed[27];
-  wire [26:0] lse_negated = -lse_fixed[26:0];
-  wire [26:0] lse_magnitude = lse_sign ? lse_negated : lse_fixed[26:0];
-  reg  [4:0]  lse_lead;
-  integer     bit_index;
+  // The log-sum-exp V = (M + G - 16 + lL) * 2^16 + LOG_TABLE[j] has |V| below 2^27. It is built over five
+  // steps: the table value, the sum, its magnitude, the normalized magnitude, and the FP32 fields read at
+  // the last beat. The table value has a register and a clock gate of its own, so the table output meets
+  // no select.
+  wire [11:0] lse_integer = {running_max[10], running_max} + {6'd0, guard_count} + {7'd0, sum_lead} - 12'd16;
+  wire [26:0] lse_magnitude = (lse_fixed[26:0] ^ {27{lse_fixed[27]}}) + {26'd0, lse_fixed[27]};
+  wire [5:0]  lse_zeros = leading_zeros({lse_fixed[26:0], 37'd0});
 
-  always @* begin
-    lse_lead = 5'd0;
-    for (bit_index = 0; bit_index < 27; bit_index = bit_index + 1) begin
-      if (lse_magnitude[bit_index]) begin
-        lse_lead = bit_index[4:0];
-      end
-    end
+  wire clk_table;
+  wire clk_lse;
+
+  clock_gate u_gate_table (
+    .clk         (clk),
+    .enable      (lse_step[0] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table)
+  );
+
+  clock_gate u_gate_lse (
+    .clk         (clk),
+    .enable      ((|lse_step[3:1]) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lse)
+  );
+
+  reg  [15:0] lse_table;
+
+  always @(posedge clk_table) begin
+    lse_table <= log_value;
   end
 
-  // The hidden bit and a rounding carry both add into the exponent field.
-  wire [26:0] lse_normal = lse_magnitude << (5'd26 - lse_lead);
-  wire        lse_round = lse_normal[2] && ((|lse_normal[1:0]) || lse_normal[3]);
-  wire [24:0] lse_rounded = {1'b0, lse_normal[26:3]} + {24'd0, lse_round};
-  wire [30:0] lse_body = {{3'd0, lse_lead} + 8'd110, 23'd0} + {6'd0, lse_rounded};
+  always @(posedge clk_lse) begin
+    if (lse_step[1]) begin
+      lse_fixed <= {lse_integer, lse_table};
+    end else if (lse_step[2]) begin
+      lse_fixed[26:0] <= lse_magnitude;
+    end else begin
+      lse_lead        <= 5'd26 - lse_zeros[4:0];
+      lse_fixed[26:0] <= lse_fixed[26:0] << lse_zeros;
+    end
+  end
 
   always @(posedge clk_reciprocal) begin
     case (step)
@@ -183,20 +234,49 @@ module normalizer (
       4'd1: begin
         remainder  <= 20'h20000;
         sum_triple <= {2'b00, sum_normal} + {1'b0, sum_normal, 1'b0};
-        lse_fixed <= {running_max[10], running_max, 16'd0}
-                   + {22'd0, guard_count} * 28'd65536
-                   - 28'd1048576
-                   + {23'd0, sum_lead} * 28'd65536
-                   + {12'd0, log_value};
       end
       default: begin
         remainder  <= digit_rest;
         reciprocal <= {reciprocal[17:0], digit};
       end
     endcase
-    if (step == 4'd2) begin
-      lse <= (lse_magnitude == 27'd0) ? 32'd0 : {lse_sign, lse_body};
+  end
+
+  // The hidden bit and a rounding carry both add into the exponent field.
+  wire        lse_round = lse_fixed[2] && ((|lse_fixed[1:0]) || lse_fixed[3]);
+  wire [24:0] lse_rounded = {1'b0, lse_fixed[26:3]} + {24'd0, lse_round};
+  wire [30:0] lse_body = {{3'd0, lse_lead} + 8'd110, 23'd0} + {6'd0, lse_rounded};
+  wire [31:0] lse = sequence_void ? 32'hFF800000 : (lse_fixed[26] ? {lse_fixed[27], lse_body} : 32'd0);
+
+  // PER-SEQUENCE CONSTANTS OF THE OUTPUTS
+
+  // 3R for the radix-4 products and the exponent terms that all outputs share
+  wire clk_start;
+
+  clock_gate u_gate_start (
+    .clk         (clk),
+    .enable      (start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_start)
+  );
+
+  reg  [21:0] reciprocal_thrice;
+  reg  [5:0]  reciprocal_zeros;
+  reg  [11:0] exponent_offset;
+  reg  [63:0] reciprocal_reversed;
+  integer     reverse_index;
+
+  always @* begin
+    reciprocal_reversed = 64'd0;
+    for (reverse_index = 0; reverse_index < 20; reverse_index = reverse_index + 1) begin
+      reciprocal_reversed[63 - reverse_index] = reciprocal[reverse_index];
     end
+  end
+
+  always @(posedge clk_start) begin
+    reciprocal_thrice <= {2'd0, reciprocal} + {1'b0, reciprocal, 1'b0};
+    reciprocal_zeros  <= leading_zeros(reciprocal_reversed);
+    exponent_offset   <= {{2{value_exp_base[9]}}, value_exp_base} - {7'd0, sum_lead} + 12'd141;
   end
 
   // VALUE STATE
@@ -210,11 +290,9 @@ module normalizer (
     .gated_clk   (clk_value)
   );
 
-  reg  [9:0]  exp_base;
   reg  [33:0] zero_sum;
 
   always @(posedge clk_value) begin
-    exp_base <= value_exp_base;
     zero_sum <= value_zero_sum;
   end
 
@@ -252,19 +330,21 @@ module normalizer (
     end
   end
 
-  assign sum_read_beat = beat[3:0];
+  // The value lanes register the beat of the next cycle, so its sums arrive in the beat's own cycle.
+  assign sum_read_active = start | issuing;
+  assign sum_read_beat   = start ? 4'd0 : (issue ? beat[3:0] + 4'd1 : beat[3:0]);
 
   // stage valids and beat kinds
-  reg  [6:0] stage_valid;
-  reg  [6:0] stage_last;
+  reg  [5:0] stage_valid;
+  reg  [5:0] stage_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 7'd0;
-      stage_last  <= 7'd0;
+      stage_valid <= 6'd0;
+      stage_last  <= 6'd0;
     end else if (advance) begin
-      stage_valid <= {stage_valid[5:0], issue};
-      stage_last  <= {stage_last[5:0], issue && beat == 5'd16};
+      stage_valid <= {stage_valid[4:0], issue};
+      stage_last  <= {stage_last[4:0], issue && beat == 5'd16};
     end
   end
 
@@ -297,90 +377,91 @@ module normalizer (
   // stage 3: sign and magnitude
   reg  [34:0]  pipe_magnitude [0:7];
   reg  [7:0]   pipe_sign;
-  integer      r2m;
-
-  always @(posedge clk_pipe) begin
-    for (r2m = 0; r2m < 8; r2m = r2m + 1) begin
-      pipe_sign[r2m]      <= pipe_total[r2m][34];
-      pipe_magnitude[r2m] <= (pipe_total[r2m] ^ {35{pipe_total[r2m][34]}}) + {34'd0, pipe_total[r2m][34]};
-    end
-  end
-
-  // stage 4: leading one and the magnitude taken to 16 bits, truncated
-  reg  [5:0]   lead [0:7];
-  reg  [34:0]  normal [0:7];
-  reg  [15:0]  normal_top [0:7];
-  reg  [18:0]  normal_unused [0:7];
-  integer      o3;
-  integer      bit3;
-
-  always @* begin
-    for (o3 = 0; o3 < 8; o3 = o3 + 1) begin
-      lead[o3] = 6'd0;
-      for (bit3 = 0; bit3 < 35; bit3 = bit3 + 1) begin
-        if (pipe_magnitude[o3][bit3]) begin
-          lead[o3] = bit3[5:0];
-        end
-      end
-      normal[o3] = pipe_magnitude[o3] << (6'd34 - lead[o3]);
-      {normal_top[o3], normal_unused[o3]} = normal[o3];
-    end
-  end
-
-  reg  [15:0]  pipe_normal [0:7];
-  reg  [5:0]   pipe_lead [0:7];
-  reg  [7:0]   pipe_zero;
-  reg  [7:0]   pipe_sign3;
   integer      r3;
 
   always @(posedge clk_pipe) begin
     for (r3 = 0; r3 < 8; r3 = r3 + 1) begin
-      pipe_normal[r3] <= normal_top[r3];
-      pipe_lead[r3]   <= lead[r3];
-      pipe_zero[r3]   <= (pipe_magnitude[r3] == 35'd0);
+      pipe_sign[r3]      <= pipe_total[r3][34];
+      pipe_magnitude[r3] <= (pipe_total[r3] ^ {35{pipe_total[r3][34]}}) + {34'd0, pipe_total[r3][34]};
     end
-    pipe_sign3 <= pipe_sign;
   end
 
-  // stage 5: Nn times the two halves of R, with R = 2^19 only for a running sum that is a power of two
-  reg  [25:0]  pipe_low [0:7];
-  reg  [24:0]  pipe_high [0:7];
-  reg  [5:0]   pipe_lead4 [0:7];
-  reg  [7:0]   pipe_zero4;
-  reg  [7:0]   pipe_sign4;
-  integer      r4;
-
-  // partial products summed as one multi-operand addition, which maps to a carry-save tree
-  reg  [25:0]  low [0:7];
-  reg  [24:0]  high [0:7];
+  // stage 4: leading one and the magnitude taken to 16 bits, truncated
+  reg  [5:0]   zeros [0:7];
+  reg  [34:0]  normal [0:7];
   integer      o4;
-  integer      row;
 
   always @* begin
     for (o4 = 0; o4 < 8; o4 = o4 + 1) begin
-      low[o4]  = 26'd0;
-      high[o4] = reciprocal[19] ? {pipe_normal[o4], 9'd0} : 25'd0;
-      for (row = 0; row < 10; row = row + 1) begin
-        low[o4] = low[o4] + ((reciprocal[row] ? {10'd0, pipe_normal[o4]} : 26'd0) << row);
-      end
-      for (row = 0; row < 9; row = row + 1) begin
-        high[o4] = high[o4] + ((reciprocal[10 + row] ? {9'd0, pipe_normal[o4]} : 25'd0) << row);
-      end
+      zeros[o4]  = leading_zeros({pipe_magnitude[o4], 29'd0});
+      normal[o4] = pipe_magnitude[o4] << zeros[o4];
     end
   end
+
+  // the leading one of Nn is not kept
+  reg  [14:0]  pipe_normal [0:7];
+  reg  [5:0]   pipe_lead [0:7];
+  reg  [7:0]   pipe_zero;
+  reg  [7:0]   pipe_sign4;
+  integer      r4;
 
   always @(posedge clk_pipe) begin
     for (r4 = 0; r4 < 8; r4 = r4 + 1) begin
-      pipe_low[r4]   <= low[r4];
-      pipe_high[r4]  <= high[r4];
-      pipe_lead4[r4] <= pipe_lead[r4];
+      pipe_normal[r4] <= normal[r4][33:19];
+      pipe_lead[r4]   <= 6'd34 - zeros[r4];
+      pipe_zero[r4]   <= (pipe_magnitude[r4] == 35'd0);
     end
-    pipe_zero4 <= pipe_zero;
-    pipe_sign4 <= pipe_sign3;
+    pipe_sign4 <= pipe_sign;
   end
 
-  // stage 6: Q = Nn * R
-  reg  [34:0]  pipe_product [0:7];
+  // stage 5: Q = Nn * R from eight radix-4 rows of 0, R, 2R or 3R, reduced by four carry-save levels
+  reg  [15:0]  multiplier;
+  reg  [34:0]  rows [0:7];
+  reg  [34:0]  level [0:9];
+  reg  [34:0]  product [0:7];
+  reg  [63:0]  normal_reversed;
+  reg  [5:0]   normal_zeros;
+  reg  [7:0]   low_nonzero;
+  integer      o5;
+  integer      row;
+  integer      column;
+
+  always @* begin
+    for (o5 = 0; o5 < 8; o5 = o5 + 1) begin
+      multiplier = {1'b1, pipe_normal[o5]};
+      // Q has as many trailing zeros as Nn and R together, which gives the sticky bit of its low 25 bits
+      normal_reversed = 64'd0;
+      for (column = 0; column < 16; column = column + 1) begin
+        normal_reversed[63 - column] = multiplier[column];
+      end
+      normal_zeros     = leading_zeros(normal_reversed);
+      low_nonzero[o5]  = ({1'b0, normal_zeros} + {1'b0, reciprocal_zeros}) < 7'd25;
+      for (row = 0; row < 8; row = row + 1) begin
+        case (multiplier[2*row +: 2])
+          2'd0:    rows[row] = 35'd0;
+          2'd1:    rows[row] = {15'd0, reciprocal} << (2*row);
+          2'd2:    rows[row] = {14'd0, reciprocal, 1'b0} << (2*row);
+          default: rows[row] = {13'd0, reciprocal_thrice} << (2*row);
+        endcase
+      end
+      level[0] = rows[0] ^ rows[1] ^ rows[2];
+      level[1] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+      level[2] = rows[3] ^ rows[4] ^ rows[5];
+      level[3] = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+      level[4] = level[0] ^ level[1] ^ level[2];
+      level[5] = ((level[0] & level[1]) | (level[0] & level[2]) | (level[1] & level[2])) << 1;
+      level[6] = level[3] ^ rows[6] ^ rows[7];
+      level[7] = ((level[3] & rows[6]) | (level[3] & rows[7]) | (rows[6] & rows[7])) << 1;
+      level[8] = level[4] ^ level[5] ^ level[6];
+      level[9] = ((level[4] & level[5]) | (level[4] & level[6]) | (level[5] & level[6])) << 1;
+      product[o5] = (level[8] ^ level[9] ^ level[7])
+                   + (((level[8] & level[9]) | (level[8] & level[7]) | (level[9] & level[7])) << 1);
+    end
+  end
+
+  // only the nine significand bits, the round bit and a sticky bit of Q go on
+  reg  [9:0]   pipe_product [0:7];
+  reg  [7:0]   pipe_sticky;
   reg  [5:0]   pipe_lead5 [0:7];
   reg  [7:0]   pipe_zero5;
   reg  [7:0]   pipe_sign5;
@@ -388,41 +469,47 @@ module normalizer (
 
   always @(posedge clk_pipe) begin
     for (r5 = 0; r5 < 8; r5 = r5 + 1) begin
-      pipe_product[r5] <= {9'd0, pipe_low[r5]} + {pipe_high[r5], 10'd0};
-      pipe_lead5[r5]   <= pipe_lead4[r5];
+      pipe_product[r5] <= product[r5][34:25];
+      pipe_sticky[r5]  <= low_nonzero[r5];
+      pipe_lead5[r5]   <= pipe_lead[r5];
     end
-    pipe_zero5 <= pipe_zero4;
+    pipe_zero5 <= pipe_zero;
     pipe_sign5 <= pipe_sign4;
   end
 
-  // stage 7: BF16 rounding and exponent
+  // stage 6: BF16 rounding and exponent
+  reg  [7:0]   significand [0:7];
+  reg          round_bit [0:7];
+  reg          sticky [0:7];
   reg  [8:0]   rounded [0:7];
   reg  [11:0]  exponent [0:7];
   reg  [14:0]  body [0:7];
   reg  [127:0] beat_data;
-  integer      o5;
+  integer      o6;
 
   always @* begin
-    for (o5 = 0; o5 < 8; o5 = o5 + 1) begin
-      if (pipe_product[o5][34]) begin
-        rounded[o5] = {1'b0, pipe_product[o5][34:27]}
-                    + {8'd0, pipe_product[o5][26] && ((|pipe_product[o5][25:0]) || pipe_product[o5][27])};
+    for (o6 = 0; o6 < 8; o6 = o6 + 1) begin
+      if (pipe_product[o6][9]) begin
+        significand[o6] = pipe_product[o6][9:2];
+        round_bit[o6]   = pipe_product[o6][1];
+        sticky[o6]      = pipe_product[o6][0] || pipe_sticky[o6];
       end else begin
-        rounded[o5] = {1'b0, pipe_product[o5][33:26]}
-                    + {8'd0, pipe_product[o5][25] && ((|pipe_product[o5][24:0]) || pipe_product[o5][26])};
+        significand[o6] = pipe_product[o6][8:1];
+        round_bit[o6]   = pipe_product[o6][0];
+        sticky[o6]      = pipe_sticky[o6];
       end
+      rounded[o6] = {1'b0, significand[o6]} + {8'd0, round_bit[o6] && (sticky[o6] || significand[o6][0])};
       // biased exponent less one; the hidden bit of the significand adds the one back
-      exponent[o5] = {11'd0, pipe_product[o5][34]} + {6'd0, pipe_lead5[o5]} - {7'd0, sum_lead}
-                   + {{2{exp_base[9]}}, exp_base} + 12'd141;
-      body[o5]     = {exponent[o5][7:0], 7'd0} + {6'd0, rounded[o5]};
-      if (pipe_zero5[o5] || sequence_void) begin
-        beat_data[16*o5 +: 16] = 16'd0;
-      end else if ($signed(exponent[o5]) + $signed({11'd0, rounded[o5][8]}) >= 12'sd254) begin
-        beat_data[16*o5 +: 16] = {pipe_sign5[o5], 15'h7F80};
-      end else if ($signed(exponent[o5]) + $signed({11'd0, rounded[o5][8]}) <= -12'sd1) begin
-        beat_data[16*o5 +: 16] = {pipe_sign5[o5], 15'd0};
+      exponent[o6] = {11'd0, pipe_product[o6][9]} + {6'd0, pipe_lead5[o6]} + exponent_offset;
+      body[o6]     = {exponent[o6][7:0], 7'd0} + {6'd0, rounded[o6]};
+      if (pipe_zero5[o6] || sequence_void) begin
+        beat_data[16*o6 +: 16] = 16'd0;
+      end else if ($signed(exponent[o6]) + $signed({11'd0, rounded[o6][8]}) >= 12'sd254) begin
+        beat_data[16*o6 +: 16] = {pipe_sign5[o6], 15'h7F80};
+      end else if ($signed(exponent[o6]) + $signed({11'd0, rounded[o6][8]}) <= -12'sd1) begin
+        beat_data[16*o6 +: 16] = {pipe_sign5[o6], 15'd0};
       end else begin
-        beat_data[16*o5 +: 16] = {pipe_sign5[o5], body[o5]};
+        beat_data[16*o6 +: 16] = {pipe_sign5[o6], body[o6]};
       end
     end
   end
@@ -433,9 +520,9 @@ module normalizer (
     pipe_beat <= beat_data;
   end
 
-  wire         push = advance && stage_valid[6];
-  wire         push_last = stage_last[6];
-  wire [127:0] push_data = push_last ? {96'd0, sequence_void ? 32'hFF800000 : lse} : pipe_beat;
+  wire         push = advance && stage_valid[5];
+  wire         push_last = stage_last[5];
+  wire [127:0] push_data = push_last ? {96'd0, lse} : pipe_beat;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -482,23 +569,32 @@ module normalizer (
     end
   end
 
+  // Each output register has its own clock gate, so m_axis_out_tready reaches only the gate enables.
   wire clk_out;
+  wire clk_skid;
 
   clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (push | skid_valid | ~rst_n),
+    .enable      ((out_free && (skid_valid || push)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_out)
   );
 
+  clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      ((push && !out_free) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_skid)
+  );
+
   always @(posedge clk_out) begin
-    if (out_free) begin
-      out_data <= skid_valid ? skid_data : push_data;
-    end else if (push) begin
-      skid_data <= push_data;
-      skid_last <= push_last;
-      skid_user <= sequence_flag;
-    end
+    out_data <= skid_valid ? skid_data : push_data;
+  end
+
+  always @(posedge clk_skid) begin
+    skid_data <= push_data;
+    skid_last <= push_last;
+    skid_user <= sequence_flag;
   end
 
   assign m_axis_out_tvalid = out_valid & rst_n;

@@ -36,15 +36,18 @@ module value_lanes #(
   input  wire [255:0]  value_rd_data0,
   input  wire [255:0]  value_rd_data1,
 
-  // sums to the normalizer
+  // sums to the normalizer, eight a beat
+  input  wire          sum_read_active,
   input  wire [3:0]    sum_read_beat,
-  output reg  [271:0]  sum_read_data,
+  output wire [271:0]  sum_read_data,
   output reg           value_done,
   output reg  [9:0]    value_exp_base,
   output reg  [33:0]   value_zero_sum
 );
 
   localparam integer GROUPS = 128 / LANES;
+  localparam integer PARTS = LANES / 8;
+  localparam integer PART_BITS = (LANES == 32) ? 2 : 1;
 
   generate
     if (LANES != 16 && LANES != 32) begin : g_lanes_check
@@ -56,7 +59,7 @@ module value_lanes #(
 
   reg  [33:0] queue_entry [0:3];
   reg  [2:0]  queue_write;
-  reg  [2:0]  queue_read;
+  reg  [3:0]  queue_read;  // one-hot
   wire        queue_pop;
 
   wire clk_queue;
@@ -77,18 +80,26 @@ module value_lanes #(
   always @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= 3'd0;
-      queue_read  <= 3'd0;
+      queue_read  <= 4'b0001;
     end else begin
       if (prob_valid) begin
         queue_write <= queue_write + 3'd1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= {queue_read[2:0], queue_read[3]};
       end
     end
   end
 
-  wire [33:0] head = queue_entry[queue_read[1:0]];
+  reg  [33:0] head;
+  integer     head_index;
+
+  always @* begin
+    head = 34'd0;
+    for (head_index = 0; head_index < 4; head_index = head_index + 1) begin
+      head = head | ({34{queue_read[head_index]}} & queue_entry[head_index]);
+    end
+  end
   wire [15:0] head_prob = head[15:0];
   wire [9:0]  head_rise = head[25:16];
   wire        head_guard = head[26];
@@ -142,6 +153,35 @@ module value_lanes #(
   // row exponent of a recent token, held for its conversions
   reg  [7:0] row_exp;
 
+  // The scale word is captured cycles ahead of the token's first lane cycle, so the token exponent is
+  // formed in that cycle and the token stage starts from a register.
+  wire        scale_sign = token_scale[15];
+  wire [7:0]  scale_exp = token_scale[14:7];
+  wire [7:0]  scale_significand = (scale_exp == 8'd0) ? 8'd0 : {1'b1, token_scale[6:0]};
+  wire        zero_sign = token_zero[15];
+  wire [7:0]  zero_exp = token_zero[14:7];
+  wire [7:0]  zero_significand = (zero_exp == 8'd0) ? 8'd0 : {1'b1, token_zero[6:0]};
+
+  // token exponents less 12, empty tokens at -172
+  wire [9:0]  scale_term_exp = {2'b00, scale_exp} - 10'd150;
+  wire [9:0]  zero_term_exp = {2'b00, zero_exp} - 10'd154;
+  wire [9:0]  row_term_exp = {2'b00, token_scale[7:0]} - 10'd154;
+  reg  [9:0]  term_exp;
+
+  always @* begin
+    if (value_lane_recent) begin
+      term_exp = (token_scale[7:0] == 8'd0) ? -10'd172 : row_term_exp;
+    end else if (scale_exp != 8'd0 && zero_exp != 8'd0) begin
+      term_exp = ($signed(scale_term_exp) > $signed(zero_term_exp)) ? scale_term_exp : zero_term_exp;
+    end else if (scale_exp != 8'd0) begin
+      term_exp = scale_term_exp;
+    end else if (zero_exp != 8'd0) begin
+      term_exp = zero_term_exp;
+    end else begin
+      term_exp = -10'd172;
+    end
+  end
+
   wire clk_lane2;
 
   clock_gate u_gate_lane2 (
@@ -159,6 +199,7 @@ module value_lanes #(
   reg  [2:0] lane2_word;
   reg  [1:0] lane2_step;
   reg        lane2_first;
+  reg  [9:0] lane2_exp;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -178,7 +219,8 @@ module value_lanes #(
     lane2_step   <= value_lane_step;
     lane2_first  <= value_lane_first;
     if (value_lane_valid && value_lane_first) begin
-      row_exp <= token_scale[7:0];
+      row_exp   <= token_scale[7:0];
+      lane2_exp <= term_exp;
     end
   end
 
@@ -191,7 +233,7 @@ module value_lanes #(
   reg  [7:0]   exponent_gap;
   reg  [3:0]   gap;
   reg  [22:0]  shifted;
-  reg  [10:0]  magnitude;
+  reg          round_up;
   integer      code_lane;
   reg  [2:0]   block;
   reg  [63:0]  block_codes;
@@ -203,8 +245,10 @@ module value_lanes #(
       exponent_gap = row_exp - value_word[16*m+7 +: 8];
       gap          = (exponent_gap > 8'd12) ? 4'd12 : exponent_gap[3:0];
       shifted      = {significand, 15'd0} >> gap;
-      magnitude    = shifted[22:12] + {10'd0, shifted[11] & ((|shifted[10:0]) | shifted[12])};
-      converted[12*m +: 12] = value_word[16*m+15] ? -{1'b0, magnitude} : {1'b0, magnitude};
+      round_up     = shifted[11] & ((|shifted[10:0]) | shifted[12]);
+      // -(x + r) = ~x + (1 - r), so the rounding and the sign share one increment
+      converted[12*m +: 12] = ({1'b0, shifted[22:12]} ^ {12{value_word[16*m+15]}})
+                            + {11'd0, round_up ^ value_word[16*m+15]};
     end
     codes = 192'd0;
     for (code_lane = 0; code_lane < LANES; code_lane = code_lane + 1) begin
@@ -251,6 +295,7 @@ module value_lanes #(
   reg        lane3_end;
   reg        lane3_recent;
   reg  [2:0] lane3_group;
+  reg  [GROUPS-1:0] lane3_select;
   reg  [1:0] lane3_step;
   reg        lane3_first;
 
@@ -264,9 +309,14 @@ module value_lanes #(
     end
   end
 
+  integer    lane3_index;
+
   always @(posedge clk_lane3) begin
     lane3_recent <= lane2_recent;
     lane3_group  <= lane2_recent ? lane2_word : lane2_index;
+    for (lane3_index = 0; lane3_index < GROUPS; lane3_index = lane3_index + 1) begin
+      lane3_select[lane3_index] <= (lane2_recent ? lane2_word : lane2_index) == lane3_index[2:0];
+    end
     lane3_step   <= lane2_step;
     lane3_first  <= lane2_first;
   end
@@ -301,77 +351,27 @@ module value_lanes #(
     end
   end
 
-  wire clk_lane4;
-
-  clock_gate u_gate_lane4 (
-    .clk         (clk),
-    .enable      (lane3_valid | lane3_end | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (clk_lane4)
-  );
-
-  reg        lane4_valid;
-  reg        lane4_end;
-  reg        lane4_recent;
-  reg  [2:0] lane4_group;
-  reg  [1:0] lane4_step;
-  reg        lane4_first;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      lane4_valid <= 1'b0;
-      lane4_end   <= 1'b0;
-    end else begin
-      lane4_valid <= lane3_valid;
-      lane4_end   <= lane3_end;
-    end
-  end
-
-  always @(posedge clk_lane4) begin
-    lane4_recent <= lane3_recent;
-    lane4_group  <= lane3_group;
-    lane4_step   <= lane3_step;
-    lane4_first  <= lane3_first;
-  end
-
-  // TOKEN STAGE 1: EXPONENTS AND SHIFT
+  // TOKEN STAGE 1: EXPONENTS, SHIFTS AND PRODUCTS
 
   // the token stage starts with the first lane cycle of a token, or with the end of a sequence
   wire token_start = (lane2_valid && lane2_first) || lane2_end;
   assign queue_pop = token_start;
 
-  wire        scale_sign = token_scale[15];
-  wire [7:0]  scale_exp = token_scale[14:7];
-  wire [7:0]  scale_significand = (scale_exp == 8'd0) ? 8'd0 : {1'b1, token_scale[6:0]};
-  wire        zero_sign = token_zero[15];
-  wire [7:0]  zero_exp = token_zero[14:7];
-  wire [7:0]  zero_significand = (zero_exp == 8'd0) ? 8'd0 : {1'b1, token_zero[6:0]};
-
-  // token exponents less 12, empty tokens at -172
-  wire [9:0]  scale_term_exp = {2'b00, scale_exp} - 10'd150;
-  wire [9:0]  zero_term_exp = {2'b00, zero_exp} - 10'd154;
-  wire [9:0]  row_term_exp = {2'b00, token_scale[7:0]} - 10'd154;
-  reg  [9:0]  term_exp;
-
-  always @* begin
-    if (lane2_recent) begin
-      term_exp = (token_scale[7:0] == 8'd0) ? -10'd172 : row_term_exp;
-    end else if (scale_exp != 8'd0 && zero_exp != 8'd0) begin
-      term_exp = ($signed(scale_term_exp) > $signed(zero_term_exp)) ? scale_term_exp : zero_term_exp;
-    end else if (scale_exp != 8'd0) begin
-      term_exp = scale_term_exp;
-    end else if (zero_exp != 8'd0) begin
-      term_exp = zero_term_exp;
-    end else begin
-      term_exp = -10'd172;
-    end
-  end
-
-  wire        exp_rises = head_first || ($signed(term_exp) > $signed(value_exp_base));
-  wire [9:0]  exp_rise = (exp_rises && !head_first) ? term_exp - value_exp_base : 10'd0;
-  wire [9:0]  exp_base_next = exp_rises ? term_exp : value_exp_base;
+  wire [10:0] exp_difference = {lane2_exp[9], lane2_exp} - {value_exp_base[9], value_exp_base};
+  wire        exp_rises = head_first || (!exp_difference[10] && exp_difference != 11'd0);
+  wire [9:0]  exp_rise = (exp_rises && !head_first) ? exp_difference[9:0] : 10'd0;
+  wire [9:0]  exp_base_next = exp_rises ? lane2_exp : value_exp_base;
   wire [10:0] shift_total = {1'b0, head_rise} + {10'd0, head_guard} + {1'b0, exp_rise};
-  wire [9:0]  shared_exp = exp_base_next + {4'd0, head_guard_count};
+
+  // u = floor(p * m * 2^-s) with s = X + 150 - ev for a quantized token and, as p * 2 for a recent row,
+  // s = X + 154 - E. The zero term is (p * mzv * 16) >> (X + 154 - ezv), since it can lie four places up.
+  wire [10:0] shared_exp = {exp_base_next[9], exp_base_next} + {5'd0, head_guard_count};
+  wire [10:0] scale_offset = lane2_recent ? 11'd154 - {3'd0, row_exp} : 11'd150 - {3'd0, scale_exp};
+  wire [10:0] zero_offset = 11'd154 - {3'd0, zero_exp};
+  wire [10:0] scale_shift = shared_exp + scale_offset;
+  wire [10:0] zero_shift = shared_exp + zero_offset;
+  wire [7:0]  scale_multiplicand = lane2_recent ? {6'd0, row_exp != 8'd0, 1'b0} : scale_significand;
+  wire [7:0]  zero_multiplicand = lane2_recent ? 8'd0 : zero_significand;
 
   wire clk_token;
 
@@ -383,17 +383,14 @@ module value_lanes #(
   );
 
   reg         token_valid;
-  reg         token_recent;
   reg         token_first;
-  reg  [15:0] token_prob;
-  reg  [9:0]  token_shared_exp;
   reg  [5:0]  token_shift;
-  reg         token_scale_sign;
-  reg  [7:0]  token_scale_exp;
-  reg  [7:0]  token_scale_significand;
-  reg         token_zero_sign;
-  reg  [7:0]  token_zero_exp;
-  reg  [7:0]  token_zero_significand;
+  reg  [23:0] token_product;
+  reg  [4:0]  token_scale_shift;
+  reg         token_negative;
+  reg  [23:0] token_zero_product;
+  reg  [4:0]  token_zero_shift;
+  reg         token_zero_negative;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -403,41 +400,22 @@ module value_lanes #(
     end
   end
 
+  // shifts saturate at 31, which clears either product
   always @(posedge clk_token) begin
     if (!lane2_end) begin
       value_exp_base <= exp_base_next;
     end
-    token_recent            <= lane2_recent;
-    token_first             <= head_first;
-    token_prob              <= head_prob;
-    token_shared_exp        <= shared_exp;
-    token_shift             <= (shift_total > 11'd63) ? 6'd63 : shift_total[5:0];
-    token_scale_sign        <= scale_sign;
-    token_scale_exp         <= lane2_recent ? token_scale[7:0] : scale_exp;
-    token_scale_significand <= lane2_recent ? 8'd0 : scale_significand;
-    token_zero_sign         <= zero_sign;
-    token_zero_exp          <= zero_exp;
-    token_zero_significand  <= lane2_recent ? 8'd0 : zero_significand;
+    token_first         <= head_first;
+    token_shift         <= (shift_total > 11'd63) ? 6'd63 : shift_total[5:0];
+    token_product       <= head_prob * scale_multiplicand;
+    token_scale_shift   <= scale_shift[10] ? 5'd0 : ((scale_shift > 11'd31) ? 5'd31 : scale_shift[4:0]);
+    token_negative      <= !lane2_recent && scale_sign;
+    token_zero_product  <= head_prob * zero_multiplicand;
+    token_zero_shift    <= zero_shift[10] ? 5'd0 : ((zero_shift > 11'd31) ? 5'd31 : zero_shift[4:0]);
+    token_zero_negative <= zero_sign;
   end
 
-  // TOKEN STAGE 2: VALUE-SCALE MULTIPLY
-
-  // u = floor(p * mv * 2^(ev - 150 - X)), and for recent rows floor(p * 2^(E - 153 - X))
-  wire [23:0] scale_product = token_prob * token_scale_significand;
-  wire [10:0] scale_shift = {token_shared_exp[9], token_shared_exp} + 11'd150 - {3'd0, token_scale_exp};
-  wire [23:0] scale_term = ($signed(scale_shift) > 11'sd23) ? 24'd0 :
-                           ($signed(scale_shift) < 11'sd0) ? scale_product : scale_product >> scale_shift[4:0];
-  wire [10:0] row_shift = {token_shared_exp[9], token_shared_exp} + 11'd153 - {3'd0, token_scale_exp};
-  wire [23:0] row_term = (token_scale_exp == 8'd0 || $signed(row_shift) > 11'sd16) ? 24'd0 :
-                         ($signed(row_shift) < 11'sd0) ? {7'd0, token_prob, 1'b0} : {8'd0, token_prob >> row_shift[4:0]};
-
-  // z = floor(p * mzv * 2^(ezv - 150 - X)), which can lie up to four places above the product
-  wire [23:0] zero_product = token_prob * token_zero_significand;
-  wire [10:0] zero_shift = {token_shared_exp[9], token_shared_exp} + 11'd150 - {3'd0, token_zero_exp};
-  wire [29:0] zero_left = {6'd0, zero_product} << (-zero_shift[2:0]);
-  wire [29:0] zero_magnitude = ($signed(zero_shift) > 11'sd23) ? 30'd0 :
-                               ($signed(zero_shift) < 11'sd0) ? zero_left : {6'd0, zero_product >> zero_shift[4:0]};
-  wire [29:0] zero_term = token_zero_sign ? -zero_magnitude : zero_magnitude;
+  // TOKEN STAGE 2: SCALE AND ZERO TERMS
 
   wire clk_broadcast;
 
@@ -448,65 +426,139 @@ module value_lanes #(
     .gated_clk   (clk_broadcast)
   );
 
-  // The shift, the clear and z are used with a token's first sum reads, the scale one cycle later.
+  // The shift, the drop and z are used with a token's first sum reads, the scale one cycle later.
   reg  [23:0] broadcast_scale;
   reg         broadcast_negative;
-  reg  [29:0] broadcast_zero;
+  reg  [27:0] broadcast_zero;
+  reg         broadcast_zero_negative;
   reg  [5:0]  broadcast_shift;
   reg         broadcast_drop;
-  reg         broadcast_clear;
 
   always @(posedge clk_broadcast) begin
-    broadcast_scale    <= token_recent ? row_term : scale_term;
-    broadcast_negative <= !token_recent && token_scale_sign;
-    broadcast_zero     <= token_recent ? 30'd0 : zero_term;
-    broadcast_shift    <= token_shift;
-    broadcast_drop     <= (token_shift > 6'd33);
-    broadcast_clear    <= token_first;
+    broadcast_scale         <= token_product >> token_scale_shift;
+    broadcast_negative      <= token_negative;
+    broadcast_zero          <= {token_zero_product, 4'd0} >> token_zero_shift;
+    broadcast_zero_negative <= token_zero_negative;
+    broadcast_shift         <= token_shift;
+    broadcast_drop          <= token_first || token_shift > 6'd33;
+  end
+
+  // The normalizer reads eight sums a beat through the lanes' own group select, which is free then, since
+  // the next sequence's first value update waits until the normalizer has read every sum.
+  wire [2:0] read_group = (LANES == 32) ? {1'b0, sum_read_beat[3:2]} : sum_read_beat[3:1];
+  wire [2:0] group_next = sum_read_active ? read_group : lane3_group;
+
+  // the shift is taken on a token's first slice unless the sums are dropped or cleared
+  wire       drop_next = token_valid ? (token_first || token_shift > 6'd33) : broadcast_drop;
+  wire       touch_next = !lane3_recent || lane3_step == 2'd0;
+
+  wire clk_lane4;
+
+  clock_gate u_gate_lane4 (
+    .clk         (clk),
+    .enable      (lane3_valid | lane3_end | sum_read_active | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lane4)
+  );
+
+  reg                 lane4_valid;
+  reg                 lane4_end;
+  reg                 lane4_recent;
+  reg  [2:0]          lane4_group;
+  reg  [1:0]          lane4_step;
+  reg                 lane4_first;
+  reg                 lane4_shift;
+  reg                 lane4_forward;
+  reg                 lane4_hold;
+  reg  [2:0]          scale_slice;  // one-hot, slice weight 1, 16 or 256
+  reg  [GROUPS-1:0]   lane4_select;
+  reg  [PARTS-1:0]    read_select;
+  integer             select_index;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lane4_valid <= 1'b0;
+      lane4_end   <= 1'b0;
+    end else begin
+      lane4_valid <= lane3_valid;
+      lane4_end   <= lane3_end;
+    end
+  end
+
+  // A lane shifts the sum on its first slice of a token, and takes the sum being written when the cycle
+  // before updated the same group. The group and read selects are kept one-hot, so that their clones
+  // drive the select gates directly.
+  always @(posedge clk_lane4) begin
+    lane4_recent  <= lane3_recent;
+    lane4_group   <= group_next;
+    lane4_step    <= lane3_step;
+    lane4_first   <= lane3_first;
+    lane4_shift   <= touch_next && !drop_next;
+    lane4_forward <= !touch_next && lane4_valid && lane4_group == lane3_group;
+    lane4_hold    <= !touch_next && !(lane4_valid && lane4_group == lane3_group);
+    scale_slice   <= {lane3_recent && lane3_step == 2'd0, lane3_recent && lane3_step == 2'd1,
+                      !lane3_recent || lane3_step[1]};
+    for (select_index = 0; select_index < GROUPS; select_index = select_index + 1) begin
+      lane4_select[select_index] <= sum_read_active ? (read_group == select_index[2:0]) : lane3_select[select_index];
+    end
+    for (select_index = 0; select_index < PARTS; select_index = select_index + 1) begin
+      read_select[select_index] <= sum_read_beat[PART_BITS-1:0] == select_index[PART_BITS-1:0];
+    end
   end
 
   // LANE CYCLE 4: OPERANDS AND SHIFTED SUMS
 
   // Each lane shifts the sum it touches first in a token, so the shift reaches every sum once. The slices
   // of a recent pair touch one sum in three successive cycles, so the sum being written is forwarded.
-  wire [128*34-1:0] sum_flat;
+  wire [128*34-1:0]   sum_flat;
+  reg  [33:0]         sum_old [0:LANES-1];
+  reg  [33:0]         sum_shifted;
   reg  [LANES*34-1:0] base;
-  reg  [LANES*5-1:0]  operand;
-  reg  [33:0]         sum_old;
+  reg  [4:0]          operand;
+  reg  [LANES*3-1:0]  low_select;
+  reg  [LANES*5-1:0]  high_select;
+  integer             select_row;
   reg  [11:0]         operand_mantissa;
   reg  [33:0]         sum_next [0:LANES-1];
   integer             base_lane;
   integer             base_group;
-  reg                 lane5_valid;
-  reg  [2:0]          lane5_group;
-  wire                lane4_touch = !lane4_recent || lane4_step == 2'd0;
-  wire                forward = lane5_valid && lane5_group == lane4_group;
 
   always @* begin
     for (base_lane = 0; base_lane < LANES; base_lane = base_lane + 1) begin
-      sum_old = 34'd0;
+      sum_old[base_lane] = 34'd0;
       for (base_group = 0; base_group < GROUPS; base_group = base_group + 1) begin
-        if (lane4_group == base_group[2:0]) begin
-          sum_old = sum_flat[34*(LANES*base_group + base_lane) +: 34];
-        end
+        sum_old[base_lane] = sum_old[base_lane] | ({34{lane4_select[base_group]}} & sum_flat[34*(LANES*base_group + base_lane) +: 34]);
       end
-      if (!lane4_touch) begin
-        base[34*base_lane +: 34] = forward ? sum_next[base_lane] : sum_old;
-      end else if (broadcast_clear || broadcast_drop) begin
-        base[34*base_lane +: 34] = 34'd0;
+      // shifts of 34 and more are drops, so 32 and 33 leave only sign bits above the top one or two
+      if (broadcast_shift[5]) begin
+        sum_shifted = broadcast_shift[0] ? {{33{sum_old[base_lane][33]}}, sum_old[base_lane][33]}
+                                         : {{32{sum_old[base_lane][33]}}, sum_old[base_lane][33:32]};
       end else begin
-        base[34*base_lane +: 34] = $signed(sum_old) >>> broadcast_shift;
+        sum_shifted = $signed(sum_old[base_lane]) >>> broadcast_shift[4:0];
       end
+      base[34*base_lane +: 34] = ({34{lane4_shift}} & sum_shifted)
+                               | ({34{lane4_forward}} & sum_next[base_lane])
+                               | ({34{lane4_hold}} & sum_old[base_lane]);
       operand_mantissa = lane_mantissa[12*base_lane +: 12];
       if (lane4_recent) begin
         case (lane4_step)
-          2'd0:    operand[5*base_lane +: 5] = {operand_mantissa[11], operand_mantissa[11:8]};
-          2'd1:    operand[5*base_lane +: 5] = {1'b0, operand_mantissa[7:4]};
-          default: operand[5*base_lane +: 5] = {1'b0, operand_mantissa[3:0]};
+          2'd0:    operand = {operand_mantissa[11], operand_mantissa[11:8]};
+          2'd1:    operand = {1'b0, operand_mantissa[7:4]};
+          default: operand = {1'b0, operand_mantissa[3:0]};
         endcase
       end else begin
-        operand[5*base_lane +: 5] = broadcast_negative ? -{1'b0, operand_mantissa[3:0]} : {1'b0, operand_mantissa[3:0]};
+        operand = {1'b0, operand_mantissa[3:0]};
       end
+      // one-hot row selects, operand = 4 * operand[4:2] (signed) + operand[1:0]
+      for (select_row = 1; select_row < 4; select_row = select_row + 1) begin
+        low_select[3*base_lane + select_row - 1] = operand[1:0] == select_row[1:0];
+      end
+      // a signed slice has a high part of -2 to 1 and a code or an unsigned slice 0 to 3
+      for (select_row = 1; select_row < 4; select_row = select_row + 1) begin
+        high_select[5*base_lane + select_row - 1] = operand[4:2] == select_row[2:0];
+      end
+      high_select[5*base_lane + 3] = operand[4:2] == 3'd6;
+      high_select[5*base_lane + 4] = operand[4:2] == 3'd7;
     end
   end
 
@@ -520,11 +572,13 @@ module value_lanes #(
   );
 
   reg  [LANES*34-1:0] lane5_base;
-  reg  [LANES*5-1:0]  lane5_operand;
+  reg  [LANES*3-1:0]  lane5_low_select;
+  reg  [LANES*5-1:0]  lane5_high_select;
+  reg  [2:0]          lane5_group;
   reg  [33:0]         lane5_once;
   reg  [33:0]         lane5_thrice;
   reg  [31:0]         lane5_minus_once;
-  reg  [31:0]         lane5_minus_thrice;
+  reg                 lane5_valid;
   reg                 lane5_end;
 
   always @(posedge clk) begin
@@ -539,27 +593,32 @@ module value_lanes #(
     end
   end
 
-  // The lanes multiply by selecting multiples of the scale, which carries the slice weight of a recent
-  // lane cycle. Four multiples are broadcast instead of the scale, so each bit drives two selects a lane.
-  wire [33:0] scale_once = (lane4_recent && lane4_step == 2'd0) ? {2'd0, broadcast_scale, 8'd0}
-                         : (lane4_recent && lane4_step == 2'd1) ? {6'd0, broadcast_scale, 4'd0}
-                                                                : {10'd0, broadcast_scale};
-  wire [33:0] scale_thrice = scale_once + {scale_once[32:0], 1'b0};
+  // The lanes multiply by selecting multiples of the signed scale, which carries the slice weight of a
+  // recent lane cycle. Four multiples are broadcast instead of the scale, so each bit drives two selects a
+  // lane. The sign of a quantized scale swaps the positive and negative multiples.
+  wire [33:0] scale_once = ({34{scale_slice[2]}} & {2'd0, broadcast_scale, 8'd0})
+                         | ({34{scale_slice[1]}} & {6'd0, broadcast_scale, 4'd0})
+                         | ({34{scale_slice[0]}} & {10'd0, broadcast_scale});
+  wire [33:0] scale_twice = {scale_once[32:0], 1'b0};
+  wire [33:0] scale_thrice = scale_once + scale_twice;
+  wire [33:0] scale_minus_once = ~scale_once + 34'd1;
+  wire [33:0] scale_minus_thrice = ~scale_once + ~scale_twice + 34'd2;
 
   always @(posedge clk_base) begin
     lane5_base         <= base;
-    lane5_operand      <= operand;
+    lane5_low_select   <= low_select;
+    lane5_high_select  <= high_select;
     lane5_group        <= lane4_group;
-    lane5_once         <= scale_once;
-    lane5_thrice       <= scale_thrice;
-    lane5_minus_once   <= -scale_once[31:0];
-    lane5_minus_thrice <= -scale_thrice[31:0];
+    lane5_once         <= broadcast_negative ? scale_minus_once : scale_once;
+    lane5_thrice       <= broadcast_negative ? scale_minus_thrice : scale_thrice;
+    lane5_minus_once   <= broadcast_negative ? scale_once[31:0] : scale_minus_once[31:0];
   end
 
   // zero sum, once per token
   wire        zero_update = lane4_valid && lane4_first;
   wire [33:0] zero_shifted = $signed(value_zero_sum) >>> broadcast_shift;
-  wire [33:0] zero_base = (broadcast_clear || broadcast_drop) ? 34'd0 : zero_shifted;
+  wire [33:0] zero_base = broadcast_drop ? 34'd0 : zero_shifted;
+  wire [33:0] zero_term = broadcast_zero_negative ? -{6'd0, broadcast_zero} : {6'd0, broadcast_zero};
 
   wire clk_zero;
 
@@ -572,39 +631,33 @@ module value_lanes #(
 
   always @(posedge clk_zero) begin
     if (zero_update) begin
-      value_zero_sum <= zero_base + {{4{broadcast_zero[29]}}, broadcast_zero};
+      value_zero_sum <= zero_base + zero_term;
     end
   end
 
   // LANE CYCLE 5: SUM UPDATE
 
-  // operand = 4 * operand[4:2] (signed) + operand[1:0]
+  // the high row carries four times the weight of the low row
   reg  [33:0] low_row;
   reg  [31:0] high_row;
   reg  [33:0] row_sum;
   reg  [32:0] row_carry;
-  reg  [4:0]  lane_operand;
+  reg  [2:0]  low_lane;
+  reg  [4:0]  high_lane;
   integer     sum_lane;
 
   always @* begin
     for (sum_lane = 0; sum_lane < LANES; sum_lane = sum_lane + 1) begin
-      lane_operand = lane5_operand[5*sum_lane +: 5];
-      case (lane_operand[1:0])
-        2'd0:    low_row = 34'd0;
-        2'd1:    low_row = lane5_once;
-        2'd2:    low_row = {lane5_once[32:0], 1'b0};
-        default: low_row = lane5_thrice;
-      endcase
-      case (lane_operand[4:2])
-        3'd0:    high_row = 32'd0;
-        3'd1:    high_row = lane5_once[31:0];
-        3'd2:    high_row = {lane5_once[30:0], 1'b0};
-        3'd3:    high_row = lane5_thrice[31:0];
-        3'd4:    high_row = {lane5_minus_once[29:0], 2'b00};
-        3'd5:    high_row = lane5_minus_thrice[31:0];
-        3'd6:    high_row = {lane5_minus_once[30:0], 1'b0};
-        default: high_row = lane5_minus_once[31:0];
-      endcase
+      low_lane  = lane5_low_select[3*sum_lane +: 3];
+      high_lane = lane5_high_select[5*sum_lane +: 5];
+      low_row   = ({34{low_lane[0]}} & lane5_once)
+                | ({34{low_lane[1]}} & {lane5_once[32:0], 1'b0})
+                | ({34{low_lane[2]}} & lane5_thrice);
+      high_row  = ({32{high_lane[0]}} & lane5_once[31:0])
+                | ({32{high_lane[1]}} & {lane5_once[30:0], 1'b0})
+                | ({32{high_lane[2]}} & lane5_thrice[31:0])
+                | ({32{high_lane[3]}} & {lane5_minus_once[30:0], 1'b0})
+                | ({32{high_lane[4]}} & lane5_minus_once[31:0]);
       // one carry-save step, then a single carry-propagate add
       row_sum   = lane5_base[34*sum_lane +: 34] ^ low_row ^ {high_row, 2'b00};
       row_carry = (lane5_base[34*sum_lane +: 33] & low_row[32:0]) | (lane5_base[34*sum_lane +: 33] & {high_row[30:0], 2'b00})
@@ -643,16 +696,18 @@ module value_lanes #(
 
   // SUM READ
 
-  integer read_beat;
+  reg  [271:0] sum_read_value;
+  integer      read_lane;
 
   always @* begin
-    sum_read_data = 272'd0;
-    for (read_beat = 0; read_beat < 16; read_beat = read_beat + 1) begin
-      if (sum_read_beat == read_beat[3:0]) begin
-        sum_read_data = sum_flat[272*read_beat +: 272];
-      end
+    sum_read_value = 272'd0;
+    for (read_lane = 0; read_lane < LANES; read_lane = read_lane + 1) begin
+      sum_read_value[34*(read_lane % 8) +: 34] = sum_read_value[34*(read_lane % 8) +: 34]
+                                               | ({34{read_select[read_lane / 8]}} & sum_old[read_lane]);
     end
   end
+
+  assign sum_read_data = sum_read_value;
 
 endmodule
 

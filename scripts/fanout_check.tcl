@@ -14,15 +14,19 @@ set block [ord::get_db_block]
 set limit 24
 
 # BROADCAST REGISTERS
-# The value scale word and the shift h are the broadcast registers of the value lanes. The lane phase is
-# the sum group and slice step of the value lanes and the block, source and slice of each half of the
-# score lanes. A clone keeps its register's name as a prefix, so the patterns find it as well.
+# The value scale word with its four lane multiples and the shift h are the broadcast registers of the value
+# lanes. The lane phase is the sum group (binary and one-hot), the slice step and the decoded touch and forward
+# controls of the value lanes, with the read select of the sums, and the block, source and slice of each half
+# of the score lanes. The row exponent is subtracted in every score lane. A clone keeps its register's name
+# as a prefix, so the patterns find it as well.
 set groups {
-  "value scale word" {u_value.broadcast_scale* u_value.broadcast_negative* u_value.broadcast_zero*}
-  "shift h"          {u_value.broadcast_shift* u_value.broadcast_drop* u_value.broadcast_clear*}
-  "value lane phase" {u_value.lane4_group* u_value.lane4_step* u_value.lane4_recent* u_value.lane5_group*
-                      u_value.lane5_touch*}
+  "value scale word" {u_value.broadcast_scale* u_value.broadcast_negative* u_value.broadcast_zero*
+                      u_value.lane5_once* u_value.lane5_thrice* u_value.lane5_minus*}
+  "shift h"          {u_value.broadcast_shift* u_value.broadcast_drop*}
+  "value lane phase" {u_value.lane4_group* u_value.lane4_select* u_value.lane4_step* u_value.lane4_recent*
+                      u_value.lane4_touch* u_value.lane4_forward* u_value.lane5_group* u_value.read_select*}
   "score lane phase" {u_score.score_s0_block* u_score.score_s0_source* u_score.score_s0_slice*}
+  "row exponent"     {u_score.score_s0_info*}
 }
 
 # Loads are counted through buffers and inverters, since a repair tree spreads a register's fanout but
