@@ -287,15 +287,15 @@ The stages are allocated as follows.
    * - Stage
      - Work
    * - s0
-     - key read register, half selects, row exponent
+     - key read register, half selects, row exponent, the weights of each half from the slot's bank
    * - s1
-     - recent BF16 element to magnitude and round bit, code extraction, slot weights
+     - recent BF16 element to magnitude and round bit, slice and code selection, weight sign
    * - s2
-     - slice select and the 8 by 5 products
+     - the 8 by 5 products, with the round bit of a lowest slice added as one more weight
    * - s3
-     - four-lane sums with the 0, 4 or 8 bit slice shift
+     - four-lane sums
    * - s4
-     - 25-bit lane-cycle sum
+     - half sums with the 0, 4 or 8 bit slice shift, 25-bit lane-cycle sum
    * - s5
      - 27-bit phase accumulate
    * - s6
@@ -309,9 +309,9 @@ The stages are allocated as follows.
    * - s10
      - shift to 8 fraction bits and saturate to 18 bits
    * - s11
-     - running maximum, ``d`` and ``a = 256 M - x``
+     - running maximum and ``d``
    * - s12
-     - exp2 table and shift into the probability register
+     - ``a = 256 M - x``, exp2 table and shift into the probability register
 
 ``D`` is the longest key-read span plus 14 cycles: 25 at 32 lanes and 37 at 16 lanes. ``LANES`` = 64 is not
 supported, since a recent token would need eight key words in six lane cycles from one read port, and
@@ -323,7 +323,12 @@ Sequence changes
 At the end of a sequence the running sum, the maximum, ``G`` and ``XB`` are copied at the last probability,
 so the next sequence's first token can clear its sums instead of shifting them. The next sequence's first key
 read is held until the normalizer has read the sums that its first value updates overwrite. Without output
-stall this costs 57 cycles a sequence at 32 lanes (69 at 16), plus any stall of the result stream.
+stall this costs 56 cycles a sequence at 32 lanes (68 at 16), plus any stall of the result stream.
+
+The normalizer reads eight sums a beat through the value lanes' own group select, which is idle while the
+sums are read, since no value update of the next sequence can come before the read has ended. Its pipeline
+has six stages: the sums, ``N = A + Z``, the magnitude of ``N``, ``Nn`` with its leading-one position, the
+product ``Q`` (kept as its top ten bits and a sticky bit), and the BF16 result.
 
 Floorplan
 ---------
