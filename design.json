@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 9,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

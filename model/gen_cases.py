@@ -5,8 +5,8 @@ import sys
 import numpy as np
 
 import attn_model
-from attn_model import (CHANNELS, GROUP_TOKENS, OnlineSoftmax, QuantizedGroup, normalizer, run_stream, to_fixed,
-                        token_stream, weight_folder)
+from attn_model import (CHANNELS, GROUP_TOKENS, OnlineSoftmax, QuantizedGroup, fp_add, normalizer, run_stream,
+                        score_quantized, to_fixed, to_fp, token_stream, weight_folder)
 from cache_stream import (CacheSource, bf16_bits, quantize_values, quantized_segment, query_segment,
                           recent_segment, sequence, tuser_of)
 
@@ -461,6 +461,42 @@ def cancel_group(rng, residue):
                 value_scales=value_scales, value_zeros=value_zeros, value_codes=value_codes)
 
 
+def large_cancel_group(rng, residue, exponent, spread):
+    """cancel_group with every key scale and zero raised by 2^exponent, and scores within spread units of the
+    closest, so that score plus bias stays inside the fixed-point range."""
+    group = cancel_group(rng, residue)
+    weights = weight_folder([CANCEL_QUERY] * CHANNELS, group["key_scales"], group["key_zeros"])
+    closest = (residue - weights.T) // 256
+    targets = [closest + int(d) for d in rng.integers(-spread, spread + 1, GROUP_TOKENS)]
+    group["key_codes"] = np.array([cancel_codes(weights.w, target) for target in targets], dtype=np.int64)
+    for field in ("key_scales", "key_zeros"):
+        group[field] = [bits + (exponent << 7) if bits & 0x7F80 else bits for bits in group[field]]
+    return group
+
+
+# Score and bias of 2^19 to 2^22 that cancel to within the fixed-point range, so that the sum needs a
+# normalization shift of 12 places or more before its exponent is compared with the range.
+def case_large_cancel():
+    rng = np.random.default_rng(800)
+    groups = [large_cancel_group(rng, 37, 13, 11), large_cancel_group(rng, -5, 14, 7),
+              large_cancel_group(rng, 1, 15, 1)]
+
+    # the first token has neither value scale nor zero, so the shared exponent starts at its floor
+    groups[0]["value_scales"][0] = 0
+    groups[0]["value_zeros"][0] = 0
+
+    # every score at 2^19 or above, every sum inside the range
+    query = [CANCEL_QUERY] * CHANNELS
+    for group in groups:
+        weights = weight_folder(query, group["key_scales"], group["key_zeros"])
+        bias = to_fp(weights.T, weights.Bz - 268)
+        for codes in group["key_codes"]:
+            S = int(score_quantized(weights.w, codes))
+            assert abs(S).bit_length() - 1 + weights.B - 259 >= 19
+            assert not to_fixed(fp_add(to_fp(S, weights.B - 259), bias))[1]
+    return sequence(query_segment(query), *[quantized(group) for group in groups])
+
+
 def case_coverage():
     rng = np.random.default_rng(700)
     source = CacheSource(rng)
@@ -533,6 +569,7 @@ CASES = {
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
     "coverage": case_coverage,
+    "large_cancel": case_large_cancel,
 }
 
 

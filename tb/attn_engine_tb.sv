@@ -1286,12 +1286,42 @@ module attn_engine_tb;
     check_status_idle();
   endtask
 
+  // test_mode bypasses the two-stage reset synchronizers, so the stream port must open exactly two core cycles
+  // sooner after rst_n than it does without it. Both releases come a quarter period before an edge, and a
+  // sequence sent after the bypassed release must still match the model.
+  task automatic check_reset_bypass();
+    int opened [2];
+    int fresh;
+    for (int mode = 0; mode < 2; mode++) begin
+      set_traffic(GAPS_NONE, 0, READY_ALWAYS, 0);
+      @(negedge clk);
+      test_mode = mode[0];
+      #(period_ns / 4.0);
+      pulse_resets(1'b1, 1'b0, 20.0 * period_ns, "mixed", 1, fresh);
+      opened[mode] = 0;
+      while (!s_axis_kv_tready) begin
+        @(negedge clk);
+        opened[mode]++;
+        if (opened[mode] > 40) fail($sformatf("s_axis_kv_tready stays low after rst_n with test_mode %0d", mode));
+      end
+      $display("test_mode %0d: s_axis_kv_tready high at falling edge %0d after rst_n", mode, opened[mode]);
+      read_ctrl_after_core_reset();
+      wait_case(fresh);
+      check_status_idle();
+    end
+    test_mode = 1'b0;
+    if (opened[1] != opened[0] - 2)
+      fail($sformatf("test_mode opens the stream port %0d cycles after rst_n, without it %0d", opened[1],
+                     opened[0]));
+  endtask
+
   task automatic run_reset_core();
     core_reset_in_traffic(0);
     core_reset_in_traffic(1);
     core_reset_in_traffic(2);
     sweep_transfer(1'b1, 1'b0, 1'b1);
     sweep_transfer(1'b1, 1'b0, 1'b0);
+    check_reset_bypass();
     check_after_resets("mixed");
   endtask
 
@@ -1423,6 +1453,7 @@ module attn_engine_tb;
       "extremes": begin
         set_traffic(GAPS_RANDOM, 10, READY_RANDOM, 20);
         play_and_check("extremes", 2'b10);
+        play_and_check("large_cancel", 2'b00);
       end
       "random": begin
         for (int k = 0; k < 3; k++) begin
