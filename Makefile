@@ -37,7 +37,7 @@ $(eval $(call stamp,synth,$(RTL) flow/synth.tcl))
 $(eval $(call stamp,constraints,$(SDC)))
 $(eval $(call stamp,floorplan,flow/outline.tcl flow/floorplan.tcl flow/scan_flops.tcl flow/scan_swap.tcl))
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_channels.tcl))
-$(eval $(call stamp,place,flow/scan_stitch.tcl))
+$(eval $(call stamp,place,flow/place_post.tcl flow/clone_registers.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 

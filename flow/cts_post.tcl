@@ -1,6 +1,5 @@
 # MACRO CLOCK PINS
-# Each memory clock pin joins the input net of the nearest leaf buffer of the core tree, one buffer ahead
-# of the flops. The memories then clock slightly early, which eases the 50 ps hold at their inputs.
+# A leaf buffer of the ungated core tree is one that drives flops, clock gates aside.
 set block [ord::get_db_block]
 
 proc buffer_output {inst} {
@@ -29,13 +28,14 @@ while {[llength $frontier]} {
       if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
       }
-      set drives_sinks 0
+      set drives_flops 0
       foreach load [[$output getNet] getITerms] {
-        if {[$load isInputSignal] && ![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
-          set drives_sinks 1
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && [$master isSequential] && ![regexp {^ICG} [$master getName]]} {
+          set drives_flops 1
         }
       }
-      if {$drives_sinks} {
+      if {$drives_flops} {
         lappend leaf_buffers $inst
       }
       lappend next [$output getNet]
@@ -47,27 +47,49 @@ if {![llength $leaf_buffers]} {
   error "cts_post: no leaf buffer found on the core clock tree"
 }
 
+# Each memory gets a clock buffer of its own beside its clock pin, fed from the input net of the nearest
+# leaf buffer. The long wire then hangs on a net driven by a BUFx12 one level up, and no flop's leaf net
+# carries it. The memory clocks at about the flops' latency, and repair adds the hold its inputs need.
+set clock_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set placed_buffers [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
+
+  if {![dict exists $placed_buffers $inst_name]} {
+    set best ""
+    set best_distance 1e18
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
     }
+    set feed_net [[$best findITerm A] getNet]
+    set buffer_name "clkbuf_macro_[string map {. _} $inst_name]"
+    set clock_buffer [odb::dbInst_create $block $clock_buffer_master $buffer_name]
+    set macro_box [$macro getBBox]
+    set macro_middle [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+    set buffer_x [expr {$pin_x > $macro_middle ? [$macro_box xMax] + 2000 : [$macro_box xMin] - 3000}]
+    $clock_buffer setLocation $buffer_x $pin_y
+    $clock_buffer setPlacementStatus PLACED
+    [$clock_buffer findITerm A] connect $feed_net
+    set macro_net [odb::dbNet_create $block "${buffer_name}_net"]
+    $macro_net setSigType CLOCK
+    [$clock_buffer findITerm Y] connect $macro_net
+    dict set placed_buffers $inst_name $macro_net
+    puts [format "cts_post: %s fed from %s (%.1f um from leaf buffer %s)" $buffer_name [$feed_net getName] \
+      [expr {$best_distance / 1000.0}] [$best getName]]
   }
-  set input_net [[[$best findITerm A] getNet] getName]
-  $iterm connect [$block findNet $input_net]
-  puts [format "cts_post: %s/%s on %s (%.1f um from %s)" $inst_name $pin_name $input_net \
-    [expr {$best_distance / 1000.0}] [$best getName]]
+  $iterm connect [dict get $placed_buffers $inst_name]
 }
+global_connect
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
