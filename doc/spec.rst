@@ -354,15 +354,17 @@ only supply.
 Power grid
 ~~~~~~~~~~
 
-The cell rails on M1 and M2 are fed by via stacks at every crossing with the M9 straps. The M9 straps are
-1.6 um wide and alternate between VDD and VSS every 15 um, so each net's straps stand 30 um apart and every
-row segment of 17 um or more meets both. A ring on M8 and M9 in the core margin joins the straps at both
-ends, and the M9 straps are the block's supply pins. Each memory has its own M9 straps at a 4 um pitch that
-cross its M4 supply bars.
+The cell rails on M1 and M2 are fed by via stacks up to M5 straps (0.216 um), which stand 5 um apart for
+each net and meet the M8 straps of their net at every crossing. The M8 (horizontal) and M9 (vertical)
+straps are 1.6 um wide and alternate between VDD and VSS every 7.5 um, so each net's straps stand 15 um
+apart. The M9 straps are the block's supply pins. Each memory has its own M5 straps at a 2.16 um pitch that
+cross its M4 supply bars and reach the M8 straps. The channels in front of the code macros carry the straps
+but no stacks down to the rails.
 
-The plan puts horizontal straps on M8 across the core. A horizontal M8 strap covers whole rows, so the rails
-of the other net beneath it would have no way up to M9. M8 is therefore used only in the ring until the
-static drop shows whether straps are needed.
+We sized the grid by the static drop of the placed design at 0.1 input activity (209 mW at 909 ps, with
+the memories at their stated power). Straps 30 um apart with 0.12 um M5 dropped 29.6% on VDD. The grid
+above gave an average drop of 0.5% and a worst of 5.8% on VDD and 4.2% on VSS in a few rows. These are
+estimates from placement. The sign-off figure comes from the routed layout and the workload's power.
 
 Clocks and resets
 -----------------

@@ -7,7 +7,8 @@ set patterns {
   u_value.lane5_once* u_value.lane5_thrice* u_value.lane5_minus*
   u_value.broadcast_shift* u_value.broadcast_drop*
   u_value.lane4_group* u_value.lane4_select* u_value.lane4_step* u_value.lane4_recent*
-  u_value.lane4_touch* u_value.lane4_forward* u_value.lane5_group* u_value.read_select*
+  u_value.lane4_hold* u_value.lane4_forward* u_value.lane4_shift* u_value.lane5_group*
+  u_value.lane5_high_select* u_value.lane5_low_select* u_value.read_select*
   u_score.score_s0_block* u_score.score_s0_source* u_score.score_s0_slice* u_score.score_s0_info*
 }
 if {[info exists ::env(CLONE_REGISTERS)] && $::env(CLONE_REGISTERS) ne ""} {

@@ -5,18 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Straps run on M8 (horizontal) and M9 (vertical), alternating between the nets every 15 um, so each
-# net's straps stand 30 um apart. Narrow M5 straps, 10 um apart for each net, carry the stacks from the
-# rails and meet the M8 straps of their net at every crossing. A stack straight from M2 to M9 would have
-# to pass the M8 straps, which leaves the rails beneath them without one (pdngen PDN-0178), and
+# Straps run on M8 (horizontal) and M9 (vertical), alternating between the nets every 7.5 um, so each
+# net's straps stand 15 um apart. M5 straps 0.216 um wide, 5 um apart for each net, carry the stacks from
+# the rails and meet the M8 straps of their net at every crossing. A stack straight from M2 to M9 would
+# have to pass the M8 straps, which leaves the rails beneath them without one (pdngen PDN-0178), and
 # check_power_grid finds every rail open through the direct stacks it does build (PSM-0038, broken at
-# their single V5 cut). The M9 straps are the block's supply pins.
+# their single V5 cut). With straps 30 um apart and 0.12 um M5 the placed design dropped 29.6% at 0.1
+# input activity, and the M5 straps were the largest share of it. The M9 straps are the block's pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 4.88 -pitch 10.0 -offset 6.74
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 6.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.284 -pitch 5.0 -offset 6.74
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 5.9 -pitch 15.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 5.9 -pitch 15.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

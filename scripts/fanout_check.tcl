@@ -15,7 +15,7 @@ set limit 24
 
 # BROADCAST REGISTERS
 # The value scale word with its four lane multiples and the shift h are the broadcast registers of the value
-# lanes. The lane phase is the sum group (binary and one-hot), the slice step and the decoded touch and forward
+# lanes. The lane phase is the sum group (binary and one-hot), the slice step and the hold, forward and shift
 # controls of the value lanes, with the read select of the sums, and the block, source and slice of each half
 # of the score lanes. The row exponent is subtracted in every score lane. A clone keeps its register's name
 # as a prefix, so the patterns find it as well.
@@ -24,7 +24,8 @@ set groups {
                       u_value.lane5_once* u_value.lane5_thrice* u_value.lane5_minus*}
   "shift h"          {u_value.broadcast_shift* u_value.broadcast_drop*}
   "value lane phase" {u_value.lane4_group* u_value.lane4_select* u_value.lane4_step* u_value.lane4_recent*
-                      u_value.lane4_touch* u_value.lane4_forward* u_value.lane5_group* u_value.read_select*}
+                      u_value.lane4_hold* u_value.lane4_forward* u_value.lane4_shift* u_value.lane5_group*
+                      u_value.lane5_high_select* u_value.lane5_low_select* u_value.read_select*}
   "score lane phase" {u_score.score_s0_block* u_score.score_s0_source* u_score.score_s0_slice*}
   "row exponent"     {u_score.score_s0_info*}
 }
