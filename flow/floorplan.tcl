@@ -19,9 +19,32 @@ proc find_macro {wrapper} {
   error "no macro inside $wrapper"
 }
 
+# A macro turned upside down puts its M4 pins between the M4 tracks, where the router cannot reach them,
+# so it is moved up by what its first pin lies off the track grid.
+proc track_offset {inst} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  set tracks [$grid getGridY]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {($pitch - ($centre - $first) % $pitch) % $pitch}]
+  }
+  return 0
+}
+
 proc place_at {inst orientation x y} {
   $inst setOrient $orientation
   $inst setLocation $x $y
+  $inst setLocation $x [expr {$y + [track_offset $inst]}]
+  if {[track_offset $inst] != 0} {
+    error "[$inst getName] has pins off the M4 tracks"
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]

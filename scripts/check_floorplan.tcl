@@ -116,6 +116,10 @@ proc macro {wrapper} {
 }
 
 # MACROS
+set m4_tracks [[$block findTrackGrid [[[$block getDataBase] getTech] findLayer M4]] getGridY]
+set m4_first [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_first}]
+
 # Code macros in the core corners with the plan's orientations, small macros against the north edge
 set corners [dict create \
   u_key_mem0 {MY xMin yMax} u_key_mem1 {R180 xMin yMin} \
@@ -126,10 +130,32 @@ dict for {wrapper expected} $corners {
   set box [$inst getBBox]
   if {[$inst getOrient] ne $orientation} {
     fail "$wrapper is [$inst getOrient], not $orientation"
-  } elseif {[$box $x_edge] != [$core $x_edge] || [$box $y_edge] != [$core $y_edge]} {
+  } elseif {[$box $x_edge] != [$core $x_edge] || abs([$box $y_edge] - [$core $y_edge]) >= $m4_pitch} {
     fail "$wrapper is not in its core corner"
   } else {
     pass "$wrapper $orientation in its core corner"
+  }
+}
+
+# A macro turned upside down stands up to one M4 track off its corner, so that its pins lie on the tracks.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_first) % $m4_pitch != 0} {
+      incr off_track
+    }
+  }
+  if {$off_track} {
+    fail "[$inst getName] has $off_track pins off the M4 tracks"
+  } else {
+    pass "[$inst getName] has every pin on an M4 track"
   }
 }
 foreach wrapper {u_scale_mem u_query_mem u_zero_mem} {
