@@ -57,3 +57,33 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 25,200 at synthesis (149,974 cells)
      - c01_c02_ci.rst
+   * - c03
+     - 81ec70c
+     - global placement (CI)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25,022 at synthesis (153,444 cells)
+     - this table (CI passed in 25.7 minutes)
+   * - r1
+     - 26e4ddf
+     - detailed routing, stopped (off-track pins, then out of memory)
+     - -8.2 placed, -61.0 after the tree
+     - -0.17 placed, -25.1 after the tree
+     - -202.1 after the tree
+     - 0
+     - -
+     - 29,223 after the tree
+     - r1_first_route.rst
+   * - r2
+     - c9ee3bb
+     - global routing, stopped at the end of the session
+     - -4.0 placed, -16.4 after the tree
+     - -0.044 placed
+     - -92.3 after the tree
+     - 0
+     - -
+     - 23,900 at synthesis (142,511 cells)
+     - r2_placed_and_tree.rst
