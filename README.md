@@ -5,58 +5,66 @@ channels to a cache streamed in groups of 32 quantized tokens (2- or 4-bit codes
 a 256-bit AXI4-Stream port, and returns 128 BF16 outputs and a base-2 log-sum-exp on a 128-bit port. The
 block `attn_engine` is hardened flat in ASAP7 at 1.1 GHz with seven SRAM macros and 32 score and value lanes.
 
-![placed layout](runs/layout.png)
+![layout after the clock tree](runs/layout.png)
 
-The picture is run p01 after detailed placement: flops coloured by unit (unpacker blue, weight folder orange,
-score lanes red, softmax purple, value lanes green, normalizer cyan, register port pink), other cells grey,
-macros outlined. Key memories stand in the west corners, value memories in the east corners, and the scale,
+The picture is run r2 after the clock tree: flops coloured by unit (unpacker blue, weight folder orange,
+sequencer brown, score lanes red, softmax purple, value lanes green, normalizer cyan), other cells shaded,
+macros hatched. Key memories stand in the west corners, value memories in the east corners, and the scale,
 query and zero memories on the north edge.
 
 ## Status
 
-The specification, the bit-exact reference model, the RTL, the testbench, the constraints by mode and the
-flow through placement are in place, and CI runs them. The block is not signed off: the clock tree, routing,
-GDS and the full `signoff run` are not done yet. Open items are listed in `signoff/pending`.
+The block is not signed off, and no routed layout exists yet. The specification, the bit-exact model, the
+RTL, the testbench, the constraints by mode and the flow from synthesis to GDS with its own hooks are in
+place. Runs r1 and r2 went through placement, the clock tree and global routing. Detailed routing has not
+yet completed (see `runs/r1_first_route.rst`), so `signoff run` has not been run on a routed design, and no
+GDS or hand-off views have been made. Open items are listed in `signoff/pending`. The RTL is not frozen.
 
 What is closed:
-- the bench passes every run against the model, and meets both throughput limits;
-- coverage and mutants pass their bars;
-- the floorplan follows the plan (outline at 56% with scan flops counted, macro orientations, channels, pin
-  windows), and the eight scan chains shift end to end on the placed netlist.
+- the bench passes every run against the model and meets both throughput limits, and coverage and mutants
+  pass their bars;
+- placed timing at SS lies within 5% of the period (WNS -4.0 ps, run r2);
+- the lane-wide registers are cloned after placement, none driving more than 24 loads;
+- the floorplan follows the plan, with every macro pin on an M4 track, and the eight scan chains shift end to
+  end on the placed netlist;
+- every unit has clock gates, SLVT is 21.7% of cells, and the score latency is 12 register stages.
 
 What is open:
-- placed timing at SS: the score stages are not yet balanced and several miss 909 ps by up to 440 ps at
-  placement, before any timing repair (runs p01 and c02);
-- the cell count is about three times the planned 52,000 (see below);
-- the lane-wide registers are not yet cloned (5,305 loads on the worst against 24);
-- the M8 straps of the plan are replaced by an M8/M9 ring and narrow M5/M6 straps, pending the drop analysis;
-- CI takes 35 minutes, against an aim of 20, because synthesis of this netlist alone takes 13.
+- detailed routing: the flipped memories' pins lay off the M4 tracks in run r1 (fixed), and the rerun ran
+  out of memory beside another run; the full sign-off run, GDS and views follow routing;
+- stages 3, 8 and 11 of the score pipeline keep more than 136 ps of slack;
+- after the clock tree, setup -16.4 ps and hold -92.3 ps remain, mainly from the skew between gated and free
+  branches of the tree;
+- the static drop is estimated at 5.8% worst from placement, against 3%;
+- the cell count (142,511) is 2.7 times the planned 52,000, below the sign-off ceiling of 156,000.
 
 ## Targets and results
 
-Figures marked (est.) rest on the fakeram abstracts, which have typical timing only.
+Figures marked (est.) rest on placement parasitics or on the fakeram abstracts, which have typical timing
+only.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| cycles per 4-bit group | at most 148 | 148.00 | e8826e2, c02 |
-| cycles per 2-bit group | at most 128 | 127.83 | e8826e2, c02 |
-| bench line / branch coverage | 90% | 99.9% / 99.8% | e8826e2, c02 |
-| mutants caught (all / control) | 85% / 70% | 93% / 90% | e8826e2, c02 |
-| cells at synthesis | about 52,000 | 149,974 (11,951 buffers), 16,157 flops | e8826e2, c02 |
-| utilization at floorplan | 56% | 55.93% (core 262.2 x 175.0 um) | e8826e2, c02 |
-| score latency | 12 cycles | 12 (netlist stages) | p01 |
-| stage balance at SS | 0 to 136 ps each stage | -439 to +171 ps, no repair (est.) | p01 |
-| core clock at SS, placed | 909 ps, WNS within -45 ps | not met, see runs/ (est.) | p01 |
-| SLVT share | at most 28% | 7.8% | p01 |
-| fanout of lane-wide registers | at most 24 | 5,305 | p01 |
-| scan chains | 8, every chain shifts | 8 chains stitched (6 x 2,298, 2,292, 77 on clk_reg) | e8826e2, c02 |
-| scan shift simulation | every chain | 8 chains, 14,892 flops, all shift | p01 |
-| static IR drop | within 3% per rail | not measured yet | |
+| cycles per 4-bit group | at most 148 | 148.00 | 241ba98, bench |
+| cycles per 2-bit group | at most 128 | 127.67 | 241ba98, bench |
+| bench line / branch coverage | 90% | 99.9% / 99.9% | 241ba98, coverage run |
+| mutants caught (all / control) | 85% / 70% | 28 of 30 / 19 of 20 | 241ba98 |
+| cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 142,511, 15,616 flops | c9ee3bb, r2 |
+| utilization at floorplan | 56% | 55.95% (core 256.6 x 171.2 um, die 260.9 x 175.5 um) | c9ee3bb, r2 |
+| core clock at SS, placed | 909 ps, WNS within -45 ps | WNS -4.0 ps, TNS -0.044 ns, hold +13.8 ps (est.) | c9ee3bb, r2 |
+| core clock after the tree | 909 ps at SS, hold at FF | setup -16.4 ps, hold -92.3 ps (est.) | c9ee3bb, r2 |
+| stage balance at SS | 0 to 136 ps each stage | +0.3 to +297.8 ps; stages 3, 8, 11 over 136 (est.) | c9ee3bb, r2 |
+| score latency | 12 cycles | 12 register stages | c9ee3bb, r2 |
+| fanout of lane-wide registers | at most 24 | 24 (1,318 clones) | c9ee3bb, r2 |
+| SLVT share | at most 28% | 21.66% at placement | c9ee3bb, r2 |
+| clock gates | every unit | 8 of 8 units, 113 gates | c9ee3bb, r2 |
+| global routing | no overflow | 0 overflow | c9ee3bb, r2 |
+| static IR drop | within 3% per rail | 5.8% VDD, 4.2% VSS worst, 0.5% average (est., 0.1 activity) | 0b4cd2b, placed r1 database |
+| detailed routing, GDS | clean | not completed | r1 |
 | sign-off | SIGNOFF PASS | not run on a routed design | |
 
-Run c02 is the CI script (`.ci/run`) on a clean clone of commit e8826e2 with an empty HOME; it passed in 35
-minutes. Run p01 is recorded in `runs/`; it used an earlier netlist, so its timing figures predate the
-score-path rework.
+Run c03 is the CI script (`.ci/run`) on a clean clone of commit 81ec70c with an empty HOME; it passed in
+25.7 minutes. Runs r1 and r2 are recorded in `runs/`.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
 saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
@@ -72,11 +80,12 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes |
+| `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
-| `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation |
+| `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | fails: the clock tree, routing and views are not written yet |
+| `make signoff` | the whole flow to GDS and the views, `signoff run` on every check, then the project's checks on the final layout (hours; detailed routing reached 45 GB at 10 threads in run r1) |
 
 ## Repository
 
