@@ -85,7 +85,7 @@ Python 3.
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow to GDS and the views, `signoff run` on every check, then the project's checks on the final layout (hours; detailed routing reached 45 GB at 10 threads in run r1) |
+| `make signoff` | the whole flow to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; written but not yet run end to end (detailed routing reached 45 GB at 10 threads in run r1) |
 
 ## Repository
 
