@@ -19,8 +19,13 @@ proc find_macro {wrapper} {
   error "no macro inside $wrapper"
 }
 
-# A macro turned upside down puts its M4 pins between the M4 tracks, where the router cannot reach them,
-# so it is moved up by what its first pin lies off the track grid.
+# A macro can have its M4 pins between the M4 tracks, where the router cannot reach them, so it is moved
+# onto the track grid, up or, against the north edge, down.
+proc m4_pitch {} {
+  set tracks [[[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+  return [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+}
+
 proc track_offset {inst} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
@@ -41,7 +46,11 @@ proc track_offset {inst} {
 proc place_at {inst orientation x y} {
   $inst setOrient $orientation
   $inst setLocation $x $y
-  $inst setLocation $x [expr {$y + [track_offset $inst]}]
+  set offset [track_offset $inst]
+  if {$y + $offset + [[$inst getMaster] getHeight] > [[[ord::get_db_block] getCoreArea] yMax]} {
+    set offset [expr {$offset - [m4_pitch]}]
+  }
+  $inst setLocation $x [expr {$y + $offset}]
   if {[track_offset $inst] != 0} {
     error "[$inst getName] has pins off the M4 tracks"
   }

@@ -137,7 +137,7 @@ dict for {wrapper expected} $corners {
   }
 }
 
-# A macro turned upside down stands up to one M4 track off its corner, so that its pins lie on the tracks.
+# A macro stands up to one M4 track off its corner or edge, so that its pins lie on the tracks.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -160,7 +160,7 @@ foreach inst [$block getInsts] {
 }
 foreach wrapper {u_scale_mem u_query_mem u_zero_mem} {
   set box [[macro $wrapper] getBBox]
-  if {[$box yMax] != [$core yMax]} {
+  if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $m4_pitch} {
     fail "$wrapper does not stand against the north edge"
   } else {
     pass "$wrapper against the north edge"
