@@ -87,3 +87,13 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 23,900 at synthesis (142,511 cells)
      - r2_placed_and_tree.rst
+   * - c04
+     - be2cad8
+     - global placement (CI), failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r2_placed_and_tree.rst (north macros outside the core)

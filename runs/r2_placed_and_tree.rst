@@ -60,3 +60,11 @@ buffer. Repair after the tree took 36 minutes and left setup at -16.4 ps and hol
 
 Global routing (pin access 16 minutes, routing 5.5 minutes) ended with no overflow and was in its repair of setup and hold, at -59.8 ps
 of hold, when the run was stopped at the end of the working session. Detailed routing was not reached.
+
+The CI script on a clean clone of be2cad8 (run c04) then failed the placed check::
+
+    FAIL: macro u_key_mem0.u_macro lies outside the core
+
+In r2's outline the memories against the north edge also had their pins off the M4 tracks, and the
+floorplan moved them up by 36 nm, out of the core. r2's floorplan has the same fault. The floorplan now moves
+a macro against the north edge down onto the tracks.
