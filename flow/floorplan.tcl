@@ -82,12 +82,14 @@ place_at $value_mem1 MX [expr {$core_right - $code_width}] $core_bottom
 # blockage keeps that strip free of logic. Repair buffers may still go there.
 set key_front [expr {$core_left + $code_width}]
 set value_front [expr {$core_right - $code_width}]
-foreach {x0 x1} [list $key_front [expr {$key_front + $channel}] [expr {$value_front - $channel}] $value_front] {
-  foreach {y0 y1} [list $core_bottom [expr {$core_bottom + $code_height}] \
-                     [expr {$core_top - $code_height}] $core_top] {
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $blockage setSoft
+foreach macro [list $key_mem0 $key_mem1 $value_mem0 $value_mem1] {
+  set box [$macro getBBox]
+  if {[string match u_key* [$macro getName]]} {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
   }
+  $blockage setSoft
 }
 
 # SMALL MACROS
