@@ -97,3 +97,13 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - r2_placed_and_tree.rst (north macros outside the core)
+   * - c05
+     - d30f904
+     - global placement (CI flow only), failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r2_placed_and_tree.rst (channels off the moved macros)

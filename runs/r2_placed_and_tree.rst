@@ -68,3 +68,8 @@ The CI script on a clean clone of be2cad8 (run c04) then failed the placed check
 In r2's outline the memories against the north edge also had their pins off the M4 tracks, and the
 floorplan moved them up by 36 nm, out of the core. r2's floorplan has the same fault. The floorplan now moves
 a macro against the north edge down onto the tracks.
+
+The CI flow on a clean clone of d30f904 (run c05) then passed both placed checks and ``signoff run --early``,
+and the floorplan check failed on the four channels, which still followed the core edge while the macros had
+moved onto the tracks. The channels now follow each macro's outline. On that clone's floorplan, rebuilt with
+the fix, every floorplan item passed (the chains, stitched only in placement, were not judged there).
