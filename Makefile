@@ -120,11 +120,9 @@ placed-checks: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 	$(MAKE) check-floorplan
 
-# CI places in a work area of its own and leaves out the placer's routability and timing modes, which
-# took 43 of the 50 minutes of a full global placement.
+# CI places in a work area of its own.
 ci-flow:
-	$(MAKE) placed-checks FLOW_WORK=build/flow-ci \
-		FLOW_ARGS="GPL_ROUTABILITY_DRIVEN=0 GPL_TIMING_DRIVEN=0"
+	$(MAKE) placed-checks FLOW_WORK=build/flow-ci
 
 ci:
 	python3 tests/model/run_tests.py

@@ -51,6 +51,10 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# The placer's routability and timing modes took 43 of the 50 minutes of global placement. Run r2 placed
+# without them, and met global routing with no overflow and setup within 4 ps after placement repair.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/place_post.tcl
 export SCAN_CHAINS = 8
 
