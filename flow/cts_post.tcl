@@ -101,6 +101,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+# Repair buffers come without supply connections.
+global_connect
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min

@@ -58,15 +58,15 @@ reason = "in shift the tester holds test_mode, which bypasses the reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.cross_req", "u_reg_port.cross_ack"]
+from = ["u_reg_port.cross_req_reg", "u_reg_port.cross_ack_reg"]
 reason = "request and acknowledge of the four-phase register handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "reg_rst_n"]
+from = ["u_core_reset.u_sync.sync_stage2_reg", "u_reg_reset.u_sync.sync_stage2_reg"]
 reason = "each domain's released reset is synchronized into the other domain, which then clears its handshake state"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.cross_we", "u_reg_port.cross_status", "u_reg_port.cross_wdata", "u_reg_port.cross_rdata"]
+from = ["u_reg_port.cross_we_reg", "u_reg_port.cross_status_reg", "u_reg_port.cross_wdata[*]_reg", "u_reg_port.cross_rdata[*]_reg"]
 reason = "payload held stable from the request until the acknowledge returns and read only after the synchronized handshake"
