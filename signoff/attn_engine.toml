@@ -51,12 +51,6 @@ modes = ["func"]
 reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift the tester holds test_mode, which bypasses the reset synchronizers, and keeps both resets inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.cross_req_reg", "u_reg_port.cross_ack_reg"]
 reason = "request and acknowledge of the four-phase register handshake"
