@@ -301,17 +301,19 @@ The stages are allocated as follows.
    * - s6
      - normalize the score, exponent differences against the bias
    * - s7
-     - order and align the operands with guard and sticky bits
+     - order the operands, align the smaller one by the multiples of 8 of its shift, sticky bit of what
+       falls below the guard bits
    * - s8
-     - two's-complement add
+     - rest of the alignment shift, two's-complement add
    * - s9
      - normalize and round to 24 bits
    * - s10
-     - shift to 8 fraction bits and saturate to 18 bits
+     - shift to 8 fraction bits
    * - s11
-     - running maximum and ``d``
+     - saturate to 18 bits, running maximum and ``d``, whole part of ``a = 256 M - x`` against the updated
+       maximum
    * - s12
-     - ``a = 256 M - x``, exp2 table and shift into the probability register
+     - fraction part of ``a`` (it depends on ``x`` alone), exp2 table and shift into the probability register
 
 ``D`` is the longest key-read span plus 14 cycles: 25 at 32 lanes and 37 at 16 lanes. ``LANES`` = 64 is not
 supported, since a recent token would need eight key words in six lane cycles from one read port, and

@@ -128,7 +128,7 @@ module online_softmax (
     score_s6_bias_above  <= bias_above;
   end
 
-  // STAGE 7: ORDER AND ALIGN
+  // STAGE 7: ORDER AND COARSE ALIGN
 
   wire clk_stage7;
 
@@ -145,15 +145,17 @@ module online_softmax (
   wire        minor_zero = score_big ? score_s6_bias_zero : score_s6_score_zero;
   wire [26:0] minor = minor_zero ? 27'd0 : (score_big ? score_s6_bias : score_s6_score);
 
-  // three guard bits, the lowest one sticky
-  wire [59:0] minor_wide = $signed({minor, 3'b000, 30'd0}) >>> align_shift;
-  wire [29:0] minor_aligned = {minor_wide[59:31], minor_wide[30] | (|minor_wide[29:0])};
+  // The alignment shift is split at the register: the multiples of 8 here, the rest in stage 8. Bits that
+  // fall below the guard bits here only feed the sticky bit.
+  wire [59:0] minor_coarse = $signed({minor, 33'd0}) >>> {align_shift[4:3], 3'b000};
 
   reg                 score_s7_valid;
   reg                 score_s7_end;
   reg  [2:0]          score_s7_info;
   reg  [26:0]         score_s7_big;
-  reg  [29:0]         score_s7_minor;
+  reg  [28:0]         score_s7_minor;
+  reg                 score_s7_sticky;
+  reg  [2:0]          score_s7_align;
   reg  [11:0]         score_s7_lead;
   reg                 score_s7_zero;
 
@@ -168,14 +170,16 @@ module online_softmax (
   end
 
   always @(posedge clk_stage7) begin
-    score_s7_info  <= score_s6_info;
-    score_s7_big   <= score_big ? score_s6_score : score_s6_bias;
-    score_s7_minor <= minor_aligned;
-    score_s7_lead  <= score_big ? score_s6_score_lead : score_s6_bias_lead;
-    score_s7_zero  <= score_s6_score_zero && score_s6_bias_zero;
+    score_s7_info   <= score_s6_info;
+    score_s7_big    <= score_big ? score_s6_score : score_s6_bias;
+    score_s7_minor  <= minor_coarse[59:31];
+    score_s7_sticky <= |minor_coarse[30:0];
+    score_s7_align  <= align_shift[2:0];
+    score_s7_lead   <= score_big ? score_s6_score_lead : score_s6_bias_lead;
+    score_s7_zero   <= score_s6_score_zero && score_s6_bias_zero;
   end
 
-  // STAGE 8: ADD
+  // STAGE 8: FINE ALIGN AND ADD
 
   wire clk_stage8;
 
@@ -186,7 +190,10 @@ module online_softmax (
     .gated_clk   (clk_stage8)
   );
 
-  wire [30:0] sum = {{1{score_s7_big[26]}}, score_s7_big, 3'b000} + {score_s7_minor[29], score_s7_minor};
+  // three guard bits, the lowest one sticky
+  wire [35:0] minor_fine = $signed({score_s7_minor, 7'd0}) >>> score_s7_align;
+  wire [29:0] minor_aligned = {minor_fine[35:7], score_s7_sticky | (|minor_fine[6:0])};
+  wire [30:0] sum = {{1{score_s7_big[26]}}, score_s7_big, 3'b000} + {minor_aligned[29], minor_aligned};
 
   reg                 score_s8_valid;
   reg                 score_s8_end;
@@ -255,7 +262,7 @@ module online_softmax (
     score_s9_zero        <= score_s8_zero;
   end
 
-  // STAGE 10: FIXED POINT WITH SATURATION
+  // STAGE 10: FIXED POINT
 
   wire clk_stage10;
 
@@ -268,30 +275,15 @@ module online_softmax (
 
   // x = floor(significand * 2^(exp + 8)), an arithmetic shift; the significand is at least 2^23 in magnitude
   wire [11:0] fixed_shift_full = -12'd8 - score_s9_exp;
-  wire        fixed_left = fixed_shift_full[11];
   wire [4:0]  fixed_shift = (fixed_shift_full > 12'd31) ? 5'd31 : fixed_shift_full[4:0];
   wire [25:0] fixed_wide = $signed(score_s9_significand) >>> fixed_shift;
-  wire        fixed_fits = (fixed_wide[25:17] == {9{fixed_wide[17]}});
-  wire        fixed_over = !score_s9_zero && (fixed_left || !fixed_fits);
-  wire        fixed_negative = score_s9_significand[25];
-
-  reg  [17:0] fixed;
-
-  always @* begin
-    if (score_s9_zero) begin
-      fixed = 18'd0;
-    end else if (fixed_over) begin
-      fixed = fixed_negative ? 18'h20000 : 18'h1FFFF;
-    end else begin
-      fixed = fixed_wide[17:0];
-    end
-  end
 
   reg                 score_s10_valid;
   reg                 score_s10_end;
   reg  [2:0]          score_s10_info;
-  reg  [17:0]         score_s10_fixed;
-  reg                 score_s10_saturated;
+  reg  [25:0]         score_s10_wide;
+  reg                 score_s10_left;
+  reg                 score_s10_zero;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -304,12 +296,13 @@ module online_softmax (
   end
 
   always @(posedge clk_stage10) begin
-    score_s10_info      <= score_s9_info;
-    score_s10_fixed     <= fixed;
-    score_s10_saturated <= fixed_over;
+    score_s10_info <= score_s9_info;
+    score_s10_wide <= fixed_wide;
+    score_s10_left <= fixed_shift_full[11];
+    score_s10_zero <= score_s9_zero;
   end
 
-  // STAGE 11: RUNNING MAXIMUM
+  // STAGE 11: SATURATION AND RUNNING MAXIMUM
 
   wire clk_stage11;
 
@@ -320,17 +313,38 @@ module online_softmax (
     .gated_clk   (clk_stage11)
   );
 
+  // The arithmetic shift keeps the sign of the significand in the top bit.
+  wire        fixed_fits = (score_s10_wide[25:17] == {9{score_s10_wide[17]}});
+  wire        fixed_over = !score_s10_zero && (score_s10_left || !fixed_fits);
+
+  reg  [17:0] fixed;
+
+  always @* begin
+    if (score_s10_zero) begin
+      fixed = 18'd0;
+    end else if (fixed_over) begin
+      fixed = score_s10_wide[25] ? 18'h20000 : 18'h1FFFF;
+    end else begin
+      fixed = score_s10_wide[17:0];
+    end
+  end
+
   reg  [10:0] score_s11_max;
 
   wire        token_first = score_s10_info[0];
-  wire [10:0] candidate = {score_s10_fixed[17], score_s10_fixed[17:8]} + 11'd1;
+  wire [10:0] candidate = {fixed[17], fixed[17:8]} + 11'd1;
   wire        raise = token_first || ($signed(candidate) > $signed(score_s11_max));
   wire [9:0]  rise = candidate[9:0] - score_s11_max[9:0];
+  wire [10:0] max_next = raise ? candidate : score_s11_max;
+
+  // whole part of a = 256 * M - x, taken against this token's update of the maximum
+  wire [11:0] distance = {max_next[10], max_next} - {{2{fixed[17]}}, fixed[17:8]} - {11'd0, |fixed[7:0]};
 
   reg                 score_s11_valid;
   reg                 score_s11_end;
   reg  [2:0]          score_s11_info;
-  reg  [17:0]         score_s11_fixed;
+  reg  [7:0]          score_s11_fraction;
+  reg  [11:0]         score_s11_distance;
   reg  [9:0]          score_s11_rise;
   reg                 score_s11_saturated;
 
@@ -346,9 +360,10 @@ module online_softmax (
 
   always @(posedge clk_stage11) begin
     score_s11_info      <= score_s10_info;
-    score_s11_fixed     <= score_s10_fixed;
+    score_s11_fraction  <= fixed[7:0];
+    score_s11_distance  <= distance;
     score_s11_rise      <= (raise && !token_first) ? rise : 10'd0;
-    score_s11_saturated <= score_s10_saturated;
+    score_s11_saturated <= fixed_over;
     if (score_s10_valid && raise) begin
       score_s11_max <= candidate;
     end
@@ -367,16 +382,13 @@ module online_softmax (
     .gated_clk   (clk_stage12)
   );
 
-  // a = 256 * M - x, at least 1. The maximum register already holds this token's update, and the next
-  // token reaches it no earlier than the edge that ends this stage.
-  wire [19:0] distance = {score_s11_max[10], score_s11_max, 8'd0} - {{2{score_s11_fixed[17]}}, score_s11_fixed};
-
-  // p = TABLE[a mod 256] >> (a / 256)
-  wire [4:0]  whole = (distance[19:8] > 12'd17) ? 5'd17 : distance[12:8];
+  // p = TABLE[a mod 256] >> (a / 256), where a mod 256 depends on x alone
+  wire [7:0]  fraction = -score_s11_fraction;
+  wire [4:0]  whole = (score_s11_distance > 12'd17) ? 5'd17 : score_s11_distance[4:0];
   wire [16:0] table_value;
 
   exp2_table u_exp2_table (
-    .index (distance[7:0]),
+    .index (fraction),
     .value (table_value)
   );
 

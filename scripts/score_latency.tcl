@@ -22,7 +22,7 @@ set last_stage 12
 # fixed through it. The core reset reaches the valid bits through its synchronizer, which test_mode
 # bypasses from the rst_n port.
 set allowed {
-  u_softmax.score_s11_max          {11 12}
+  u_softmax.score_s11_max          {11}
   u_score.score_s1_hold            {1}
   u_folder.gen_bank*               {1}
   u_sequencer.slot_exp             {6}
