@@ -30,9 +30,12 @@ export SYNTH_SCRIPT = flow/synth.tcl
 export ABC_AREA = 1
 
 # FLOORPLAN
+# The outline was frozen with the RTL: the core of 256.608 by 171.180 um gave 55.95% utilization to the
+# netlist of run r3, within a 2.16 um margin.
+export DIE_AREA = 0 0 260.928 175.500
+export CORE_AREA = 2.16 2.16 258.768 173.340
 export UTILIZATION_TARGET = 0.56
 export ASPECT_RATIO = 1.5
-export CORE_MARGIN_UM = 2.16
 export CHANNEL_UM = 15
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -26,22 +26,11 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Height in whole row pairs, so both rails of the last row are full, and width in multiples of four sites.
-set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION_TARGET)}]
-set core_width [expr {sqrt($core_area * $::env(ASPECT_RATIO))}]
-set core_height [expr {$core_area / $core_width}]
-set core_width [expr {ceil($core_width / 0.216) * 0.216}]
-set core_height [expr {ceil($core_height / 0.54) * 0.54}]
-
-set margin $::env(CORE_MARGIN_UM)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-
+# The outline is frozen in the configuration. The utilization that the netlist gives inside it is reported.
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height $die_width $die_height]
+puts [format "Outline: core %.3f x %.3f um, die %s um" $core_width $core_height $::env(DIE_AREA)]
 puts [format "Outline: cells %.1f um2 with %d scan flops, macros %.1f um2, utilization %.2f%%" \
   $cell_area $scan_flops $macro_area $utilization]
