@@ -107,3 +107,23 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - r2_placed_and_tree.rst (channels off the moved macros)
+   * - r3
+     - c9ee3bb (flow b40c077)
+     - detailed routing
+     - +0.001 placed, -39.0 after the tree
+     - -
+     - -86.9 after the tree
+     - 0
+     - -
+     - 23,900 at synthesis (142,511 cells)
+     - r3_full_flow.rst
+   * - c06
+     - 7a9796e (frozen RTL)
+     - global placement (CI), passed in 26.8 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -

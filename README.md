@@ -16,27 +16,35 @@ query and zero memories on the north edge.
 
 The block is not signed off, and no routed layout exists yet. The specification, the bit-exact model, the
 RTL, the testbench, the constraints by mode and the flow from synthesis to GDS with its own hooks are in
-place. Runs r1 and r2 went through placement, the clock tree and global routing. Detailed routing has not
-yet completed (see `runs/r1_first_route.rst`), so `signoff run` has not been run on a routed design, and no
-GDS or hand-off views have been made. Open items are listed in `signoff/pending`. The RTL is not frozen.
+place. Runs r1, r2 and r3 went through placement, the clock tree and global routing. Detailed routing has
+not yet completed on this design (see `runs/r1_first_route.rst` and `runs/r3_full_flow.rst`), so
+`signoff run` has not been run on a routed design, and no GDS or hand-off views have been made. Open items
+are listed in `signoff/pending`.
+
+The RTL is frozen at commit 6fb6804, with the outline: die 260.928 x 175.500 um, core 256.608 x 171.180 um.
+The last RTL change moved logic between score stages 6 to 12, which run r2 had found with 298 and 204 ps of
+slack in stages 8 and 11. The frozen RTL has not yet been laid out: runs r1 to r3 carry the netlist of
+c9ee3bb.
 
 What is closed:
 - the bench passes every run against the model and meets both throughput limits, and coverage and mutants
-  pass their bars;
-- placed timing at SS lies within 5% of the period (WNS -4.0 ps, run r2);
+  pass their bars (CI run c06 on the frozen RTL);
+- placed timing at SS is met after repair on the legal placement (run r3);
 - the lane-wide registers are cloned after placement, none driving more than 24 loads;
 - the floorplan follows the plan, with every macro pin on an M4 track, and the eight scan chains shift end to
   end on the placed netlist;
-- every unit has clock gates, SLVT is 21.7% of cells, and the score latency is 12 register stages.
+- every unit has clock gates, SLVT is 21.7% of cells, and the score latency is 12 register stages;
+- the crossings and structure checks of `signoff run` pass on the tree database of run r2.
 
 What is open:
-- detailed routing: the flipped memories' pins lay off the M4 tracks in run r1 (fixed), and the rerun ran
-  out of memory beside another run; the full sign-off run, GDS and views follow routing;
-- stages 3, 8 and 11 of the score pipeline keep more than 136 ps of slack;
-- after the clock tree, setup -16.4 ps and hold -92.3 ps remain, mainly from the skew between gated and free
-  branches of the tree;
+- detailed routing, and with it the full sign-off run, GDS and views;
+- after the tree, setup -39.0 ps and hold -86.9 ps remain (run r3): the tree builder leaves 127 ps between
+  the mean latencies of the clock-gate groups, and scan chains stitched by location hop between them;
+- score stage 3 keeps more than 136 ps of slack; `flow/stage_recover.tcl` moves such stages to RVT cells on
+  the routed database (tried on the tree database of r3 only);
 - the static drop is estimated at 5.8% worst from placement, against 3%;
-- the cell count (142,511) is 2.7 times the planned 52,000, below the sign-off ceiling of 156,000.
+- the cell count (143,414 for the frozen RTL) is 2.8 times the planned 52,000, below the sign-off ceiling of
+  156,000.
 
 ## Targets and results
 
@@ -45,26 +53,26 @@ only.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| cycles per 4-bit group | at most 148 | 148.00 | 241ba98, bench |
-| cycles per 2-bit group | at most 128 | 127.67 | 241ba98, bench |
-| bench line / branch coverage | 90% | 99.9% / 99.9% | 241ba98, coverage run |
-| mutants caught (all / control) | 85% / 70% | 28 of 30 / 19 of 20 | 241ba98 |
-| cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 142,511, 15,616 flops | c9ee3bb, r2 |
-| utilization at floorplan | 56% | 55.95% (core 256.6 x 171.2 um, die 260.9 x 175.5 um) | c9ee3bb, r2 |
-| core clock at SS, placed | 909 ps, WNS within -45 ps | WNS -4.0 ps, TNS -0.044 ns, hold +13.8 ps (est.) | c9ee3bb, r2 |
-| core clock after the tree | 909 ps at SS, hold at FF | setup -16.4 ps, hold -92.3 ps (est.) | c9ee3bb, r2 |
-| stage balance at SS | 0 to 136 ps each stage | +0.3 to +297.8 ps; stages 3, 8, 11 over 136 (est.) | c9ee3bb, r2 |
+| cycles per 4-bit group | at most 148 | 148.00 | 7a9796e, c06 (CI) |
+| cycles per 2-bit group | at most 128 | 127.67 | 7a9796e, c06 (CI) |
+| bench line / branch coverage | 90% | 99.9% / 99.9% | 7a9796e, c06 (CI) |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | 7a9796e, c06 (CI) |
+| cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 143,414 (frozen RTL); 142,511, 15,616 flops (r1 to r3) | 7a9796e, c06; c9ee3bb, r2 |
+| utilization at floorplan | 56% | 56.07% in the frozen outline (core 256.608 x 171.180 um, die 260.928 x 175.500 um); 55.95% in r3 | 7a9796e, c06; b40c077, r3 |
+| core clock at SS, placed | 909 ps, WNS within -45 ps | setup +0.001 ps, hold +0.052 ps after repair on the legal placement (est.) | b40c077, r3 |
+| core clock after the tree | 909 ps at SS, hold at FF | setup -39.0 ps, hold -86.9 ps (est.) | b40c077, r3 |
+| stage balance at SS | 0 to 136 ps each stage | +0.3 to +297.8 ps; stages 3, 8, 11 over 136 (est.); module-level estimate of the frozen RTL: stages 6 to 12 within 0.8 to 34.4 ps | c9ee3bb, r2; 6fb6804 |
 | score latency | 12 cycles | 12 register stages | c9ee3bb, r2 |
 | fanout of lane-wide registers | at most 24 | 24 (1,318 clones) | c9ee3bb, r2 |
 | SLVT share | at most 28% | 21.66% at placement | c9ee3bb, r2 |
 | clock gates | every unit | 8 of 8 units, 113 gates | c9ee3bb, r2 |
-| global routing | no overflow | 0 overflow | c9ee3bb, r2 |
+| global routing | no overflow | 0 overflow | b40c077, r3 |
 | static IR drop | within 3% per rail | 5.8% VDD, 4.2% VSS worst, 0.5% average (est., 0.1 activity) | 0b4cd2b, placed r1 database |
-| detailed routing, GDS | clean | not completed | r1 |
+| detailed routing, GDS | clean | not completed | r1, r3 |
 | sign-off | SIGNOFF PASS | not run on a routed design | |
 
-Run c03 is the CI script (`.ci/run`) on a clean clone of commit 81ec70c with an empty HOME; it passed in
-25.7 minutes. Runs r1 and r2 are recorded in `runs/`.
+Run c06 is the CI script (`.ci/run`) on a clean clone of commit 7a9796e with an empty HOME; it passed in
+26.8 minutes. Runs r1 to r3 are recorded in `runs/`.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
 saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
