@@ -39,6 +39,7 @@ $(eval $(call stamp,floorplan,flow/outline.tcl flow/floorplan.tcl flow/scan_flop
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_channels.tcl))
 $(eval $(call stamp,place,flow/place_post.tcl flow/clone_registers.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl))
+$(eval $(call stamp,eco,flow/eco.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 
 .PHONY: FORCE
@@ -91,8 +92,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell
+
+# The slack that detailed routing leaves is repaired on the routed database, with extracted parasitics.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	$(ORFS) do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

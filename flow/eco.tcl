@@ -1,0 +1,94 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EXTRACTED SLACK
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+
+# STAGE RECOVERY
+source flow/stage_recover.tcl
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: no violation on the routed layout, nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# CELLS BEFORE REPAIR
+set placed_before [dict create]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  dict set nets_before [$inst getName] $names
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# CHANGED NETS
+# The router keeps the wires of every net it finds, so the nets of new, resized or moved cells lose theirs.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach inst_name [dict keys $placed_before] {
+  if {[$block findInst $inst_name] ne "NULL"} {
+    continue
+  }
+  foreach net_name [dict get $nets_before $inst_name] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets $net_name $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $changed_nets] nets to route again"
+global_route -end_incremental
+
+# ROUTING
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter \
+  $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# SLACK AFTER REPAIR
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
