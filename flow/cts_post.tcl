@@ -99,6 +99,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
+source flow/clock_balance.tcl
 repair_timing_helper
 detailed_placement
 # Repair buffers come without supply connections.

@@ -127,3 +127,23 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 23,970 at synthesis (143,414 cells)
      - -
+   * - r4
+     - 6fb6804 (flow fa384a8 with the gate-group balance)
+     - clock tree
+     - +0.075 placed, +0.049 after setup repair on the tree
+     - -
+     - -91.7 before hold repair on the tree
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - r4_frozen_rtl_tree.rst
+   * - c07
+     - fa384a8
+     - global placement (CI), passed in 28.7 minutes beside run r4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -
