@@ -57,7 +57,7 @@ A trial on a copy of the tree database put delay buffers (BUFx12, about 25 ps ea
 gate and ahead of the ungated trunk, so that each group's mean met the latest one. After 223 buffers the
 worst hold slack rose from -85.8 to -35.2 ps, the hold TNS went from -16.1 to -17.0 ns, and the worst setup
 slack fell from -39.0 to -65.8 ps, on a database whose hold buffers had been placed for the old latencies.
-The trial is not part of the flow.
+The trial became ``flow/clock_balance.tcl``, which run r4 ran in the flow ahead of repair.
 
 Stage recovery
 --------------

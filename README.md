@@ -16,15 +16,16 @@ query and zero memories on the north edge.
 
 The block is not signed off, and no routed layout exists yet. The specification, the bit-exact model, the
 RTL, the testbench, the constraints by mode and the flow from synthesis to GDS with its own hooks are in
-place. Runs r1, r2 and r3 went through placement, the clock tree and global routing. Detailed routing has
+place. Runs r1 to r3 went through placement, the clock tree and global routing, and run r4 took the frozen
+RTL through the clock tree. Detailed routing has
 not yet completed on this design (see `runs/r1_first_route.rst` and `runs/r3_full_flow.rst`), so
 `signoff run` has not been run on a routed design, and no GDS or hand-off views have been made. Open items
 are listed in `signoff/pending`.
 
 The RTL is frozen at commit 6fb6804, with the outline: die 260.928 x 175.500 um, core 256.608 x 171.180 um.
 The last RTL change moved logic between score stages 6 to 12, which run r2 had found with 298 and 204 ps of
-slack in stages 8 and 11. The frozen RTL has not yet been laid out: runs r1 to r3 carry the netlist of
-c9ee3bb.
+slack in stages 8 and 11. The frozen RTL has not yet been routed: runs r1 to r3 carry the netlist of c9ee3bb,
+and run r4 took the frozen RTL to the clock tree.
 
 What is closed:
 - the bench passes every run against the model and meets both throughput limits, and coverage and mutants
@@ -38,8 +39,10 @@ What is closed:
 
 What is open:
 - detailed routing, and with it the full sign-off run, GDS and views;
-- after the tree, setup -39.0 ps and hold -86.9 ps remain (run r3): the tree builder leaves 127 ps between
-  the mean latencies of the clock-gate groups, and scan chains stitched by location hop between them;
+- hold after the tree: the tree builder left 127 ps between the mean latencies of the clock-gate groups
+  (run r3), and scan chains stitched by location hop between groups. Balancing the groups (`flow/clock_balance.tcl`, run r4) met setup after the tree's
+  repair (+0.049 ps, against -39.1 ps in r3), but 11,654 hold endpoints failed before hold repair, with
+  -91.7 ps at a scan input;
 - score stage 3 keeps more than 136 ps of slack; `flow/stage_recover.tcl` moves such stages to RVT cells on
   the routed database (tried on the tree database of r3 only);
 - the static drop is estimated at 5.8% worst from placement, against 3%;
@@ -60,7 +63,7 @@ only.
 | cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 143,414 (frozen RTL); 142,511, 15,616 flops (r1 to r3) | 7a9796e, c06; c9ee3bb, r2 |
 | utilization at floorplan | 56% | 56.07% in the frozen outline (core 256.608 x 171.180 um, die 260.928 x 175.500 um); 55.95% in r3 | 7a9796e, c06; b40c077, r3 |
 | core clock at SS, placed | 909 ps, WNS within -45 ps | setup +0.001 ps, hold +0.052 ps after repair on the legal placement (est.) | b40c077, r3 |
-| core clock after the tree | 909 ps at SS, hold at FF | setup -39.0 ps, hold -86.9 ps (est.) | b40c077, r3 |
+| core clock after the tree | 909 ps at SS, hold at FF | setup -39.0 ps, hold -86.9 ps (est.); with the gate groups balanced, setup +0.049 ps, hold -91.7 ps before hold repair (est.) | b40c077, r3; 3b53121 flow on 6fb6804, r4 |
 | stage balance at SS | 0 to 136 ps each stage | +0.3 to +297.8 ps; stages 3, 8, 11 over 136 (est.); module-level estimate of the frozen RTL: stages 6 to 12 within 0.8 to 34.4 ps | c9ee3bb, r2; 6fb6804 |
 | score latency | 12 cycles | 12 register stages | c9ee3bb, r2 |
 | fanout of lane-wide registers | at most 24 | 24 (1,318 clones) | c9ee3bb, r2 |
@@ -71,8 +74,8 @@ only.
 | detailed routing, GDS | clean | not completed | r1, r3 |
 | sign-off | SIGNOFF PASS | not run on a routed design | |
 
-Run c06 is the CI script (`.ci/run`) on a clean clone of commit 7a9796e with an empty HOME; it passed in
-26.8 minutes. Runs r1 to r3 are recorded in `runs/`.
+Runs c06 and c07 are the CI script (`.ci/run`) on clean clones of commits 7a9796e and fa384a8 with an empty
+HOME; they passed in 26.8 and 28.7 minutes (c07 beside run r4). Runs r1 to r4 are recorded in `runs/`.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
 saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
