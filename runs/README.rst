@@ -130,9 +130,9 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - r4
      - 6fb6804 (flow fa384a8 with the gate-group balance)
      - clock tree
-     - +0.075 placed, +0.049 after setup repair on the tree
+     - +0.075 placed, +0.05 after the tree
      - -
-     - -91.7 before hold repair on the tree
+     - -91.7 after the tree (TNS -8.6 ns)
      - -
      - -
      - 23,970 at synthesis (143,414 cells)

@@ -3,7 +3,7 @@ Run r4: the frozen RTL to the clock tree, with the gate groups balanced
 
 Run r4 took the frozen RTL of 6fb6804 with the flow of fa384a8, and added ``flow/clock_balance.tcl`` to the
 hook after the tree, ahead of timing repair. It ran with 12 threads (``make cts NUM_CORES=12``) beside the
-CI script of run c07.
+CI scripts of runs c07 and c08.
 
 Synthesis gave 143,414 cells. In the frozen outline, 256.608 by 171.180 um of core, the cells and macros
 fill 56.06% at the floorplan. After global placement the clone script reported::
@@ -50,3 +50,20 @@ Repair after the tree, against run r3 (RTL of c9ee3bb, no balance):
    * - worst hold slack before hold repair (ps)
      - -
      - -91.7
+   * - worst hold slack after hold repair (ps)
+     - -86.9
+     - -91.7
+   * - hold TNS after hold repair (ns)
+     - -17.4
+     - -8.6
+   * - hold buffers, as the repair reported them
+     - 168
+     - 1,110
+   * - time of the hook after the tree (minutes)
+     - 33
+     - 38
+
+The worst hold endpoint is the same scan input in both runs (``u_normalizer.lse_step[3]_reg/SI``), and
+repair stopped with ``RSZ-0064`` (unable to repair all hold checks within margin) without moving it. Its
+path runs from a flop behind ``u_normalizer.u_gate_pipe`` into an ungated flop (run r3). The tree database
+of r4 is the picture in the README (``runs/layout.png``). Global and detailed routing were not run.

@@ -7,7 +7,7 @@ block `attn_engine` is hardened flat in ASAP7 at 1.1 GHz with seven SRAM macros 
 
 ![layout after the clock tree](runs/layout.png)
 
-The picture is run r2 after the clock tree: flops coloured by unit (unpacker blue, weight folder orange,
+The picture is run r4 (the frozen RTL) after the clock tree: flops coloured by unit (unpacker blue, weight folder orange,
 sequencer brown, score lanes red, softmax purple, value lanes green, normalizer cyan), other cells shaded,
 macros hatched. Key memories stand in the west corners, value memories in the east corners, and the scale,
 query and zero memories on the north edge.
@@ -41,8 +41,8 @@ What is open:
 - detailed routing, and with it the full sign-off run, GDS and views;
 - hold after the tree: the tree builder left 127 ps between the mean latencies of the clock-gate groups
   (run r3), and scan chains stitched by location hop between groups. Balancing the groups (`flow/clock_balance.tcl`, run r4) met setup after the tree's
-  repair (+0.049 ps, against -39.1 ps in r3), but 11,654 hold endpoints failed before hold repair, with
-  -91.7 ps at a scan input;
+  repair (+0.05 ps, against -39.1 ps in r3) and halved the hold TNS left after 1,110 hold buffers (-8.6 ns,
+  against -17.4 ns), but the worst hold slack stays at -91.7 ps on a scan input that repair does not mend;
 - score stage 3 keeps more than 136 ps of slack; `flow/stage_recover.tcl` moves such stages to RVT cells on
   the routed database (tried on the tree database of r3 only);
 - the static drop is estimated at 5.8% worst from placement, against 3%;
@@ -63,7 +63,7 @@ only.
 | cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 143,414 (frozen RTL); 142,511, 15,616 flops (r1 to r3) | 7a9796e, c06; c9ee3bb, r2 |
 | utilization at floorplan | 56% | 56.07% in the frozen outline (core 256.608 x 171.180 um, die 260.928 x 175.500 um); 55.95% in r3 | 7a9796e, c06; b40c077, r3 |
 | core clock at SS, placed | 909 ps, WNS within -45 ps | setup +0.001 ps, hold +0.052 ps after repair on the legal placement (est.) | b40c077, r3 |
-| core clock after the tree | 909 ps at SS, hold at FF | setup -39.0 ps, hold -86.9 ps (est.); with the gate groups balanced, setup +0.049 ps, hold -91.7 ps before hold repair (est.) | b40c077, r3; 3b53121 flow on 6fb6804, r4 |
+| core clock after the tree | 909 ps at SS, hold at FF | setup -39.0 ps, hold -86.9 ps (est.); with the gate groups balanced, setup +0.05 ps, hold -91.7 ps, hold TNS -8.6 ns (est.) | b40c077, r3; 3b53121 flow on 6fb6804, r4 |
 | stage balance at SS | 0 to 136 ps each stage | +0.3 to +297.8 ps; stages 3, 8, 11 over 136 (est.); module-level estimate of the frozen RTL: stages 6 to 12 within 0.8 to 34.4 ps | c9ee3bb, r2; 6fb6804 |
 | score latency | 12 cycles | 12 register stages | c9ee3bb, r2 |
 | fanout of lane-wide registers | at most 24 | 24 (1,318 clones) | c9ee3bb, r2 |
