@@ -147,3 +147,13 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 23,970 at synthesis (143,414 cells)
      - -
+   * - c08
+     - f216717
+     - global placement (CI), passed in 25.9 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -
