@@ -107,7 +107,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-.PHONY: timing-placed placed-checks ci-flow ci views signoff check-floorplan clean-flow
+.PHONY: timing-placed placed-checks ci-flow ci views picture signoff check-floorplan clean-flow
 
 # CHECKS
 check-floorplan:
@@ -148,6 +148,12 @@ $(VIEWS)/attn_engine_FF.lib: $(FLOW_RESULTS)/6_final.gds flow/views.tcl
 	  VIEW_STEP=$$step VIEW_RESULTS=$(FLOW_RESULTS) VIEW_DIR=$(VIEWS) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl || exit 1; \
 	done
+
+# LAYOUT PICTURE
+# The routed block drawn from its GDS, for the records.
+PYTHON_EXE ?= python3
+picture: $(FLOW_RESULTS)/6_final.gds scripts/gds_picture.py
+	PICTURE_GDS=$< PICTURE_PNG=build/layout.png $(PYTHON_EXE) scripts/gds_picture.py
 
 # SIGN-OFF
 # The whole flow from a clean checkout to GDS and the views, the sign-off command, then the project's own
