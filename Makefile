@@ -38,7 +38,7 @@ $(eval $(call stamp,constraints,$(SDC)))
 $(eval $(call stamp,floorplan,flow/outline.tcl flow/floorplan.tcl flow/scan_flops.tcl flow/scan_swap.tcl))
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_channels.tcl))
 $(eval $(call stamp,place,flow/place_post.tcl flow/clone_registers.tcl flow/scan_stitch.tcl))
-$(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl))
+$(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/macro_clock.tcl))
 $(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 
