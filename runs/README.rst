@@ -137,6 +137,26 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 23,970 at synthesis (143,414 cells)
      - r4_frozen_rtl_tree.rst
+   * - r4 (route)
+     - 6fb6804 (flow 3b53121), from r4's tree
+     - global routing (0 overflow); detailed routing under way at the last update of this table
+     - -168.0 on global-route parasitics before repair; -0.5 after the stopped repair
+     - -49.7 end-point, before repair
+     - -125.7 on global-route parasitics (6,278 endpoints at 10 ps margin)
+     - 0
+     - -
+     - -
+     - r4_route.rst
+   * - r5
+     - 6fb6804 (flow 584e95b), from r4's placement
+     - clock tree
+     - +0.046 after the tree
+     - -
+     - -38.3 after the tree (TNS -6.0 ns)
+     - -
+     - -
+     - -
+     - r5_memory_clocks.rst
    * - c07
      - fa384a8
      - global placement (CI), passed in 28.7 minutes beside run r4
