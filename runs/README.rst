@@ -177,3 +177,23 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 23,970 at synthesis (143,414 cells)
      - -
+   * - c09
+     - 8df3755
+     - global placement (CI), passed in 29.8 minutes beside run r4's global routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -
+   * - c10
+     - 2ff780d
+     - global placement (CI), passed in 29.4 minutes beside run r4's detailed routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -

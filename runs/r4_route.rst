@@ -38,3 +38,13 @@ The first start, with ``MALLOC_ARENA_MAX=4`` and 14 threads, spent 35% of its CP
 (4,013 s of 11,575 s after 23 minutes) and had done 30,000 of 87,317 pin-access groups. Restarted with
 ``MALLOC_ARENA_MAX=32``, it did 40,000 groups in 6 minutes with 2.5 s in the kernel. The limit of four
 malloc arenas for 14 threads, not the design, made pin access slow in both global-routing runs above.
+
+The first optimization iteration took 50 minutes at 14 threads and left 57,872 violations, most of them on
+M2 (17,332 end-of-line keep-out, 5,715 shorts, 3,308 end-of-line spacing) and M3, with 1,093,590 um of wire
+and 1,806,645 vias; memory peaked at 47.0 GB, so the run went on with the swap file in use. The second
+iteration was at 50% with 44,045 violations after 40 minutes, beside CI run c10. Detailed routing had not
+finished when this record was last written; fill, the final stage, GDS, the layout picture, ``signoff run``,
+the hand-off views and the project's checks on the final layout were queued behind it, unattended.
+
+Not run on this database: the routed-database stage (``flow/eco.tcl``), timing on extracted parasitics, and
+any check of the sign-off command that needs a routed layout.

@@ -80,9 +80,9 @@ only.
 | detailed routing, GDS | clean | not completed: 57,872 violations after the first iteration of run r4, routing went on | r1, r3; 5211170, r4 |
 | sign-off | SIGNOFF PASS | not run on a routed design | |
 
-Runs c06 to c08 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8 and f216717 with an
-empty HOME; they passed in 26.8, 28.7 and 25.9 minutes (c07 and c08 beside run r4). Later commits change
-records only. Runs r1 to r4 are recorded in `runs/`.
+Runs c06 to c10 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755
+and 2ff780d with an empty HOME; they passed in 26.8, 28.7, 25.9, 29.8 and 29.4 minutes (c07 to c10 beside
+flow runs). Later commits change records only. Runs r1 to r5 are recorded in `runs/`.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
 saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
