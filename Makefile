@@ -39,6 +39,7 @@ $(eval $(call stamp,floorplan,flow/outline.tcl flow/floorplan.tcl flow/scan_flop
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_channels.tcl))
 $(eval $(call stamp,place,flow/place_post.tcl flow/clone_registers.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/macro_clock.tcl))
+$(eval $(call stamp,grt,flow/grt_pre.tcl))
 $(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 
@@ -86,7 +87,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts
 	$(ORFS) do-4_1_cts do-4_cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -96,10 +97,14 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell
 
 # The slack that detailed routing leaves is repaired on the routed database, with extracted parasitics.
+# ECO=0 leaves that stage out, and the routed database goes on as it is.
+ECO ?= 1
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	$(ORFS) do-5_route do-5_route.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+	if [ "$(ECO)" = 1 ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $@; \
+	fi
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -72,6 +72,12 @@ export POST_CTS_TCL = flow/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# Layer capacities for global routing (flow/grt_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
+# The flow's repair at global routing took about 45 minutes for setup, and its hold pass reroutes after each
+# move (about 2.4 s an endpoint, some 4 hours here). Timing is repaired on the routed database instead
+# (flow/eco.tcl), with extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 30
