@@ -157,8 +157,9 @@ $(VIEWS)/attn_engine_FF.lib: $(FLOW_RESULTS)/6_final.gds flow/views.tcl
 # LAYOUT PICTURE
 # The routed block drawn from its GDS, for the records.
 PYTHON_EXE ?= python3
+PICTURE_WIDTH ?= 900
 picture: $(FLOW_RESULTS)/6_final.gds scripts/gds_picture.py
-	PICTURE_GDS=$< PICTURE_PNG=build/layout.png $(PYTHON_EXE) scripts/gds_picture.py
+	PICTURE_GDS=$< PICTURE_PNG=build/layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) $(PYTHON_EXE) scripts/gds_picture.py
 
 # SIGN-OFF
 # The whole flow from a clean checkout to GDS and the views, the sign-off command, then the project's own

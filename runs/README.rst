@@ -139,12 +139,12 @@ Each run that decided something has a record beside this table. Slack is the wor
      - r4_frozen_rtl_tree.rst
    * - r4 (route)
      - 6fb6804 (flow 3b53121), from r4's tree
-     - global routing (0 overflow); detailed routing under way at the last update of this table
+     - global routing (0 overflow); detailed routing ended with the session in its second iteration
      - -168.0 on global-route parasitics before repair; -0.5 after the stopped repair
      - -49.7 end-point, before repair
      - -125.7 on global-route parasitics (6,278 endpoints at 10 ps margin)
      - 0
-     - -
+     - 57,872 after the first iteration
      - -
      - r4_route.rst
    * - r5

@@ -42,9 +42,10 @@ malloc arenas for 14 threads, not the design, made pin access slow in both globa
 The first optimization iteration took 50 minutes at 14 threads and left 57,872 violations, most of them on
 M2 (17,332 end-of-line keep-out, 5,715 shorts, 3,308 end-of-line spacing) and M3, with 1,093,590 um of wire
 and 1,806,645 vias; memory peaked at 47.0 GB, so the run went on with the swap file in use. The second
-iteration was at 50% with 44,045 violations after 40 minutes, beside CI run c10. Detailed routing had not
-finished when this record was last written; fill, the final stage, GDS, the layout picture, ``signoff run``,
-the hand-off views and the project's checks on the final layout were queued behind it, unattended.
+iteration was at 50% with 44,045 violations after 40 minutes, beside CI run c10. The run ended with the
+session during that second iteration, so it wrote no routed database; the fill, final stage, GDS, layout
+picture, ``signoff run``, hand-off views and project checks queued behind it never ran. Run r6 took the
+routing further on run r5's tree (``r6_route.rst``).
 
 Not run on this database: the routed-database stage (``flow/eco.tcl``), timing on extracted parasitics, and
 any check of the sign-off command that needs a routed layout.
