@@ -157,6 +157,27 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - r5_memory_clocks.rst
+   * - r6
+     - 6fb6804 (flow b066583), from r5's tree
+     - GDS, views and ``signoff run`` (SIGNOFF FAIL, 21 checks passed); detailed routing stopped after two
+       iterations
+     - -236.4 at SS on extracted parasitics (sign-off)
+     - -43.57 (1,339 endpoints)
+     - -71.1 at TT and FF (2,097 endpoints at FF)
+     - 0
+     - 5,750 router violations; 336 shorts (sign-off routing), 218 (lvs)
+     - 21,045 standard cells (160,444 cells), 64.4% with the memories
+     - r6_route.rst
+   * - c11
+     - 4579296
+     - global placement (CI), passed in 21.7 minutes beside run r6's sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -
    * - c07
      - fa384a8
      - global placement (CI), passed in 28.7 minutes beside run r4

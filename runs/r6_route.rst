@@ -106,3 +106,69 @@ The layout picture in ``runs/layout.png`` is drawn from this GDS by ``make pictu
 (``scripts/gds_picture.py``, 900 pixels wide): M2 to M7 signal wiring, M8 and M9 supply straps, the key
 memories in the west corners, the value memories in the east corners and the scale, query and zero
 memories on the north edge.
+
+Sign-off
+--------
+
+``signoff run signoff/attn_engine.toml --record`` on the final database and GDS took 88 minutes beside the
+final report and the views (patience 3). Verdict: SIGNOFF FAIL, since none of the misses below had been put
+on the pending list before the run; they now stand in ``signoff/pending``. Verdict lines and failed items are
+in ``runs/r6_signoff.txt``; the figures recorded by ``--record`` are ``runs/signoff.csv``.
+
+Passed (21): lock, design, bench, coverage (99.9% lines and branches), mutants (29 of 30, 19 of 20),
+gatesim (synthesised and final netlists), size (143,407 cells at synthesis), equiv, rtl (16 of 52,650 compare
+points rest on 20,000 random cycles), structure, crossings, placement, macros, grid, power (84.3 mW, of it
+36.4 mW the memories' stated power, estimate), parasitics, corners, sdc, constrained, exceptions, goals
+(148.00 and 127.67 cycles a group). Not applicable: frozen, antenna (the kit has no antenna rules),
+rebuilt, levels, faults, record (first recording).
+
+.. list-table:: Failed checks
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -236.4 ps at SS (1,339 of 35,341 endpoints, -43.57 ns), -4.5 ps at TT; output setup at
+       ``s_axis_kv_tready`` -136.9 ps at SS; hold -71.1 ps at TT and FF, 2,097 endpoints at FF (-12.69 ns), on
+       scan inputs
+   * - clocks
+     - port skew 49.8 ps against 45.45 (one of 682 port registers); clock slew 177.7 ps at TT on 49 folder
+       entry-clock pins, against 60
+   * - electrical
+     - slew over 0.32 ns on 574 pins at SS (worst 0.547 ns), 146 at TT and FF; capacitance on 2 pins
+   * - ir
+     - 3.30% on VDD and 3.51% on VSS, against 3% (estimate: memory power from stated figures)
+   * - routing
+     - 4,782 router violations and 336 shorts by sign-off's own pass of the LEF rules
+   * - lvs
+     - 218 shorts traced in the GDS
+   * - drc
+     - 11 judged rules fail in 98 of 486 windows; M6.W.2 (266) comes from the grid's M5-to-M8 via stacks,
+       whose M6 pads are 1.536 um tall against 0.64 um; the rest lie where routing left violations
+
+The worst setup path starts at ``u_sequencer.key_lane_recent_reg`` and reaches the score lanes' weight
+registers through about 20 buffers (0.5 ns of the 0.909 ns period); that register was not among the cloned
+lane-wide registers. No timing repair ran after the one that follows the tree: global routing skipped it,
+and the routed-database stage was left out.
+
+Project checks on the final layout
+----------------------------------
+
+``make checks-final`` (``runs/r6_checks.txt``): scan shift through all eight chains on the final netlist
+(2,411 flops in chains 0 to 5, 2,407 and 77 in chains 6 and 7, no mismatch in 4,886 shift cycles), the
+four-state reset simulation, score latency (12 register stages), SLVT share (19.03% of 160,444 cells),
+clock gates in every unit and the floorplan check pass. Two fail: fanout (``u_value.broadcast_shift[4]_reg_clone1``
+drives 25 loads, against 24) and stage balance on sign-off's SS parasitics (stage 3 keeps 166.1 ps, over the
+136.3 ps ceiling; stage 6 misses by 18.8 ps; the other ten lie within 21.0 to 113.5 ps).
+
+The hand-off views (GDS, netlist, SPEF, LEF, Liberty at SS and FF, SDC of both modes) were written from this
+database by ``flow/views.tcl``, one corner a session.
+
+What this run decided
+---------------------
+
+- The layer capacities of ``flow/grt_pre.tcl`` stay: they cut the first pass's violations by 29% and left
+  5,750 after two passes, so a full detailed route now looks reachable in one session. Run r7 (the same
+  global route, the flow's 30 iterations) was started after this sign-off run.
+- Next layout: the grid's M5-to-M8 stacks need M6 pads within 0.64 um; ``u_sequencer.key_lane_recent_reg``
+  needs clones; timing and hold need repair on the routed database (``flow/eco.tcl``) before sign-off.
