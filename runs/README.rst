@@ -178,6 +178,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 23,970 at synthesis (143,414 cells)
      - -
+   * - c12
+     - c2922a1
+     - global placement (CI), passed in 24.8 minutes beside run r7's detailed routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -
    * - c07
      - fa384a8
      - global placement (CI), passed in 28.7 minutes beside run r4
