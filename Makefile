@@ -38,9 +38,9 @@ $(eval $(call stamp,constraints,$(SDC)))
 $(eval $(call stamp,floorplan,flow/outline.tcl flow/floorplan.tcl flow/scan_flops.tcl flow/scan_swap.tcl))
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_channels.tcl))
 $(eval $(call stamp,place,flow/place_post.tcl flow/clone_registers.tcl flow/scan_stitch.tcl))
-$(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/macro_clock.tcl))
+$(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_groups.tcl flow/macro_clock.tcl))
 $(eval $(call stamp,grt,flow/grt_pre.tcl))
-$(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl flow/grt_segments.tcl))
+$(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl flow/clock_eco.tcl flow/clock_groups.tcl flow/grt_segments.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 
 .PHONY: FORCE
@@ -96,16 +96,25 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell
 
-# The slack that detailed routing leaves is to be repaired on the routed database, with extracted
-# parasitics (flow/eco.tcl). That stage stops with RSZ-0074 on a routed database (see its header), so it
-# runs only with ECO=1, and by default the routed database goes on as it is.
-ECO ?= 0
+# ROUTED-DATABASE STAGE
+# Slew, capacitance, setup, hold and the clock's long wires are repaired on the routed database
+# (flow/eco.tcl), timed on the parasitics that the sign-off command extracts from it. Each round starts
+# from the previous round's database and global routes. ECO_ROUNDS=0 leaves the routed database as it is.
+ECO_ROUNDS ?= 2
+ECO_DIR = build/signoff/eco
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	$(ORFS) do-5_route do-5_route.sdc
-	if [ "$(ECO)" = 1 ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_segments.tcl RUN_LOG_NAME_STEM=5_1_grt_segments && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $@; \
+	if [ "$(ECO_ROUNDS)" -gt 0 ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_segments.tcl RUN_LOG_NAME_STEM=5_1_grt_segments || exit 1; \
+	  segments=$(CURDIR)/$(FLOW_RESULTS)/5_1_grt.segs; \
+	  for round in $$(seq $(ECO_ROUNDS)); do \
+	    signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_route --out $(ECO_DIR)_$$round || exit 1; \
+	    ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)_$$round/parasitics ECO_SEGMENTS=$$segments \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+	    cp $(FLOW_RESULTS)/5_4_eco.odb $@; \
+	    cp $(FLOW_RESULTS)/5_4_eco.segs $(FLOW_RESULTS)/5_4_eco_$$round.segs; \
+	    segments=$(CURDIR)/$(FLOW_RESULTS)/5_4_eco_$$round.segs; \
+	  done; \
 	fi
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final

@@ -316,10 +316,11 @@ handshakes between them.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - ``s_axis_kv_tready`` and ``m_axis_out_tvalid`` are low from the moment of assertion. All core state is
-       cleared, sequences in flight are lost, and ``CTRL`` returns to its reset value. The register port keeps
+     - ``s_axis_kv_tready`` and ``m_axis_out_tvalid`` are low from the moment of assertion. The core's control
+       state is cleared, sequences in flight are lost, and ``CTRL`` returns to its reset value. The register port keeps
        answering: reads of core registers return 0 with ``reg_err``, and writes to core registers complete
-       with ``reg_err`` and no effect, as does a core write whose crossing is cut off by the reset.
+       with ``reg_err`` and no effect, as does a core write whose crossing is cut off by the reset. Data
+       registers have no reset, so ``m_axis_out_tdata`` is undefined while ``m_axis_out_tvalid`` is low.
    * - ``rst_reg_n`` alone
      - ``reg_ack`` is low from the moment of assertion, ``SCRATCH`` clears, and a transfer in flight is
        abandoned. The core keeps running. A core register write in flight is either taken whole or not at

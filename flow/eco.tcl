@@ -1,12 +1,15 @@
 # ROUTED-DATABASE STAGE (runs with ECO=1)
+# Slew, capacitance, setup and hold are repaired on the routed database, timed on the sign-off command's
+# own extracted parasitics of that database (ECO_PARASITICS: its SS.spef for the slow corner and FF.spef
+# for the fast one). The flow's extract_parasitics does not annotate the timer (the stock final report
+# writes and reads back a SPEF for that reason): timed after it, run r9's routed database read setup
+# +73.7 ps where sign-off read -329.3 ps (run r11).
 # The resizer estimates a changed net from its global route while an incremental global route is open. A
-# routed database has no global routes (the global router skips nets that have wires), and repair stopped
-# with RSZ-0074 at its first move on the platform's gcd design; without any global route, the router's
-# hooks crashed at the first changed connection. The global routes of the global-route stage are
-# therefore read back as segments (5_1_grt.segs, written by flow/grt_segments.tcl), and the incremental
-# route starts from them. So far this was tried on gcd only, with a clock it cannot meet: setup and hold
-# repair ran (3 buffers, 2 resized cells, 28 hold buffers), and legalization then failed (DPL-0036) on that
-# small design, which has no room left; the stage has not yet reached routing on any design.
+# routed database has no global routes (the global router skips nets that have wires): repair stopped
+# with RSZ-0074 at its first move on the platform's gcd design, and without any global route the
+# router's hooks crashed at the first changed connection. The global routes of the global-route stage are
+# therefore read back as segments (ECO_SEGMENTS: 5_1_grt.segs, written by flow/grt_segments.tcl, or the
+# previous round's 5_4_eco.segs), and the incremental route starts from them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -14,11 +17,19 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# EXTRACTED SLACK
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# SIGN-OFF PARASITICS
+set eco_parasitics $::env(ECO_PARASITICS)
+foreach {corner file} {slow SS.spef fast FF.spef} {
+  if {![file exists $eco_parasitics/$file]} {
+    error "eco: $eco_parasitics/$file is missing"
+  }
+  read_spef -corner $corner $eco_parasitics/$file
+}
+puts "eco: slack on sign-off's parasitics before repair"
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+puts "eco: max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
 
 # STAGE RECOVERY
 source flow/stage_recover.tcl
@@ -51,8 +62,9 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 remove_fillers
-grt::read_segments $::env(RESULTS_DIR)/5_1_grt.segs
+grt::read_segments $::env(ECO_SEGMENTS)
 global_route -start_incremental
+source flow/clock_eco.tcl
 # Slew and capacitance first (run r6 left 574 pins over the slew limit at SS), then setup and hold.
 repair_design_helper
 repair_timing_helper
@@ -85,17 +97,23 @@ check_placement -verbose
 # CHANGED NETS
 # The router keeps the wires of every net it finds, so the nets of new, resized or moved cells lose theirs.
 set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [eco_state $inst]} {
-    continue
-  }
+set changed_insts {}
+proc eco_take_nets {inst} {
+  upvar changed_nets changed_nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set changed_nets [$net getName] $net
     }
   }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [eco_state $inst]} {
+    continue
+  }
+  lappend changed_insts $inst
+  eco_take_nets $inst
 }
 foreach inst_name [dict keys $placed_before] {
   if {[$block findInst $inst_name] ne "NULL"} {
@@ -108,26 +126,95 @@ foreach inst_name [dict keys $placed_before] {
     }
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Neighbours in the same row lose their wires too. Run r13's detailed routing stopped after 23 minutes
+# with DRT-1231 (no access point) at a scan enable pin of a flop that repair had not touched, with its old
+# wires still in place.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bucket_width [expr {5 * [$block getDbUnitsPerMicron]}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set column [expr {[$box xMin] / $bucket_width}]} {$column <= [$box xMax] / $bucket_width} {incr column} {
+    dict lappend buckets "[expr {[$box yMin] / $row_height}],$column" $inst
   }
 }
+set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set neighbours 0
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  for {set column [expr {([$box xMin] - $margin) / $bucket_width}]} \
+      {$column <= ([$box xMax] + $margin) / $bucket_width} {incr column} {
+    if {![dict exists $buckets "$row,$column"]} {
+      continue
+    }
+    foreach other [dict get $buckets "$row,$column"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] + $margin >= [$box xMin] && [$other_box xMin] - $margin <= [$box xMax] &&
+          [$other_box yMin] == [$box yMin]} {
+        eco_take_nets $other
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: [llength $changed_insts] changed cells, $neighbours neighbour cells"
+
+proc eco_destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+eco_destroy_wires [dict values $changed_nets]
 puts "eco: [dict size $changed_nets] nets to route again"
-global_route -end_incremental
+# The new cells' nets can overflow the global grid locally (GRT-0116 in run r11); detailed routing,
+# which follows, judges the wires themselves.
+global_route -end_incremental -allow_congestion
+# The next round starts from these routes.
+grt::write_segments $::env(RESULTS_DIR)/5_4_eco.segs
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # ROUTING
+# A pin that the router finds without an access point stops it (DRT-1231). Its net loses its wires and
+# routing starts again, a few times at most.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter \
   $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set route_attempt 1
+while {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message] || $route_attempt >= 4} {
+    error "eco: detailed routing failed: $message"
+  }
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  set nets {}
+  foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    regsub {/[^/]*$} $pin_name {} inst_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name for the pin without access point"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "eco: DRT-1231 without a pin in $route_log"
+  }
+  eco_destroy_wires $nets
+  incr route_attempt
+  puts "eco: routing again (attempt $route_attempt) after [llength $nets] more nets lost their wires"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# SLACK AFTER REPAIR
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The slack after repair is sign-off's to measure, on its own extraction of this database.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -2,9 +2,13 @@ include = "signoff/attn_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+# The routed-database stage reads the parasitics of its own input (-D layout=5_route).
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/attn_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/attn_engine/base/6_final.odb"
+odb = "build/flow/results/asap7/attn_engine/base/$layout.odb"
 gds = "build/flow/results/asap7/attn_engine/base/6_final.gds"
 
 # MEMORIES

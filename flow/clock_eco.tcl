@@ -1,0 +1,263 @@
+# CLOCK REPAIR ON THE ROUTED DATABASE
+# Sourced by flow/eco.tcl inside the incremental global route, timed on sign-off's parasitics.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set clock_eco_buffer BUFx12_ASAP7_75t_L
+source flow/clock_groups.tcl
+
+proc clock_eco_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc clock_eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# CLOCK CELLS IN THE CHANNELS
+# The channels in front of the memories have no supply stacks (flow/pdn_channels.tcl), so a clock cell
+# there draws its current along the rails from both sides. Run r9's worst static drop (3.85% on VSS)
+# sat at a memory chain's repeater in such a channel. Each repeater or delay buffer of the memory chains
+# found in a channel moves just beyond the channel's edge away from the memory, and legalization places
+# it exactly. The chain's last buffer stays beside the memory's clock pin.
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend channels [$blockage getBBox]
+  }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set clock_cells_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkmac_* [$inst getName]] && ![string match clkmacdly_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach channel $channels {
+    if {$x <= [$channel xMin] || $x >= [$channel xMax] || $y <= [$channel yMin] || $y >= [$channel yMax]} {
+      continue
+    }
+    # The channel edge that no memory touches.
+    set target ""
+    foreach edge_x [list [expr {[$channel xMin] - [$box getDX] - $micron}] [expr {[$channel xMax] + $micron}]] {
+      set free 1
+      foreach macro $macro_boxes {
+        if {$edge_x + [$box getDX] > [$macro xMin] && $edge_x < [$macro xMax] &&
+            $y > [$macro yMin] && $y < [$macro yMax]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        set target $edge_x
+        break
+      }
+    }
+    if {$target eq ""} {
+      puts "clock_eco: [$inst getName] lies in a channel with memories on both sides, left in place"
+      break
+    }
+    puts [format "clock_eco: %s moved out of the channel, from x %.3f to %.3f um" [$inst getName] \
+      [expr {double([$box xMin]) / $micron}] [expr {double($target) / $micron}]]
+    $inst setLocation [expr {int($target)}] [$box yMin]
+    incr clock_cells_moved
+    break
+  }
+}
+puts "clock_eco: $clock_cells_moved memory clock buffers moved out of the channels"
+
+# LONG CLOCK WIRES
+# Detailed routing took some clock nets far from the tree builder's estimate. In run r9,
+# clknet_3_0__leaf_clk_regs had 413 um of wire and 8.7 kOhm, and its farthest leaf buffer clocked 226 ps
+# after the net's driver at FF, which gave the worst hold (-190.9 ps into u_unpacker.x1_max4[8]_reg) and
+# much of the clock slew. Loads that a net's wire delays by more than clock_wire_ps get a buffer of their
+# own, placed at their centre, which restores the edge at the registers. Loads farther than clock_group_um
+# from the farthest late load get another.
+set clock_wire_ps 25.0
+set clock_group_um 30.0
+set clock_wires_repaired 0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [clock_eco_driver $net] ne ""} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver [clock_eco_driver $net]
+  set start [get_property [clock_eco_pin $driver] arrival_max_rise]
+  if {![string is double -strict $start]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set late {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    # Dummy loads of the tree have no output and are left where they are.
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set arrival [get_property [clock_eco_pin $iterm] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set wire [expr {$arrival - $start}]
+    set worst [expr {max($worst, $wire)}]
+    if {$wire > $clock_wire_ps} {
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      lappend late [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+  }
+  if {![llength $late]} {
+    continue
+  }
+  set net_name [$net getName]
+  set late [lsort -real -decreasing -index 3 $late]
+  while {[llength $late]} {
+    lassign [lindex $late 0] far_iterm far_x far_y
+    set group {}
+    set rest {}
+    foreach load $late {
+      lassign $load iterm x y
+      if {abs($x - $far_x) + abs($y - $far_y) <= $clock_group_um * $micron} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set late $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach load $group {
+      lassign $load iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [clock_eco_pin $iterm]
+    }
+    set count [llength $group]
+    # A buffer ahead of a lone buffer, such as a repeater of a memory's chain, would only add its delay.
+    set lone [lindex $group 0 0]
+    if {$count == 1 && ![[[$lone getInst] getMaster] isSequential]} {
+      continue
+    }
+    set name "clkwire_$clock_wires_repaired"
+    insert_buffer -buffer_cell $clock_eco_buffer -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]] \
+      -buffer_name $name -net_name "${name}_net"
+    set new_net [[lindex $group 0 0] getNet]
+    if {$new_net eq "NULL" || [$new_net getName] eq $net_name} {
+      error "clock_eco: no buffer inserted ahead of [[lindex $group 0 0] getName]"
+    }
+    $new_net setSigType CLOCK
+    puts [format "clock_eco: %s drives %d loads of %s, worst wire %.1f ps" $name $count $net_name $worst]
+    incr clock_wires_repaired
+  }
+}
+puts "clock_eco: $clock_wires_repaired buffers on long clock wires"
+
+# PORT REGISTERS
+# Sign-off holds the registers on port paths to within 5% of the period of their mean clock arrival. Each
+# clock gate whose port registers clock early, on average, by more than port_tolerance_ps gets delay
+# buffers ahead of its clock pin, one for every port_step_ps. The tree builder balanced the gates on
+# placement estimates; routing left, in run r9, the input skid registers about 50 ps after the output
+# registers of the same stream.
+set port_step_ps 20.0
+set port_tolerance_ps 15.0
+# The flow's constraints leave the scan enable free, which reaches every flop, so the scan, test and
+# reset ports are left out as in the functional mode.
+proc port_registers {} {
+  set registers [dict create]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]] && ![string match test_* [get_full_name $port]] &&
+        ![string match rst* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    dict set registers [get_full_name $cell] $cell
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+      set cell [get_cells -of_objects $start]
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+  return [dict values $registers]
+}
+
+set port_groups [dict create]
+set port_sum 0.0
+set port_count 0
+foreach cell [port_registers] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [clock_source [$inst findITerm CLK]] kind source
+  # Port registers of the register port's own clock are judged apart, and lie close already.
+  if {$kind eq "none" || ($kind eq "port" && $source ne "clk") || ($kind eq "gate" && [gate_port $source] ne "clk")} {
+    continue
+  }
+  set arrival [get_property [clock_eco_pin [$inst findITerm CLK]] arrival_max_rise]
+  dict lappend port_groups [list $kind $source] $arrival
+  set port_sum [expr {$port_sum + $arrival}]
+  incr port_count
+}
+if {$port_count == 0} {
+  error "clock_eco: no port registers of clk found"
+}
+set port_mean [expr {$port_sum / $port_count}]
+puts [format "clock_eco: %d port registers of clk, mean arrival %.1f ps" $port_count $port_mean]
+set port_buffers 0
+dict for {group arrivals} $port_groups {
+  lassign $group kind source
+  set mean [group_mean $arrivals]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  puts [format "clock_eco: %s %s, %d port registers, %.1f to %.1f ps, mean %.1f" $kind $source [llength $arrivals] \
+    $low $high $mean]
+  set deficit [expr {$port_mean - $mean}]
+  if {$kind ne "gate" || $deficit <= $port_tolerance_ps} {
+    continue
+  }
+  set load_iterm [[$block findInst $source] findITerm CLK]
+  lassign [[$load_iterm getInst] getLocation] x y
+  set count [expr {int(floor($deficit / $port_step_ps + 0.5))}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name "clkport_$port_buffers"
+    insert_buffer -buffer_cell $clock_eco_buffer -load_pins [clock_eco_pin $load_iterm] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name $name -net_name "${name}_net"
+    set new_net [$load_iterm getNet]
+    $new_net setSigType CLOCK
+    set load_iterm [[clock_eco_driver $new_net] getInst]
+    if {![string match clkport_* [$load_iterm getName]]} {
+      error "clock_eco: no buffer inserted ahead of $source"
+    }
+    set load_iterm [$load_iterm findITerm A]
+    incr port_buffers
+  }
+  puts "clock_eco: $count delay buffers ahead of $source"
+}
+puts "clock_eco: $port_buffers delay buffers ahead of clock gates for the port registers"
