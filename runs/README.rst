@@ -233,14 +233,34 @@ Each run that decided something has a record beside this table. Slack is the wor
      - r10_memory_chains.rst
    * - r11
      - 6fb6804 (flow d2f1e0f), r9's routed database
-     - routed-database stage, under way (trial)
-     - +73.7 by the stage's own extraction (sign-off: -329.3)
+     - routed-database stage: stopped with GRT-0116 (congestion) at the end of its incremental global route
+     - +73.7 by the stage's own extraction (sign-off: -329.3); the extraction did not annotate the timer
      - -
      - -89.6 by the stage's own extraction (sign-off: -194.5)
      - -
      - -
      - -
      - r11_eco_trial.rst
+   * - r12
+     - 6fb6804 (flow d2f1e0f), r10's tree
+     - global routing, stopped by hand to free the cores for runs r13 and r14
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r13
+     - 6fb6804 (flow 342ac30 with the stage reading sign-off's SPEF), r9's routed database
+     - routed-database stage: repair done, detailed routing stopped with DRT-1231 after 23 minutes
+     - -329.3 before repair (equal to sign-off), -74.0 after repair (est.)
+     - -47.58 before, -1.38 after repair (est.)
+     - -194.5 before, -169.4 after repair (est.), 78 hold buffers
+     - -
+     - 19,707 at 80% of the first iteration
+     - -
+     - r13_eco_signoff_parasitics.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing

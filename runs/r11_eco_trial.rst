@@ -3,7 +3,7 @@ Run r11: the routed-database stage tried on run r9's routed database
 
 Run r11 is a copy of run r9's work area up to the filled routed database (``5_3_fillcell.odb``), on which the
 routed-database stage of commit d2f1e0f (``flow/grt_segments.tcl``, then ``flow/eco.tcl``) was started at 14
-threads. It was under way when this record was written; what it had shown by then:
+threads. What it showed:
 
 - The global routes of the global-route database, routed again and written as segments, took 17 min 32 s.
 - The stage's own extraction (the platform's RCX rules, as in the flow's final report) read setup +73.72 ps
@@ -19,3 +19,16 @@ What this run decided: the routed-database stage must time on sign-off's parasit
 ``parasitics/SS.spef`` and ``FF.spef``, read with ``read_spef -corner``) or on an extraction shown to agree
 with them, before its repairs can be trusted; its result on run r11 tests only the mechanics of repair,
 legalization and routing.
+
+Outcome
+-------
+
+Hold repair inserted buffers for 236 s and left -18.9 ps at ``u_scale_mem.u_macro/wdata_in[11]``.
+Legalization with the unchanged cells locked placed all 1,735 new and resized cells (151,449 held), and 4,250
+nets lost their wires. The incremental global route then stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stage now ends its incremental global route with ``-allow_congestion`` and leaves the overflow to
+detailed routing. The cause of the wrong slack was found in run r13 (``r13_eco_signoff_parasitics.rst``):
+``extract_parasitics`` does not annotate the timer.

@@ -121,12 +121,12 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; with `ECO=1`, `make route` ends with the routed-database stage (`flow/eco.tcl`: stage recovery to RVT, then slew, setup and hold repair on extracted parasitics), which has not yet reached routing on any design and is therefore off by default; `make picture` draws the routed GDS into `build/layout.png` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 2) rounds of the routed-database stage (`flow/eco.tcl`): each round extracts the routed database with `signoff run --only parasitics`, times it on those SPEF files, buffers long clock wires (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells and routes the changed nets again; `ECO_ROUNDS=0` keeps the routed database as it is; `make picture` draws the routed GDS into `build/layout.png` |
 | `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; run r9 is `make signoff` in effect (its stages ran as make targets in a clone, placement and the tree at 4 threads, the rest at 14; `signoff run` had `--record`); from a clean checkout at 14 threads it takes about 40 minutes to the tree, 30 for global routing, 2 hours for detailed routing and 35 for the final stage, GDS and sign-off; detailed routing needs about 48 GB at 14 threads |
+| `make signoff` | the whole flow to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; from a clean checkout at 14 threads it takes about 40 minutes to the tree, 30 for global routing, 2 hours for detailed routing, about 1 to 2 hours for each round of the routed-database stage (its detailed routing of the changed nets takes most of it, and needs about 47 GB at 12 threads) and 35 minutes for the final stage, GDS and sign-off |
 
 ## Repository
 
