@@ -261,6 +261,17 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 19,707 at 80% of the first iteration
      - -
      - r13_eco_signoff_parasitics.rst
+   * - r14
+     - 6fb6804 (flow d7c5398), r9's routed database and sign-off parasitics
+     - routed-database stage with clock repair: repair done; detailed routing stopped with DRT-1231 in its third
+       iteration, second attempt under way
+     - -329.3 before repair, -73.9 after repair (est.)
+     - -1.21 after repair (est.)
+     - -194.5 before, +10.0 after repair (est.), 1,009 hold buffers
+     - -
+     - 42,251 after the first iteration, 3,079 after the second (first attempt); 45,365, 6,158 and 5,047 (second)
+     - -
+     - r14_eco_clock_repair.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing
@@ -284,6 +295,16 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - c15
      - 211a360
      - global placement (CI), passed in 12.2 minutes beside the routed-database trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -
+   * - c16
+     - d7c5398
+     - global placement (CI), passed in 14.4 minutes beside run r14's routed-database stage
      - -
      - -
      - -

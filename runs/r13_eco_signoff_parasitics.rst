@@ -29,7 +29,7 @@ Repair
 +===========================+================+===========================+
 | setup WNS at SS           | -329.3 ps      | -74.0 ps (11 endpoints)   |
 +---------------------------+----------------+---------------------------+
-| setup TNS                 | -47.58 ns      | -1.38 ns                  |
+| setup TNS                 | -47.58 ns      | -1.38 ns (StTNS column)   |
 +---------------------------+----------------+---------------------------+
 | hold WNS                  | -194.5 ps      | -169.4 ps                 |
 +---------------------------+----------------+---------------------------+

@@ -1,0 +1,65 @@
+Run r14: routed-database stage with clock repair
+================================================
+
+Run r14 took run r9's routed database through the routed-database stage of commit d7c5398 at 12 threads,
+timed on run r9's sign-off parasitics (``SS.spef`` for the slow corner, ``FF.spef`` for the fast one). It
+differs from run r13 in three ways: ``flow/clock_eco.tcl`` runs before the repairs, the nets of every
+changed cell's same-row neighbours lose their wires too, and detailed routing starts again after DRT-1231.
+
+Clock repair
+------------
+
+Run r9's worst hold and clock slew came from clock wires far longer than the tree builder's estimate (see
+``r13_eco_signoff_parasitics.rst``). The stage found 33 groups of registers or leaf buffers that a clock net's
+wire delayed by more than 25 ps at SS and put a ``BUFx12`` at the centre of each group; the worst were::
+
+    clock_eco: clkwire_0 drives 4 loads of clknet_3_0__leaf_clk_regs, worst wire 184.0 ps
+    clock_eco: clkwire_7 drives 2 loads of clknet_2_1_0_u_score.clk_stage2, worst wire 106.7 ps
+    clock_eco: clkwire_3 drives 1 loads of clknet_leaf_22_u_unpacker.out_clk, worst wire 98.5 ps
+    clock_eco: clkwire_19 drives 5 loads of clknet_2_0__leaf_u_folder.gen_bank\[56\].entry_clk, worst wire 94.9 ps
+
+Four repeaters of the key and value memories' clock chains moved out of the stackless channels (run r9's
+worst VSS drop sat at one of them). On the port registers of ``clk`` the stage then read::
+
+    clock_eco: 669 port registers of clk, mean arrival 562.6 ps
+    clock_eco: gate u_unpacker.u_out_gate.u_icg, 266 port registers, 534.8 to 575.5 ps, mean 545.1
+    clock_eco: gate u_unpacker.u_skid_gate.u_icg, 266 port registers, 575.9 to 639.2 ps, mean 592.2
+    clock_eco: gate u_normalizer.u_gate_out.u_icg, 128 port registers, 535.5 to 543.1 ps, mean 538.2
+
+and put one delay buffer ahead of each of the two early gates. The arrivals on the nets that the stage had
+changed are estimates from their global routes.
+
+A first version of the stage also buffered single far buffers, such as memory chain repeaters 60 um apart;
+a buffer there adds its delay and leaves the wire as it is, so such loads are now left alone.
+
+Repair
+------
+
++---------------------------+----------------+---------------------------+
+|                           | before repair  | after repair (estimated)  |
++===========================+================+===========================+
+| setup WNS at SS           | -329.3 ps      | -73.9 ps (11 endpoints)   |
++---------------------------+----------------+---------------------------+
+| setup TNS                 | -47.58 ns      | -1.21 ns (StTNS column)   |
++---------------------------+----------------+---------------------------+
+| hold WNS                  | -194.5 ps      | +10.0 ps (margin 10 ps)   |
++---------------------------+----------------+---------------------------+
+| hold buffers              | 3,361          | 3,361 + 1,009             |
++---------------------------+----------------+---------------------------+
+
+Setup repair resized 837 cells (556 by threshold voltage only), swapped pins on 145 and cloned 52, and
+stopped at ``u_folder.e3_max[5]_reg/D``. On run r9's parasitics that path starts at
+``u_folder.m2_sign_fraction[31]_reg``, whose ``SDFHx1`` output drives 39 fF with a 500 ps slew, and the
+resizer's rebuffering failed on such nets (RSZ-0075, ``makeBufferedNet failed``), so it could only resize.
+
+Routing
+-------
+
+4,190 cells changed, and with their 15,390 same-row neighbours 23,673 nets lost their wires. Detailed routing
+left 42,251 violations after its first iteration and 3,079 after its second, then stopped in the third::
+
+    [ERROR DRT-1231] Pin u_folder.m5_term\[1\]\[17\]_reg/SI does not have access point
+    eco: routing again (attempt 2) after 5 more nets lost their wires
+
+The second attempt starts again from the stage's database before routing, since the router writes nothing
+until it ends: 45,365 violations after its first iteration, 6,158 after the second and 5,047 after the third.

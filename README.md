@@ -29,10 +29,19 @@ loads. Run r8 rebuilt the frozen RTL from synthesis with them (the work area of 
 run r7 left no figure); its tree needed 12,049 hold buffers, 9,938 of them on scan inputs, and run r9, with the
 chains by clock group, needed 3,361 (`runs/r8_route.rst`). Run r10 rebuilt run r9's tree with the memory
 clock chains beyond the channels, where run r9's worst VSS drop sat (`runs/r10_memory_chains.rst`); it stopped
-after the tree and is the start of the next route. A trial of the routed-database stage on run r9's routed
-database (run r11, `runs/r11_eco_trial.rst`) was under way when this file was last written: its own
-extraction read setup +73.7 ps where sign-off read -329.3 ps on the same layout, so its repairs cannot yet be
-trusted.
+after the tree and is the start of the next route.
+
+No timing repair has yet reached a routed layout. The routed-database stage (`flow/eco.tcl`) repairs the
+routed database on the parasitics that the sign-off command extracts from it. Its own extraction had read
+setup +73.7 ps where sign-off read -329.3 ps on run r9's layout (run r11, `runs/r11_eco_trial.rst`), because
+`extract_parasitics` does not annotate the timer; read from sign-off's SPEF files, the stage reads sign-off's
+-329.3 ps and -194.5 ps exactly (run r13, `runs/r13_eco_signoff_parasitics.rst`). On run r9's database its
+repairs reach -74.0 ps of setup at SS (11 endpoints) with hold met at a 10 ps margin (estimates on the
+repaired nets), after `flow/clock_eco.tcl` has buffered 33 groups of registers at the end of long clock wires,
+delayed two clock gates of port registers and moved four memory clock repeaters out of the channels. The
+detailed routing of the changed nets is the slow part: run r13's stopped with DRT-1231 (a pin without an
+access point), and run r14, with the neighbours' nets routed again too and a retry on that error, was still
+routing (5,047 violations after its third iteration of the second attempt) when this file was written.
 
 The RTL is frozen at commit 6fb6804, with the outline: die 260.928 x 175.500 um, core 256.608 x 171.180 um.
 The last RTL change moved logic between score stages 6 to 12, which run r2 had found with 298 and 204 ps of
@@ -56,18 +65,17 @@ What is open (each in `signoff/pending` with run r9's figures):
 - timing on the routed layout: setup -329.3 ps at SS (1,260 endpoints), hold -194.5 ps (303 to 643 endpoints
   by corner, the worst on scan hops between clones of `u_folder.job_slot_reg`), output setup at
   `s_axis_kv_tready` -82.1 ps, slew on 1,129 pins and capacitance on 2 at SS, stage balance (stages 1 and 6
-  miss setup); no timing repair has yet run after routing: the routed-database stage (`flow/eco.tcl`) stopped
-  with RSZ-0074 at its first move on a routed test design (the platform's gcd); with the global routes read
-  back as segments its repair runs, but it has not yet reached routing on any design, it times on an
-  extraction that reads setup 400 ps better than sign-off's (run r11), and it is off by default;
+  miss setup); no repair after routing has yet reached a routed layout (see Status);
 - clocks: port skew 95.2 ps at SS against 45.45 ps (99 of 682 port registers), and 289.4 ps of clock slew at
   TT on 98 pins in the unpacker's output tree;
 - static drop on VSS 3.85% against 3%, at a repeater of key memory 1's clock chain that stands in the
   stackless channel in front of the memory (estimate: memory power from stated figures); the chains now run
   beyond the channels (run r10, tree only, not yet routed or judged);
-- two mutants survive the bench (sign-off's mutants check passes at 29 of 30 and 19 of 20, but each survivor
-  wants a test that catches it): the query memory's chip enable stuck at 1 (`rtl/sram_256x32.v:13`), and
-  `~rst_n` inverted in the enable of the clock gate `u_value.u_gate_lane2` (`rtl/value_lanes.v:189`);
+- two mutants survive the bench (sign-off's mutants check passes at 29 of 30 and 19 of 20): the query memory's
+  chip enable stuck at 1 (`rtl/sram_256x32.v:13`), which is equivalent at the ports, and `~rst_n` inverted in
+  the enable of the clock gate `u_value.u_gate_lane2` (`rtl/value_lanes.v:189`), which changes only
+  `m_axis_out_tdata` while `m_axis_out_tvalid` is low, where the data is undefined; no check that the RTL
+  passes can catch either, so no test was added (`runs/m01_surviving_mutants.rst`);
 - the cell count (143,407 at synthesis) is 2.8 times the planned 52,000, below the sign-off ceiling of
   156,000.
 
@@ -81,7 +89,7 @@ only.
 | cycles per 4-bit group | at most 148 | 148.00 (sign-off goals) | 6fb6804 RTL, flow 56d67ee, r9 |
 | cycles per 2-bit group | at most 128 | 127.67 (sign-off goals) | 6fb6804 RTL, flow 56d67ee, r9 |
 | bench line / branch coverage | 90% | 99.9% / 99.9% | 6fb6804 RTL, flow 56d67ee, r9 (sign-off); 97d63f7, c14 (CI) |
-| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 (survivors: `u_query_mem.ce` stuck at 1; `~rst_n` inverted in the enable of `u_value.u_gate_lane2`) | 6fb6804 RTL, flow 56d67ee, r9 (sign-off) |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 (survivors: `u_query_mem.ce` stuck at 1; `~rst_n` inverted in the enable of `u_value.u_gate_lane2`; neither can be caught at the ports, `runs/m01_surviving_mutants.rst`) | 6fb6804 RTL, flow 56d67ee, r9 (sign-off) |
 | cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 143,407 (sign-off size: passes); 152,380 in the final database with buffers and tree | 6fb6804 RTL, flow 56d67ee, r9 |
 | utilization at floorplan | 56% | 56.07% in the frozen outline (core 256.608 x 171.180 um, die 260.928 x 175.500 um); 55.95% in r3 | 7a9796e, c06; b40c077, r3 |
 | core clock at SS, placed | 909 ps, WNS within -45 ps | setup +0.001 ps, hold +0.052 ps after repair on the legal placement (est.) | b40c077, r3 |
@@ -100,9 +108,10 @@ only.
 | detailed routing, GDS | clean | 0 router violations after nine iterations; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean | 6fb6804 RTL, flow 56d67ee, r9 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; routing, lvs and drc failed only on run r6's stale pending rows (now removed); slack, electrical and ir open; clocks failed (now in `signoff/pending`) | 6fb6804 RTL, flow 56d67ee, r9 |
 
-Runs c06 to c15 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
-2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7 and 211a360 with an empty HOME; they passed in 26.8, 28.7, 25.9,
-29.8, 29.4, 21.7, 24.8, 18.4, 16.0 and 12.2 minutes (c07 to c15 beside flow runs). Later commits change records only. Runs r1 to r9 are
+Runs c06 to c16 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
+2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360 and d7c5398 with an empty HOME; they passed in 26.8, 28.7,
+25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2 and 14.4 minutes (c07 to c16 beside flow runs). Later commits
+change records only. Runs r1 to r14 are
 recorded in `runs/`; the sign-off lines of runs r6 and r9 are in `runs/r6_signoff.txt` and
 `runs/r9_signoff.txt`, their project checks in `runs/r6_checks.txt` and `runs/r9_checks.txt`, and the figures
 that `signoff run --record` wrote in run r9 are `runs/signoff.csv`.
