@@ -10,8 +10,8 @@ Views
 
 The block is delivered as GDS, a LEF abstract, Liberty timing views at the SS and FF corners, the scan
 netlist, extracted parasitics and the SDC of each mode. The flow that makes them is in ``flow/`` and the
-``Makefile``. The clock tree, routing and the hand-off views are not built yet, so only the floorplan and
-placement exist today.
+``Makefile`` (``make views`` writes them to ``build/handoff``). The block is not signed off yet: the README
+lists what is open, with the run that each figure comes from.
 
 Outline and pins
 ----------------
@@ -25,8 +25,8 @@ Power
 -----
 
 The supply pins are the M9 straps, VDD and VSS alternating every 15 um, and the M8/M9 ring in the core
-margin. The chip grid should meet the straps on M9 (or above) along their length. The static drop inside the
-block is not measured yet; the limit is 3% per rail for the block alone.
+margin. The chip grid should meet the straps on M9 (or above) along their length. The limit for the static
+drop inside the block alone is 3% per rail, with the supplies ideal at the M9 pins.
 
 Clocks and resets
 -----------------

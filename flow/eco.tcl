@@ -12,6 +12,9 @@
 # previous round's 5_4_eco.segs), and the incremental route starts from them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# Each stock stage sets the cells not to use itself. Without this, run r14's hold repair used the platform's
+# HB*xp* hold buffers, one of which drove 26 fF.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -263,14 +263,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - r13_eco_signoff_parasitics.rst
    * - r14
      - 6fb6804 (flow d7c5398), r9's routed database and sign-off parasitics
-     - routed-database stage with clock repair: repair done; detailed routing stopped with DRT-1231 in its third
-       iteration, second attempt under way
-     - -329.3 before repair, -73.9 after repair (est.)
-     - -1.21 after repair (est.)
-     - -194.5 before, +10.0 after repair (est.), 1,009 hold buffers
+     - routed-database stage with clock repair, final stage, GDS, views and ``signoff run`` (SIGNOFF FAIL, 24
+       checks passed; routing, lvs and drc clean); the router ended with 3,079 violations of its own rules
+     - -329.3 before repair, -73.9 after repair (est.); -191.7 at SS (sign-off; -116.2 on functional paths),
+       +44.5 at TT
+     - -10.38 at SS (288 endpoints)
+     - -194.5 before, +10.0 after repair (est.), 1,009 hold buffers; -31.9 at SS, -42.1 at FF (sign-off)
      - -
-     - 42,251 after the first iteration, 3,079 after the second (first attempt); 45,365, 6,158 and 5,047 (second)
-     - -
+     - 42,251 after the first iteration, 3,079 after the second (first attempt, stopped by DRT-1231); 45,365,
+       6,158, 5,047, then 3,079 from the ninth to the thirtieth iteration (second attempt)
+     - 20,715 (sign-off)
      - r14_eco_clock_repair.rst
    * - c13
      - fb7fdd5

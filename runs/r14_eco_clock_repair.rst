@@ -62,4 +62,59 @@ left 42,251 violations after its first iteration and 3,079 after its second, the
     eco: routing again (attempt 2) after 5 more nets lost their wires
 
 The second attempt starts again from the stage's database before routing, since the router writes nothing
-until it ends: 45,365 violations after its first iteration, 6,158 after the second and 5,047 after the third.
+until it ends: 45,365 violations after its first iteration, 6,158 after the second, 5,047 after the third and
+3,081 after the sixth. From the ninth iteration to the thirtieth and last the count stayed at 3,079 (1,106
+metal spacing, 875 end-of-line keep-outs, 494 rechecks, 361 shorts, 128 end-of-line spacing, 115 cut
+spacing; 940 of them with VDD or VSS, 1,658 on M2), most of them between x 30 and 80 um and y 90 and 110 um,
+where the stage changed most cells. The router took 1 h 35 min for the second attempt (peak 47.8 GB at 12
+threads). Sign-off judged the same layout clean (below), so these are the router's own rules and the
+cause is not yet known.
+
+Sign-off
+--------
+
+The final stage and the GDS followed, then ``signoff run --record``, the hand-off views, ``make
+checks-final`` and the picture (``runs/r14_signoff.txt``, ``runs/r14_checks.txt``, ``runs/layout.png``).
+The verdict was SIGNOFF FAIL with 24 checks passed (run r9: 21): routing, lvs and drc (98 of 486 windows) are
+clean, the VSS drop passes, and ``ir`` failed only because the pending row named VSS while VDD now misses.
+
++-------------------------------+-----------------------------+-----------------------------+
+|                               | run r9                      | run r14                     |
++===============================+=============================+=============================+
+| setup at SS                   | -329.3 ps, 1,260 endpoints  | -191.7 ps, 288 endpoints    |
++-------------------------------+-----------------------------+-----------------------------+
+| setup at SS, functional paths | -329.3 ps                   | -116.2 ps, 286 endpoints    |
++-------------------------------+-----------------------------+-----------------------------+
+| setup at TT                   | -95.4 ps                    | +44.5 ps                    |
++-------------------------------+-----------------------------+-----------------------------+
+| output budget at SS           | -82.1 ps                    | -14.4 ps                    |
++-------------------------------+-----------------------------+-----------------------------+
+| hold at SS / TT / FF          | -194.5 / -190.5 / -191.2 ps | -31.9 / -38.3 / -42.1 ps    |
++-------------------------------+-----------------------------+-----------------------------+
+| hold endpoints at FF          | 643                         | 44                          |
++-------------------------------+-----------------------------+-----------------------------+
+| port skew at SS               | 95.2 ps, 99 registers       | 87.6 ps, 101 registers      |
++-------------------------------+-----------------------------+-----------------------------+
+| clock slew at TT              | 289.4 ps, 98 pins           | 87.9 ps, 15 pins            |
++-------------------------------+-----------------------------+-----------------------------+
+| pins over the slew limit, SS  | 1,129                       | 264                         |
++-------------------------------+-----------------------------+-----------------------------+
+| static drop VDD / VSS         | within 3% / 3.85%           | 3.12% / within 3%           |
++-------------------------------+-----------------------------+-----------------------------+
+| stage balance                 | stage 1 -68.8, 6 -13.0 ps   | stage 1 -16.8, 3 -120.9 ps  |
++-------------------------------+-----------------------------+-----------------------------+
+
+The two setup paths from ``scan_in[0]`` pass through ``HB4xp67`` and ``HB1xp67`` hold buffers, which the
+flow bars: the stage had not set the cells not to use, as every stock stage does for itself, so its hold
+repair used them; one of them drives 26.13 fF, over the 23.04 fF limit. The stage now calls
+``set_dont_use``. Why setup repair left those two paths at -191.7 ps was not traced.
+
+The worst functional path runs from ``u_value.token_scale[10]_reg`` to ``u_value.token_product[20]_reg``
+(-116.2 ps). The port registers did not come closer to their mean: the stage's two delay buffers moved the
+early gates, but ``u_unpacker.skid_user[4]_reg`` still clocks 87.6 ps after the mean at SS. The new VDD drop
+sits at a hold buffer that legalization put on the core's west edge (2.403, 51.03 um).
+
+What this run decided: the stage's timing repair works on sign-off's parasitics (hold from -194.5 to -42.1 ps,
+setup from -329.3 to -116.2 ps on functional paths, clock slew from 289.4 to 87.9 ps), and run r14 becomes the
+current layout. Its detailed routing converges slowly and stops with router violations that sign-off does
+not see, and a second round was not run for lack of time.

@@ -5,23 +5,31 @@ channels to a cache streamed in groups of 32 quantized tokens (2- or 4-bit codes
 a 256-bit AXI4-Stream port, and returns 128 BF16 outputs and a base-2 log-sum-exp on a 128-bit port. The
 block `attn_engine` is hardened flat in ASAP7 at 1.1 GHz with seven SRAM macros and 32 score and value lanes.
 
-![routed layout, run r9](runs/layout.png)
+![routed layout, run r14](runs/layout.png)
 
-The picture is the GDS of run r9 (frozen RTL, detailed routing ended with no violation), drawn by
-`make picture`: M2 to M7 signal wiring, M8 and M9 supply straps. Key memories stand in the west corners,
-value memories in the east corners, and the scale, query and zero memories on the north edge.
+The picture is the GDS of run r14 (frozen RTL, run r9's routed layout after the routed-database stage),
+drawn by `make picture`: M2 to M7 signal wiring, M8 and M9 supply straps. Key memories stand in the west
+corners, value memories in the east corners, and the scale, query and zero memories on the north edge.
 
 ## Status
 
-The block is not signed off. The current layout is run r9 (`runs/r9_route.rst`): the frozen RTL rebuilt from
-synthesis, placed with clones of the lane-wide registers and the lane selects, scan chains stitched by clock
-group, the tree with hold met on placement parasitics, global routing with no overflow, detailed routing to
-no violation after nine iterations, fill, GDS, the hand-off views, a whole `signoff run` in both modes at SS,
-TT and FF, and the project's checks on the final layout. Its verdict was SIGNOFF FAIL with 21 checks passed:
-routing, lvs and drc failed only because the pending rows of run r6 no longer found anything; those rows are
-removed, so the same run now reads SIGNOFF OPEN. What remains stands in `signoff/pending` with run r9's
-figures: timing after routing, the clocks at the port registers and in one gated tree, slew and capacitance,
-and the static drop on VSS.
+The block is not signed off. The current layout is run r14 (`runs/r14_eco_clock_repair.rst`): run r9's
+routed layout (`runs/r9_route.rst`: the frozen RTL rebuilt from synthesis, placed with clones of the
+lane-wide registers and the lane selects, scan chains stitched by clock group, the tree with hold met on
+placement parasitics, global routing with no overflow, detailed routing to no violation) taken through the
+routed-database stage, which times the routed database on sign-off's own parasitics, buffers long clock
+wires, repairs slew, setup and hold, and routes the changed nets again. Then fill, GDS, the hand-off views, a
+whole `signoff run` in both modes at SS, TT and FF, and the project's checks on the final layout. Its verdict
+was SIGNOFF FAIL with 24 checks passed (run r9: 21): routing, lvs and drc are clean, and `ir` failed only
+because the pending row named the VSS drop, which now passes, while VDD now misses; with the row moved to
+VDD, the same run reads SIGNOFF OPEN. What remains stands in `signoff/pending` with run r14's figures: setup
+at SS (-116.2 ps on functional paths, -191.7 ps on two scan input paths), hold (-42.1 ps at FF, 44
+endpoints), the port registers' skew, clock slew on 15 pins, data slew on 264 pins, two pins over their
+capacitance, the VDD drop (3.12%) and two score stages. The detailed routing of the stage ended with 3,079
+violations of the router's own rules that sign-off does not find; their cause is not yet known. Run r14
+started from run r9's database, whose flow (56d67ee) places the memory clock chains differently from the
+committed flow (run r10), so `make signoff` from a clean checkout builds a layout that has not yet run end
+to end.
 
 Run r6 had called for the fixes in this layout: six-row grid stacks that keep the M6 pads within the M6.W.2
 limit, memory clock delay buffers beyond the stackless channels, clones of the lane selects, clusters of 22
@@ -31,17 +39,16 @@ chains by clock group, needed 3,361 (`runs/r8_route.rst`). Run r10 rebuilt run r
 clock chains beyond the channels, where run r9's worst VSS drop sat (`runs/r10_memory_chains.rst`); it stopped
 after the tree and is the start of the next route.
 
-No timing repair has yet reached a routed layout. The routed-database stage (`flow/eco.tcl`) repairs the
-routed database on the parasitics that the sign-off command extracts from it. Its own extraction had read
-setup +73.7 ps where sign-off read -329.3 ps on run r9's layout (run r11, `runs/r11_eco_trial.rst`), because
-`extract_parasitics` does not annotate the timer; read from sign-off's SPEF files, the stage reads sign-off's
--329.3 ps and -194.5 ps exactly (run r13, `runs/r13_eco_signoff_parasitics.rst`). On run r9's database its
-repairs reach -74.0 ps of setup at SS (11 endpoints) with hold met at a 10 ps margin (estimates on the
-repaired nets), after `flow/clock_eco.tcl` has buffered 33 groups of registers at the end of long clock wires,
-delayed two clock gates of port registers and moved four memory clock repeaters out of the channels. The
-detailed routing of the changed nets is the slow part: run r13's stopped with DRT-1231 (a pin without an
-access point), and run r14, with the neighbours' nets routed again too and a retry on that error, was still
-routing (5,047 violations after its third iteration of the second attempt) when this file was written.
+The routed-database stage (`flow/eco.tcl`) reads the SPEF files that the sign-off command extracts. Its own
+extraction had read setup +73.7 ps where sign-off read -329.3 ps on run r9's layout (run r11,
+`runs/r11_eco_trial.rst`), because `extract_parasitics` does not annotate the timer; from sign-off's files
+the stage reads sign-off's -329.3 ps and -194.5 ps exactly (run r13, `runs/r13_eco_signoff_parasitics.rst`).
+In run r14, `flow/clock_eco.tcl` buffered 33 groups of registers at the end of long clock wires (one net of
+the ungated tree delayed its far leaf buffers by 184 ps at SS), delayed two clock gates of port registers
+and moved four memory clock repeaters out of the stackless channels. Run r13's routing had stopped with
+DRT-1231 (a pin without an access point); run r14's stopped once the same way and finished on the retry,
+which took 1 h 35 min. A second round of the stage, which `make route` would run, was not run for lack of
+time.
 
 The RTL is frozen at commit 6fb6804, with the outline: die 260.928 x 175.500 um, core 256.608 x 171.180 um.
 The last RTL change moved logic between score stages 6 to 12, which run r2 had found with 298 and 204 ps of
@@ -50,27 +57,31 @@ slack in stages 8 and 11.
 What is closed:
 - function on the routed netlist: bench, coverage (99.9% lines and branches) and mutants (29 of 30, 19 of 20)
   pass, the bench passes on the synthesised and the final netlist, and the final netlist is proved equal to
-  the synthesised one and matched to the RTL (`signoff run`, runs r6 and r9);
-- layout: detailed routing with no violation, and sign-off's routing (router rules, shorts), lvs (no short in
-  the GDS) and drc (98 of 486 windows) checks clean (run r9);
+  the synthesised one and matched to the RTL (`signoff run`, runs r9 and r14);
+- layout: sign-off's routing (router rules, shorts), lvs (no short in the GDS) and drc (98 of 486 windows)
+  checks clean (runs r9 and r14; run r9's detailed routing ended with no violation of its own);
 - structure, crossings, placement, macros, grid, power, parasitics, corners, SDC, constrained paths and
-  exceptions pass in `signoff run` on the routed layout (run r9);
-- static drop on VDD within 3% (run r9, estimate: memory power from stated figures);
+  exceptions pass in `signoff run` on the routed layout (runs r9 and r14);
+- setup at TT (+44.5 ps) and FF, and the static drop on VSS within 3% (run r14, estimate: memory power from
+  stated figures);
 - the eight scan chains shift end to end on the final netlist, the reset simulation leaves no control output
   unknown, every unit has clock gates, no lane-wide register or clone drives over 24 loads (worst 23), SLVT is
-  20.0% of cells and the score latency is 12 register stages (run r9);
+  20.1% of cells and the score latency is 12 register stages (run r14);
 - global routing with no overflow, and both throughput limits.
 
-What is open (each in `signoff/pending` with run r9's figures):
-- timing on the routed layout: setup -329.3 ps at SS (1,260 endpoints), hold -194.5 ps (303 to 643 endpoints
-  by corner, the worst on scan hops between clones of `u_folder.job_slot_reg`), output setup at
-  `s_axis_kv_tready` -82.1 ps, slew on 1,129 pins and capacitance on 2 at SS, stage balance (stages 1 and 6
-  miss setup); no repair after routing has yet reached a routed layout (see Status);
-- clocks: port skew 95.2 ps at SS against 45.45 ps (99 of 682 port registers), and 289.4 ps of clock slew at
-  TT on 98 pins in the unpacker's output tree;
-- static drop on VSS 3.85% against 3%, at a repeater of key memory 1's clock chain that stands in the
-  stackless channel in front of the memory (estimate: memory power from stated figures); the chains now run
-  beyond the channels (run r10, tree only, not yet routed or judged);
+What is open (each in `signoff/pending` with run r14's figures):
+- setup at SS: -116.2 ps on functional paths (286 endpoints, the worst from `u_value.token_scale[10]_reg`),
+  and -191.7 ps on two paths from `scan_in[0]` through hold buffers of a kind that the flow bars, which the
+  routed-database stage used because it did not set the cells not to use (it now does); output budget at
+  `s_axis_kv_tready` -14.4 ps; stage balance (stage 1 -16.8 ps, stage 3 -120.9 ps);
+- hold: -31.9 ps at SS, -42.1 ps at FF (44 endpoints, the worst on a scan hop inside the weight bank);
+- clocks: port skew 87.6 ps at SS against 45.45 ps (101 of 682 port registers, the unpacker's input skid
+  registers late), clock slew at TT on 15 pins (87.9 ps against 60 ps);
+- electrical: slew on 264 pins and capacitance on 2 at SS; the resizer's rebuffering failed on several long
+  nets (RSZ-0075);
+- static drop on VDD 3.12% against 3%, at a hold buffer on the core's west edge (estimate);
+- the routed-database stage's detailed routing: 3,079 violations of the router's own rules remained after
+  its thirtieth iteration, and the stage has run one round on one layout only;
 - two mutants survive the bench (sign-off's mutants check passes at 29 of 30 and 19 of 20): the query memory's
   chip enable stuck at 1 (`rtl/sram_256x32.v:13`), which is equivalent at the ports, and `~rst_n` inverted in
   the enable of the clock gate `u_value.u_gate_lane2` (`rtl/value_lanes.v:189`), which changes only
@@ -86,10 +97,10 @@ only.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| cycles per 4-bit group | at most 148 | 148.00 (sign-off goals) | 6fb6804 RTL, flow 56d67ee, r9 |
-| cycles per 2-bit group | at most 128 | 127.67 (sign-off goals) | 6fb6804 RTL, flow 56d67ee, r9 |
-| bench line / branch coverage | 90% | 99.9% / 99.9% | 6fb6804 RTL, flow 56d67ee, r9 (sign-off); 97d63f7, c14 (CI) |
-| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 (survivors: `u_query_mem.ce` stuck at 1; `~rst_n` inverted in the enable of `u_value.u_gate_lane2`; neither can be caught at the ports, `runs/m01_surviving_mutants.rst`) | 6fb6804 RTL, flow 56d67ee, r9 (sign-off) |
+| cycles per 4-bit group | at most 148 | 148.00 (sign-off goals) | 6fb6804 RTL, r9 and r14 |
+| cycles per 2-bit group | at most 128 | 127.67 (sign-off goals) | 6fb6804 RTL, r9 and r14 |
+| bench line / branch coverage | 90% | 99.9% / 99.9% | 6fb6804 RTL, r9 and r14 (sign-off); d7c5398, c16 (CI) |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 (survivors: `u_query_mem.ce` stuck at 1; `~rst_n` inverted in the enable of `u_value.u_gate_lane2`; neither can be caught at the ports, `runs/m01_surviving_mutants.rst`) | 6fb6804 RTL, r9 and r14 (sign-off; in r14 sign-off proved one survivor equivalent) |
 | cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 143,407 (sign-off size: passes); 152,380 in the final database with buffers and tree | 6fb6804 RTL, flow 56d67ee, r9 |
 | utilization at floorplan | 56% | 56.07% in the frozen outline (core 256.608 x 171.180 um, die 260.928 x 175.500 um); 55.95% in r3 | 7a9796e, c06; b40c077, r3 |
 | core clock at SS, placed | 909 ps, WNS within -45 ps | setup +0.001 ps, hold +0.052 ps after repair on the legal placement (est.) | b40c077, r3 |
@@ -97,24 +108,28 @@ only.
 | core clock on global-route parasitics | 909 ps at SS | setup -168.0 ps before repair, -0.5 ps after the flow's repair (stopped in hold repair); hold -125.7 ps, 6,278 endpoints at 10 ps margin (est.: fakeram abstracts) | 5211170, r4 |
 | core clock on global-route parasitics, r9 | 909 ps at SS | setup -400.3 ps, TNS -66.2 ns; hold -226.3 ps, before repair (est.) | 6fb6804 RTL, flow 56d67ee, r9 |
 | core clock on the routed layout | 909 ps at SS, hold at every corner | setup -329.3 ps at SS (1,260 endpoints, -47.48 ns), -95.4 ps at TT; hold -194.5 ps at SS, -191.2 ps at FF (643 endpoints at FF); output budget -82.1 ps at `s_axis_kv_tready`; no repair after the tree's (est.: fakeram views typical only) | 6fb6804 RTL, flow 56d67ee, r9 |
+| core clock on the routed layout, after the routed-database stage | 909 ps at SS, hold at every corner | setup -191.7 ps at SS (288 endpoints, -10.38 ns), -116.2 ps on the 286 functional ones, +44.5 ps at TT; hold -31.9 ps at SS, -42.1 ps at FF (44 endpoints); output budget -14.4 ps at `s_axis_kv_tready` (est.: fakeram views typical only) | 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 | clocks, electrical | sign-off limits | port skew 95.2 ps against 45.45 ps (99 of 682 port registers at SS); clock slew 289.4 ps at TT on 98 pins; data slew over 0.32 ns on 1,129 pins at SS; capacitance over on 2 pins | 6fb6804 RTL, flow 56d67ee, r9 |
+| clocks, electrical, after the routed-database stage | sign-off limits | port skew 87.6 ps against 45.45 ps (101 of 682 port registers at SS); clock slew 87.9 ps at TT on 15 pins; data slew over 0.32 ns on 264 pins at SS; capacitance over on 2 pins | 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 | stage balance at SS | 0 to 136 ps each stage | stages 2 to 5 and 7 to 12 within +6.6 to +65.7 ps; stage 1 -68.8 ps, stage 6 -13.0 ps (routed, sign-off SS parasitics, no repair after routing) | 6fb6804 RTL, flow 56d67ee, r9 |
-| score latency | 12 cycles | 12 register stages (final netlist) | 6fb6804 RTL, flow 56d67ee, r9 |
-| fanout of lane-wide registers | at most 24 | worst 23 on 2,217 registers and clones, lane selects included (final database) | 6fb6804 RTL, flow 56d67ee, r9 |
-| SLVT share | at most 28% | 20.00% (final database) | 6fb6804 RTL, flow 56d67ee, r9 |
-| clock gates | every unit | 8 of 8 units, 113 gates (final database) | 6fb6804 RTL, flow 56d67ee, r9 |
+| stage balance at SS, after the routed-database stage | 0 to 136 ps each stage | stage 1 -16.8 ps, stage 3 -120.9 ps; the other ten within +6.7 to +65.8 ps | 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| score latency | 12 cycles | 12 register stages (final netlist) | 6fb6804 RTL, r9 and r14 |
+| fanout of lane-wide registers | at most 24 | worst 23 on 2,217 registers and clones, lane selects included (final database) | 6fb6804 RTL, r9 and r14 |
+| SLVT share | at most 28% | 20.09% (final database; r9: 20.00%) | 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| clock gates | every unit | 8 of 8 units, 113 gates (final database) | 6fb6804 RTL, r9 and r14 |
 | global routing | no overflow | 0 overflow | b40c077, r3; 5211170, r4; 6fb6804 RTL, flow b066583, r6; flow 5f978be, r8; 6fb6804 RTL, flow 56d67ee, r9 |
-| static IR drop | within 3% per rail | VDD within 3%, VSS 3.85% (sign-off, est.: memory power from stated figures); r6: 3.30% VDD, 3.51% VSS | 6fb6804 RTL, flow 56d67ee, r9; flow b066583, r6 |
-| detailed routing, GDS | clean | 0 router violations after nine iterations; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean | 6fb6804 RTL, flow 56d67ee, r9 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; routing, lvs and drc failed only on run r6's stale pending rows (now removed); slack, electrical and ir open; clocks failed (now in `signoff/pending`) | 6fb6804 RTL, flow 56d67ee, r9 |
+| static IR drop | within 3% per rail | VDD 3.12%, VSS 2.67% (sign-off, est.: memory power from stated figures); r9: VDD within 3%, VSS 3.85%; r6: 3.30% VDD, 3.51% VSS | 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14; flow 56d67ee, r9; flow b066583, r6 |
+| detailed routing, GDS | clean | r9: 0 router violations after nine iterations; r14: 3,079 router violations after the stage's thirtieth iteration; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean in both | 6fb6804 RTL, flow 56d67ee, r9; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; ir failed on the pending row that named VSS (now moved to VDD); slack, clocks and electrical open (r9: 21 passed) | 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 
 Runs c06 to c16 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
 2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360 and d7c5398 with an empty HOME; they passed in 26.8, 28.7,
 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2 and 14.4 minutes (c07 to c16 beside flow runs). Later commits
 change records only. Runs r1 to r14 are
-recorded in `runs/`; the sign-off lines of runs r6 and r9 are in `runs/r6_signoff.txt` and
-`runs/r9_signoff.txt`, their project checks in `runs/r6_checks.txt` and `runs/r9_checks.txt`, and the figures
-that `signoff run --record` wrote in run r9 are `runs/signoff.csv`.
+recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+`runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
+`runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
+are `runs/signoff.csv`.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
 saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
