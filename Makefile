@@ -100,7 +100,9 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 # Slew, capacitance, setup, hold and the clock's long wires are repaired on the routed database
 # (flow/eco.tcl), timed on the parasitics that the sign-off command extracts from it. Each round starts
 # from the previous round's database and global routes. ECO_ROUNDS=0 leaves the routed database as it is.
-ECO_ROUNDS ?= 2
+# One round is the default: in run r15 a second round stopped at once with GRT-0263, since the first round's
+# global routes did not reach two hold buffers that legalization had moved.
+ECO_ROUNDS ?= 1
 ECO_DIR = build/signoff/eco
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	$(ORFS) do-5_route do-5_route.sdc

@@ -274,6 +274,17 @@ Each run that decided something has a record beside this table. Slack is the wor
        6,158, 5,047, then 3,079 from the ninth to the thirtieth iteration (second attempt)
      - 20,715 (sign-off)
      - r14_eco_clock_repair.rst
+   * - r15
+     - 6fb6804 (flow 39bbd06), r14's routed database and sign-off parasitics
+     - second round of the routed-database stage: stopped after 3 minutes with GRT-0263 (pins of hold10609 and
+       hold11087 not covered by the first round's global routes of net ``_000751_``)
+     - -194.0 before repair (equal to sign-off's -191.7 within 2.3 ps)
+     - -
+     - -42.1 before repair (equal to sign-off)
+     - -
+     - -
+     - -
+     - r14_eco_clock_repair.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing

@@ -118,3 +118,16 @@ What this run decided: the stage's timing repair works on sign-off's parasitics 
 setup from -329.3 to -116.2 ps on functional paths, clock slew from 289.4 to 87.9 ps), and run r14 becomes the
 current layout. Its detailed routing converges slowly and stops with router violations that sign-off does
 not see, and a second round was not run for lack of time.
+
+Second round (run r15)
+----------------------
+
+A second round of the stage on run r14's routed database, timed on run r14's sign-off parasitics, read setup
+-194.01 ps and hold -42.13 ps before repair (sign-off: -191.7 ps and -42.1 ps), and stopped when it read the
+global routes that the first round had written after its incremental global route::
+
+    [ERROR GRT-0263] Pin(s) hold11087/A hold10609/A not covered in net _000751_.
+
+Legalization had moved those hold buffers after the global routes of their net were made, so the routes are
+stale. Until the stage writes routes that cover every pin (for example, by routing a copy of the database
+without its wires), ``make route`` runs one round.

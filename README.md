@@ -47,8 +47,9 @@ In run r14, `flow/clock_eco.tcl` buffered 33 groups of registers at the end of l
 the ungated tree delayed its far leaf buffers by 184 ps at SS), delayed two clock gates of port registers
 and moved four memory clock repeaters out of the stackless channels. Run r13's routing had stopped with
 DRT-1231 (a pin without an access point); run r14's stopped once the same way and finished on the retry,
-which took 1 h 35 min. A second round of the stage, which `make route` would run, was not run for lack of
-time.
+which took 1 h 35 min. A second round (run r15, on run r14's layout and parasitics) stopped at once with
+GRT-0263: the global routes that the first round wrote do not reach two hold buffers that its legalization
+had moved. `make route` therefore runs one round by default.
 
 The RTL is frozen at commit 6fb6804, with the outline: die 260.928 x 175.500 um, core 256.608 x 171.180 um.
 The last RTL change moved logic between score stages 6 to 12, which run r2 had found with 298 and 204 ps of
@@ -144,7 +145,7 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 2) rounds of the routed-database stage (`flow/eco.tcl`): each round extracts the routed database with `signoff run --only parasitics`, times it on those SPEF files, buffers long clock wires (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells and routes the changed nets again; `ECO_ROUNDS=0` keeps the routed database as it is; `make picture` draws the routed GDS into `build/layout.png` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 1; a second round stops with GRT-0263, run r15) rounds of the routed-database stage (`flow/eco.tcl`): each round extracts the routed database with `signoff run --only parasitics`, times it on those SPEF files, buffers long clock wires (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells and routes the changed nets again; `ECO_ROUNDS=0` keeps the routed database as it is; `make picture` draws the routed GDS into `build/layout.png` |
 | `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
