@@ -40,7 +40,7 @@ $(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_channels.tcl))
 $(eval $(call stamp,place,flow/place_post.tcl flow/clone_registers.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_groups.tcl flow/macro_clock.tcl))
 $(eval $(call stamp,grt,flow/grt_pre.tcl))
-$(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl flow/clock_eco.tcl flow/clock_groups.tcl flow/grt_segments.tcl))
+$(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl flow/clock_eco.tcl flow/clock_groups.tcl flow/grt_segments.tcl flow/route_segments.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 
 .PHONY: FORCE
@@ -100,8 +100,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 # Slew, capacitance, setup, hold and the clock's long wires are repaired on the routed database
 # (flow/eco.tcl), timed on the parasitics that the sign-off command extracts from it. Each round starts
 # from the previous round's database and global routes. ECO_ROUNDS=0 leaves the routed database as it is.
-# One round is the default: in run r15 a second round stopped at once with GRT-0263, since the first round's
-# global routes did not reach two hold buffers that legalization had moved.
+# Later rounds start from a fresh global route of the routed database (flow/route_segments.tcl). One round
+# is the default until a second one has been judged by sign-off.
 ECO_ROUNDS ?= 1
 ECO_DIR = build/signoff/eco
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
@@ -110,12 +110,14 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_segments.tcl RUN_LOG_NAME_STEM=5_1_grt_segments || exit 1; \
 	  segments=$(CURDIR)/$(FLOW_RESULTS)/5_1_grt.segs; \
 	  for round in $$(seq $(ECO_ROUNDS)); do \
+	    if [ $$round -gt 1 ]; then \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_segments.tcl RUN_LOG_NAME_STEM=5_route_segments_$$round || exit 1; \
+	      segments=$(CURDIR)/$(FLOW_RESULTS)/5_route.segs; \
+	    fi; \
 	    signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_route --out $(ECO_DIR)_$$round || exit 1; \
 	    ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)_$$round/parasitics ECO_SEGMENTS=$$segments \
 	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 	    cp $(FLOW_RESULTS)/5_4_eco.odb $@; \
-	    cp $(FLOW_RESULTS)/5_4_eco.segs $(FLOW_RESULTS)/5_4_eco_$$round.segs; \
-	    segments=$(CURDIR)/$(FLOW_RESULTS)/5_4_eco_$$round.segs; \
 	  done; \
 	fi
 

@@ -8,8 +8,8 @@
 # routed database has no global routes (the global router skips nets that have wires): repair stopped
 # with RSZ-0074 at its first move on the platform's gcd design, and without any global route the
 # router's hooks crashed at the first changed connection. The global routes of the global-route stage are
-# therefore read back as segments (ECO_SEGMENTS: 5_1_grt.segs, written by flow/grt_segments.tcl, or the
-# previous round's 5_4_eco.segs), and the incremental route starts from them.
+# therefore read back as segments (ECO_SEGMENTS: 5_1_grt.segs, written by flow/grt_segments.tcl, or for a
+# later round 5_route.segs, written by flow/route_segments.tcl), and the incremental route starts from them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 # Each stock stage sets the cells not to use itself. Without this, run r14's hold repair used the platform's
@@ -177,8 +177,6 @@ puts "eco: [dict size $changed_nets] nets to route again"
 # The new cells' nets can overflow the global grid locally (GRT-0116 in run r11); detailed routing,
 # which follows, judges the wires themselves.
 global_route -end_incremental -allow_congestion
-# The next round starts from these routes.
-grt::write_segments $::env(RESULTS_DIR)/5_4_eco.segs
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # ROUTING

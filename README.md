@@ -49,7 +49,8 @@ and moved four memory clock repeaters out of the stackless channels. Run r13's r
 DRT-1231 (a pin without an access point); run r14's stopped once the same way and finished on the retry,
 which took 1 h 35 min. A second round (run r15, on run r14's layout and parasitics) stopped at once with
 GRT-0263: the global routes that the first round wrote do not reach two hold buffers that its legalization
-had moved. `make route` therefore runs one round by default.
+had moved. Later rounds now start from a fresh global route of the whole routed database, and `make route`
+runs one round by default until a second has been judged by sign-off.
 
 The RTL is frozen at commit 6fb6804, with the outline: die 260.928 x 175.500 um, core 256.608 x 171.180 um.
 The last RTL change moved logic between score stages 6 to 12, which run r2 had found with 298 and 204 ps of
@@ -126,7 +127,7 @@ only.
 Runs c06 to c18 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
 2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06 and e57c716 with an empty HOME; they
 passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3 and 12.1 minutes (c07 to c18
-beside flow runs). Later commits change records only. Runs r1 to r14 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+beside flow runs). Later commits change records only. Runs r1 to r16 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
 are `runs/signoff.csv`.
@@ -145,7 +146,7 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 1; a second round stops with GRT-0263, run r15) rounds of the routed-database stage (`flow/eco.tcl`): each round extracts the routed database with `signoff run --only parasitics`, times it on those SPEF files, buffers long clock wires (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells and routes the changed nets again; `ECO_ROUNDS=0` keeps the routed database as it is; `make picture` draws the routed GDS into `build/layout.png` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 1) rounds of the routed-database stage, later rounds from a fresh global route of the routed database (`flow/route_segments.tcl`) (`flow/eco.tcl`): each round extracts the routed database with `signoff run --only parasitics`, times it on those SPEF files, buffers long clock wires (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells and routes the changed nets again; `ECO_ROUNDS=0` keeps the routed database as it is; `make picture` draws the routed GDS into `build/layout.png` |
 | `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
