@@ -285,6 +285,17 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - r14_eco_clock_repair.rst
+   * - r16
+     - 6fb6804 (flow 39bbd06 with flow/route_segments.tcl of 2ccc540), r14's routed database and sign-off parasitics
+     - second round of the routed-database stage, from a fresh global route of r14's layout: repair done,
+       detailed routing (capped at ten iterations) under way
+     - -194.0 before repair, -47.0 after repair (est.)
+     - -
+     - -42.1 before, +10.0 after repair (est.), 377 hold buffers
+     - -
+     - -
+     - -
+     - r14_eco_clock_repair.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing

@@ -131,5 +131,10 @@ global routes that the first round had written after its incremental global rout
     [ERROR GRT-0263] Pin(s) hold11087/A hold10609/A not covered in net _000751_.
 
 Legalization had moved those hold buffers after the global routes of their net were made, so the routes are
-stale. Until the stage writes routes that cover every pin (for example, by routing a copy of the database
-without its wires), ``make route`` runs one round.
+stale. Later rounds now start from a fresh global route of the whole routed database, made on a copy whose
+wires are taken off first (``flow/route_segments.tcl``, 8 minutes).
+
+Run r16 repeated the second round that way. It read the routes without error and found one more long clock
+wire and one early clock gate; repair left setup at -47.0 ps (9 endpoints, ``u_folder.e3_max[6]_reg``) and met
+hold at the 10 ps margin with 377 more buffers (estimates on the changed nets). 1,073 cells changed, and with
+their 3,998 neighbours 6,968 nets went to detailed routing, capped at ten iterations for this run.
