@@ -356,6 +356,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 23,970 at synthesis (143,414 cells)
      - -
+   * - c19
+     - 2ccc540
+     - global placement (CI), passed in 13.2 minutes beside run r16's routed-database stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -
    * - c07
      - fa384a8
      - global placement (CI), passed in 28.7 minutes beside run r4
