@@ -287,13 +287,14 @@ Each run that decided something has a record beside this table. Slack is the wor
      - r14_eco_clock_repair.rst
    * - r16
      - 6fb6804 (flow 39bbd06 with flow/route_segments.tcl of 2ccc540), r14's routed database and sign-off parasitics
-     - second round of the routed-database stage, from a fresh global route of r14's layout: repair done,
-       detailed routing (capped at ten iterations) under way
+     - second round of the routed-database stage, from a fresh global route of r14's layout: repair done;
+       detailed routing (capped at ten iterations) stopped once with DRT-1231 and was in its retry when the
+       session ended
      - -194.0 before repair, -47.0 after repair (est.)
      - -
      - -42.1 before, +10.0 after repair (est.), 377 hold buffers
      - -
-     - -
+     - 24,836 after the first iteration of the retry
      - -
      - r14_eco_clock_repair.rst
    * - c13

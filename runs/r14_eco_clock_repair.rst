@@ -137,4 +137,8 @@ wires are taken off first (``flow/route_segments.tcl``, 8 minutes).
 Run r16 repeated the second round that way. It read the routes without error and found one more long clock
 wire and one early clock gate; repair left setup at -47.0 ps (9 endpoints, ``u_folder.e3_max[6]_reg``) and met
 hold at the 10 ps margin with 377 more buffers (estimates on the changed nets). 1,073 cells changed, and with
-their 3,998 neighbours 6,968 nets went to detailed routing, capped at ten iterations for this run.
+their 3,998 neighbours 6,968 nets went to detailed routing, capped at ten iterations for this run. Its first
+iteration stopped once more with DRT-1231, at ``u_value.lane4_select[2]_reg_clone36/SE``, a pin that the
+round had not touched; the retry left 24,836 violations after its first iteration, 16 minutes in. The
+session ended before the routing, so run r16 has no sign-off figure, and its database before routing
+(``5_4_eco_placed.odb``) is the start of the next attempt.

@@ -50,7 +50,9 @@ DRT-1231 (a pin without an access point); run r14's stopped once the same way an
 which took 1 h 35 min. A second round (run r15, on run r14's layout and parasitics) stopped at once with
 GRT-0263: the global routes that the first round wrote do not reach two hold buffers that its legalization
 had moved. Later rounds now start from a fresh global route of the whole routed database, and `make route`
-runs one round by default until a second has been judged by sign-off.
+runs one round by default until a second has been judged by sign-off. Run r16, a second round started that
+way, repaired to -47.0 ps of setup and met hold on its estimates, and was still routing (after a second
+DRT-1231) when this file was written; it has no sign-off figure.
 
 The RTL is frozen at commit 6fb6804, with the outline: die 260.928 x 175.500 um, core 256.608 x 171.180 um.
 The last RTL change moved logic between score stages 6 to 12, which run r2 had found with 298 and 204 ps of
