@@ -25,8 +25,12 @@ because the pending row named the VSS drop, which now passes, while VDD now miss
 VDD, the same run reads SIGNOFF OPEN. What remains stands in `signoff/pending` with run r14's figures: setup
 at SS (-116.2 ps on functional paths, -191.7 ps on two scan input paths), hold (-42.1 ps at FF, 44
 endpoints), the port registers' skew, clock slew on 15 pins, data slew on 264 pins, two pins over their
-capacitance, the VDD drop (3.12%) and two score stages. The detailed routing of the stage ended with 3,079
-violations of the router's own rules that sign-off does not find; their cause is not yet known. Run r14
+capacitance, the VDD drop (3.12%) and two score stages. The detailed routing of the stage ended its thirtieth
+iteration with 3,079 markers in the router's own report (mostly M2 and M3 spacing and end-of-line rules, a
+third of them beside the supply rails, most around the weight banks at x 20 to 90 um, y 80 to 110 um);
+sign-off's routing check, which runs the router's checker afresh on the final database, found none, and its
+trace of the wires found no short or open. At one of the reported shorts, the final database holds the two
+nets' M2 wires 18 nm apart, not overlapping. Run r14
 started from run r9's database, whose flow (56d67ee) places the memory clock chains differently from the
 committed flow (run r10), so `make signoff` from a clean checkout builds a layout that has not yet run end
 to end.
@@ -84,8 +88,9 @@ What is open (each in `signoff/pending` with run r14's figures):
 - electrical: slew on 264 pins and capacitance on 2 at SS; the resizer's rebuffering failed on several long
   nets (RSZ-0075);
 - static drop on VDD 3.12% against 3%, at a hold buffer on the core's west edge (estimate);
-- the routed-database stage's detailed routing: 3,079 violations of the router's own rules remained after
-  its thirtieth iteration, and the stage has run one round on one layout only;
+- the routed-database stage's detailed routing: 3,079 markers remained in the router's own report after
+  its thirtieth iteration (sign-off's fresh run of the router's checker finds none), and the stage has run
+  one round on one layout only;
 - two mutants survive the bench (sign-off's mutants check passes at 29 of 30 and 19 of 20): the query memory's
   chip enable stuck at 1 (`rtl/sram_256x32.v:13`), which is equivalent at the ports, and `~rst_n` inverted in
   the enable of the clock gate `u_value.u_gate_lane2` (`rtl/value_lanes.v:189`), which changes only
