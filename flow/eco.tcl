@@ -98,7 +98,8 @@ puts "eco: [llength $locked] cells held in place during legalization"
 check_placement -verbose
 
 # CHANGED NETS
-# The router keeps the wires of every net it finds, so the nets of new, resized or moved cells lose theirs.
+# The global router skips nets that have wires, so the nets of new, resized or moved cells lose theirs
+# before the incremental global route ends.
 set changed_nets [dict create]
 set changed_insts {}
 proc eco_take_nets {inst} {
@@ -130,39 +131,7 @@ foreach inst_name [dict keys $placed_before] {
   }
 }
 
-# Neighbours in the same row lose their wires too. Run r13's detailed routing stopped after 23 minutes
-# with DRT-1231 (no access point) at a scan enable pin of a flop that repair had not touched, with its old
-# wires still in place.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bucket_width [expr {5 * [$block getDbUnitsPerMicron]}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set column [expr {[$box xMin] / $bucket_width}]} {$column <= [$box xMax] / $bucket_width} {incr column} {
-    dict lappend buckets "[expr {[$box yMin] / $row_height}],$column" $inst
-  }
-}
-set margin [expr {[$block getDbUnitsPerMicron] / 2}]
-set neighbours 0
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  for {set column [expr {([$box xMin] - $margin) / $bucket_width}]} \
-      {$column <= ([$box xMax] + $margin) / $bucket_width} {incr column} {
-    if {![dict exists $buckets "$row,$column"]} {
-      continue
-    }
-    foreach other [dict get $buckets "$row,$column"] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] + $margin >= [$box xMin] && [$other_box xMin] - $margin <= [$box xMax] &&
-          [$other_box yMin] == [$box yMin]} {
-        eco_take_nets $other
-        incr neighbours
-      }
-    }
-  }
-}
-puts "eco: [llength $changed_insts] changed cells, $neighbours neighbour cells"
+puts "eco: [llength $changed_insts] changed cells, [dict size $changed_nets] nets with changed pins"
 
 proc eco_destroy_wires {nets} {
   foreach net $nets {
@@ -173,13 +142,37 @@ proc eco_destroy_wires {nets} {
   }
 }
 eco_destroy_wires [dict values $changed_nets]
-puts "eco: [dict size $changed_nets] nets to route again"
 # The new cells' nets can overflow the global grid locally (GRT-0116 in run r11); detailed routing,
 # which follows, judges the wires themselves.
 global_route -end_incremental -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # ROUTING
+# Every signal net loses its wires, and the router starts afresh from the global routes, which the
+# database keeps for every net. Routing only the changed nets and their neighbours among the old wires
+# stopped with DRT-1231 (a pin without an access point, on a net that the stage had not touched) in runs
+# r13, r14, r16 and r17, each time after 25 to 60 minutes, and the retry starts from the beginning; run
+# r14's retry then kept 3,079 markers from its ninth iteration to its thirtieth. A whole detailed route of
+# the same placement converged to no violation in eight iterations and 1 h 31 min (run r17).
+set signal_nets {}
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {![llength [$net getGuides]]} {
+    incr unguided
+  }
+  lappend signal_nets $net
+}
+if {$unguided} {
+  error "eco: $unguided of [llength $signal_nets] signal nets have no global route to follow"
+}
+eco_destroy_wires $signal_nets
+puts "eco: [llength $signal_nets] signal nets to route"
 # A pin that the router finds without an access point stops it (DRT-1231). Its net loses its wires and
 # routing starts again, a few times at most.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter \

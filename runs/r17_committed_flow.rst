@@ -1,0 +1,67 @@
+Run r17: the committed flow through `make signoff`
+==================================================
+
+Run r17 is the first run of `make signoff` with the committed flow past placement. It ran on a clean clone
+of commit 8a557fb (flow as of 2ccc540, RTL frozen at 6fb6804) in its own work area, at 12 threads
+(`make signoff NUM_CORES=12`), from 21:15 on 2026-12-25.
+
+Start
+-----
+
+The work area began with run r10's stages up to placement (run r9's synthesis, floorplan, grid and
+placement). Their stamps, the hashes of each stage's inputs, equal those of the committed files, and
+`flow/config.mk` has not changed since run r9's flow (56d67ee), so `make` kept them. The stamp of the tree
+stage differed, since `flow/clock_balance.tcl` had since given its procedures to `flow/clock_groups.tcl`,
+and `make` built the tree and every later stage again. The new tree database is identical to run r10's
+(SHA-1 d62799837f988d13ea54d2970a83c9e37de8079c for both `4_cts.odb`), so the split changed nothing.
+
+Tree, global and detailed routing
+---------------------------------
+
++---------------------------------+----------------------------------------------------------------------+
+| stage                           | result                                                               |
++=================================+======================================================================+
+| tree (9 min)                    | memories clocked at 503.6 to 521.5 ps against a 513.0 ps target, 83  |
+|                                 | delay buffers ahead of them; after the tree's repair setup 0.00 ps,  |
+|                                 | hold +1.38 ps (RSZ-0064: not all within the 10 ps margin), 287 hold  |
+|                                 | buffers (estimates on placement parasitics)                          |
++---------------------------------+----------------------------------------------------------------------+
+| global route (21 min)           | no overflow; M2 63.9%, M3 56.6%, M4 55.8% used; 1,430,815 um         |
++---------------------------------+----------------------------------------------------------------------+
+| detailed route (1 h 31 min)     | 40,558 violations after the first iteration, 5,579, 4,323, 181, 18,  |
+|                                 | 3, 3, then none after the eighth; peak 48.9 GB                       |
++---------------------------------+----------------------------------------------------------------------+
+
+Routed-database stage, first round
+----------------------------------
+
+`signoff run --only parasitics -D layout=5_route` extracted the routed database in 7 minutes. On those
+files the stage read, before repair::
+
+    worst slack max -573.92
+    worst slack min -288.56
+    tns max -71088.23
+    eco: max slew violations 1165, max capacitance violations 4
+
+(run r9, with the memory clock chains inside the channels: -329.3 ps and -194.5 ps). No memory clock cell
+stood in a channel. The stage buffered 24 groups of clock loads behind long wires, the worst::
+
+    clock_eco: clkwire_14 drives 14 loads of clknet_3_7_0_u_folder.pipe_clk, worst wire 221.5 ps
+    clock_eco: clkwire_0 drives 4 loads of clknet_3_0__leaf_clk_regs, worst wire 149.9 ps
+    clock_eco: clkwire_10 drives 2 loads of clknet_2_1_0_u_score.clk_stage2, worst wire 139.2 ps
+
+and delayed the clock gates of the unpacker's input skid registers and of the normalizer's outputs by one
+buffer each (port registers: mean 558.4 ps; skid gate 522.5 to 590.8 ps, output gate 579.3 to 622.9 ps).
+Slew repair inserted 132 buffers and resized 23 cells. Setup repair went from -422.0 ps (after the clock and slew
+repair) to -171.2 ps, 20 endpoints left, the worst `u_folder.e3_max[6]_reg/D`; the resizer's rebuffering
+failed again on several drivers (RSZ-0075, for example `u_folder.m2_sign_fraction[2]_reg/QN`), so it
+resized 857 cells (668 by threshold voltage only), swapped pins on 185 and cloned 60. Hold repair met the
+10 ps margin with 1,504 buffers. These are estimates on the nets that the stage changed. 4,804 cells changed,
+and with their 19,140 same-row neighbours 22,898 nets lost their wires. Detailed routing left 40,838
+violations after its first iteration (26 minutes); its second took over 31 minutes, with the machine's 47 GB
+in use and 5 GB more in swap.
+
+Result
+------
+
+Written while the stage was still routing; the sign-off figures follow when the run ends.
