@@ -297,6 +297,19 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 24,836 after the first iteration of the retry
      - -
      - r14_eco_clock_repair.rst
+   * - r17
+     - 6fb6804 (flow 2ccc540, then 114f599 for the routed-database stage), placement of run r9
+     - `make signoff NUM_CORES=12` from a clean clone: tree (identical to run r10's), global route, detailed
+       route, routed-database stage; the first attempt of the stage stopped with DRT-1231 and was stopped, and
+       the stage was run again routing every signal net afresh
+     - 0.00 after the tree (est.); -573.9 on the routed database before repair, -171.2 after repair (est.)
+     - -71.09 on the routed database before repair
+     - +1.4 after the tree (est.), 287 hold buffers; -288.6 before, +10.0 after repair (est.), 1,504 hold buffers
+     - 0
+     - detailed route: 40,558 after the first iteration, none after the eighth (1 h 31 min); first attempt of
+       the stage: 40,838, 3,142, then DRT-1231
+     - -
+     - r17_committed_flow.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing
@@ -360,6 +373,16 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - c19
      - 2ccc540
      - global placement (CI), passed in 13.2 minutes beside run r16's routed-database stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,970 at synthesis (143,414 cells)
+     - -
+   * - c20
+     - 114f599
+     - global placement (CI), passed in 12.1 minutes beside run r17's routed-database stage
      - -
      - -
      - -

@@ -58,8 +58,31 @@ failed again on several drivers (RSZ-0075, for example `u_folder.m2_sign_fractio
 resized 857 cells (668 by threshold voltage only), swapped pins on 185 and cloned 60. Hold repair met the
 10 ps margin with 1,504 buffers. These are estimates on the nets that the stage changed. 4,804 cells changed,
 and with their 19,140 same-row neighbours 22,898 nets lost their wires. Detailed routing left 40,838
-violations after its first iteration (26 minutes); its second took over 31 minutes, with the machine's 47 GB
-in use and 5 GB more in swap.
+violations after its first iteration (26 minutes) and 3,142 after its second (over 31 minutes, with the
+machine's 47 GB in use and 5 GB more in swap), then stopped in the third::
+
+    [ERROR DRT-1231] Pin u_score.score_s0_weight\[114\]_reg/D does not have access point
+    eco: routing again (attempt 2) after 5 more nets lost their wires
+
+The retry starts from the beginning, as in runs r13, r14 and r16, and would have taken as long again, with
+the same risk. It was stopped at 01:20.
+
+Routed-database stage, second attempt
+-------------------------------------
+
+From commit 114f599 the stage, once its incremental global route has given the changed nets new global
+routes, takes the wires off every signal net and routes all of them afresh along the global routes that the
+database keeps: run r17's database before routing holds global routes for all 153,701 signal nets, and the
+first attempt's own detailed route of the same placement had converged to no violation. The stage stops if a
+signal net has no global route; with the routes of one net cleared, it stopped as it should::
+
+    Error: route_bad.tcl, 28 eco: 1 of 153701 signal nets have no global route to follow
+
+`make signoff NUM_CORES=12` ran again from 01:23 and kept every stage before the routed-database stage. The
+global routes of the global-route stage were read back (17 minutes), the extraction repeated, and the repair
+repeated exactly: the same slack before repair, setup -171.163 ps at `u_folder.e3_max[6]_reg/D`, 1,504 hold
+buffers, 4,804 changed cells (9,365 nets with changed pins). Detailed routing of all 153,701 signal nets
+began at 02:09.
 
 Result
 ------

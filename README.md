@@ -32,8 +32,14 @@ sign-off's routing check, which runs the router's checker afresh on the final da
 trace of the wires found no short or open. At one of the reported shorts, the final database holds the two
 nets' M2 wires 18 nm apart, not overlapping. Run r14
 started from run r9's database, whose flow (56d67ee) places the memory clock chains differently from the
-committed flow (run r10), so `make signoff` from a clean checkout builds a layout that has not yet run end
-to end.
+committed flow (run r10). Run r17 (`runs/r17_committed_flow.rst`) is `make signoff` with the committed flow
+from run r9's placement on (the stages before it have the committed files' content): its tree equals run
+r10's bit for bit, global routing had no overflow and detailed routing converged to no violation in 1 h 31
+min. On sign-off's parasitics of that routed database, before the routed-database stage, setup read -573.9 ps
+and hold -288.6 ps (run r9: -329.3 and -194.5), and the stage's repair estimated -171.2 ps and +10 ps. Its
+first attempt stopped with DRT-1231 while routing the changed nets among the old wires, as in runs r13, r14
+and r16; from commit 114f599 the stage routes every signal net afresh along the global routes, and run r17's
+stage was running that way when this file was written, with no sign-off figure yet.
 
 Run r6 had called for the fixes in this layout: six-row grid stacks that keep the M6 pads within the M6.W.2
 limit, memory clock delay buffers beyond the stackless channels, clones of the lane selects, clusters of 22
@@ -131,10 +137,10 @@ only.
 | detailed routing, GDS | clean | r9: 0 router violations after nine iterations; r14: 3,079 router violations after the stage's thirtieth iteration; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean in both | 6fb6804 RTL, flow 56d67ee, r9; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; ir failed on the pending row that named VSS (now moved to VDD); slack, clocks and electrical open (r9: 21 passed) | 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 
-Runs c06 to c19 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
-2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716 and 2ccc540 with an empty
-HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1 and 13.2
-minutes (c07 to c19 beside flow runs). Later commits change records only. Runs r1 to r16 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+Runs c06 to c20 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
+2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540 and 114f599 with an empty
+HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1, 13.2 and 12.1
+minutes (c07 to c20 beside flow runs). Later commits change records only. Runs r1 to r17 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
 are `runs/signoff.csv`.
@@ -153,7 +159,7 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 1) rounds of the routed-database stage, later rounds from a fresh global route of the routed database (`flow/route_segments.tcl`) (`flow/eco.tcl`): each round extracts the routed database with `signoff run --only parasitics`, times it on those SPEF files, buffers long clock wires (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells and routes the changed nets again; `ECO_ROUNDS=0` keeps the routed database as it is; `make picture` draws the routed GDS into `build/layout.png` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 1) rounds of the routed-database stage, later rounds from a fresh global route of the routed database (`flow/route_segments.tcl`) (`flow/eco.tcl`): each round extracts the routed database with `signoff run --only parasitics`, times it on those SPEF files, buffers long clock wires (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells, updates the global routes of the changed nets and then routes every signal net afresh along the global routes (from commit 114f599; before it, only the changed nets and their neighbours were routed again, which stopped with DRT-1231 in four runs); `ECO_ROUNDS=0` keeps the routed database as it is; `make picture` draws the routed GDS into `build/layout.png` |
 | `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
