@@ -300,14 +300,18 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - r17
      - 6fb6804 (flow 2ccc540, then 114f599 for the routed-database stage), placement of run r9
      - `make signoff NUM_CORES=12` from a clean clone: tree (identical to run r10's), global route, detailed
-       route, routed-database stage; the first attempt of the stage stopped with DRT-1231 and was stopped, and
-       the stage was run again routing every signal net afresh
-     - 0.00 after the tree (est.); -573.9 on the routed database before repair, -171.2 after repair (est.)
-     - -71.09 on the routed database before repair
-     - +1.4 after the tree (est.), 287 hold buffers; -288.6 before, +10.0 after repair (est.), 1,504 hold buffers
+       route, routed-database stage, GDS, views, `signoff run` (SIGNOFF FAIL, 23 passed) and the project's
+       checks; the first attempt of the stage stopped with DRT-1231 and was stopped, and the stage was run
+       again routing every signal net afresh
+     - 0.00 after the tree (est.); -573.9 on the routed database before repair, -171.2 after repair (est.);
+       -224.6 at SS (sign-off, 760 endpoints)
+     - -71.09 on the routed database before repair; -25.97 at SS (sign-off)
+     - +1.4 after the tree (est.), 287 hold buffers; -288.6 before, +10.0 after repair (est.), 1,504 hold
+       buffers; -7.7 at FF, met at SS and TT (sign-off)
      - 0
      - detailed route: 40,558 after the first iteration, none after the eighth (1 h 31 min); first attempt of
-       the stage: 40,838, 3,142, then DRT-1231
+       the stage: 40,838, 3,142, then DRT-1231; second attempt (every net afresh): 40,927, then none after the
+       eighth (1 h 43 min); sign-off: one M3 corner-spacing marker
      - -
      - r17_committed_flow.rst
    * - c13

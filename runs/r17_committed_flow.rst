@@ -90,4 +90,49 @@ followed.
 Result
 ------
 
-Written while the stage was still routing; the sign-off figures follow when the run ends.
+The final stage and the GDS took 5 minutes, the views 4, and `signoff run` 30 minutes
+(`runs/r17_signoff.txt`). Its verdict was SIGNOFF FAIL with 23 checks passed: routing failed on one M3
+corner-spacing marker (``_083373_`` and ``net5355`` at 164.763, 156.123 um) that its fresh run of the router's
+checker found where the stage's own routing had ended with none; electrical failed because run r14's
+capacitance row matched nothing (no pin is over its capacitance limit now); record failed because
+``runs/signoff.csv`` held run r14's slack figures. Slack, clocks and ir were open on the pending rows.
+
++-------------------------------+-----------------------------+-----------------------------+
+|                               | run r14                     | run r17                     |
++===============================+=============================+=============================+
+| setup at SS                   | -191.7 ps, 288 endpoints    | -224.6 ps, 760 endpoints    |
++-------------------------------+-----------------------------+-----------------------------+
+| output budget at SS           | -14.4 ps                    | -18.0 ps                    |
++-------------------------------+-----------------------------+-----------------------------+
+| hold at SS / TT / FF          | -31.9 / -38.3 / -42.1 ps    | met / met / -7.7 ps         |
++-------------------------------+-----------------------------+-----------------------------+
+| hold endpoints at FF          | 44                          | 13                          |
++-------------------------------+-----------------------------+-----------------------------+
+| port skew at SS               | 87.6 ps, 101 registers      | 83.1 ps, 82 registers       |
++-------------------------------+-----------------------------+-----------------------------+
+| clock slew at TT              | 87.9 ps, 15 pins            | 77.1 ps, 9 pins             |
++-------------------------------+-----------------------------+-----------------------------+
+| pins over the slew limit, SS  | 264                         | 439                         |
++-------------------------------+-----------------------------+-----------------------------+
+| pins over capacitance, SS     | 2                           | 0                           |
++-------------------------------+-----------------------------+-----------------------------+
+| static drop VDD / VSS         | 3.12% / within 3%           | 3.08% / within 3%           |
++-------------------------------+-----------------------------+-----------------------------+
+| sign-off routing check        | clean                       | 1 marker (M3 corner spacing)|
++-------------------------------+-----------------------------+-----------------------------+
+
+The worst setup path runs from ``u_folder.m2_sign_fraction[6]_reg`` into ``u_folder.e3_max[6]_reg``, the path
+at which the stage's repair had stopped (-171.2 ps estimated). The worst hold path at FF, from
+``u_unpacker.w_data[119]_reg`` to ``u_unpacker.x1_max4[8]_reg/D``, is captured through
+``clkbuf_3_0__f_clk_regs``, then ``clkwire_09586``, a buffer that the stage put on that net's long wire
+(149.9 ps of wire before), then ``clkbuf_leaf_75_clk_regs``.
+
+Right after it, ``signoff run --only slack --record`` on the same layout renewed the slack figures in
+``runs/signoff.csv``. The pending rows were rewritten from this run; the routing row is new, the capacitance
+row is gone. A sign-off run with the new rows has not been made.
+
+What this run decided: `make signoff` builds the block from the committed files to the project's checks;
+run r17 becomes the current layout. Routing every signal net afresh after the stage's repair converges as the
+first detailed route does, where routing only the changed nets had stopped with DRT-1231 in four runs. Against
+run r14, hold nearly closes and setup is 33 ps worse; the setup misses are where the resizer's rebuffering
+fails (RSZ-0075), and a second round of the stage on this layout's sign-off parasitics is the next step.
