@@ -131,6 +131,11 @@ Right after it, ``signoff run --only slack --record`` on the same layout renewed
 ``runs/signoff.csv``. The pending rows were rewritten from this run; the routing row is new, the capacitance
 row is gone. A sign-off run with the new rows has not been made.
 
+The project's checks (``runs/r17_checks.txt``) pass for scan shift through all eight chains, fanout (worst
+23 loads), SLVT share (20.19%), score latency (12 stages), the reset simulation, clock gates in every unit and
+the floorplan; stage balance fails, stage 3 having 159.8 ps of slack against the 136.3 ps ceiling. `make
+signoff` exited with status 2, as it should with failed checks, after 3 h 10 min for its second invocation.
+
 What this run decided: `make signoff` builds the block from the committed files to the project's checks;
 run r17 becomes the current layout. Routing every signal net afresh after the stage's repair converges as the
 first detailed route does, where routing only the changed nets had stopped with DRT-1231 in four runs. Against

@@ -122,9 +122,10 @@ only.
 | stage balance at SS, after the routed-database stage | 0 to 136 ps each stage | stage 1 -16.8 ps, stage 3 -120.9 ps; the other ten within +6.7 to +65.8 ps | 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 | core clock on the routed layout, `make signoff` with the committed flow | 909 ps at SS, hold at every corner | before the routed-database stage (its log, on sign-off's parasitics): setup -573.9 ps, TNS -71.09 ns, hold -288.6 ps; after it (sign-off): setup -224.6 ps at SS (760 endpoints, -25.97 ns), TT and FF met; hold -7.7 ps at FF (13 endpoints), SS and TT met; output budget -18.0 ps at `s_axis_kv_tready` (est.: fakeram views typical only) | 6fb6804 RTL, flow 114f599, r17 |
 | clocks, electrical, `make signoff` | sign-off limits | port skew 83.1 ps against 45.45 ps (82 of 682 port registers at SS); clock slew 77.1 ps at TT on 9 pins; data slew over 0.32 ns on 439 pins at SS; no pin over its capacitance limit | 6fb6804 RTL, flow 114f599, r17 |
+| stage balance at SS, `make signoff` | 0 to 136 ps each stage | stage 3 +159.8 ps (over the ceiling); the other eleven within +7.9 to +113.5 ps | 6fb6804 RTL, flow 114f599, r17 |
 | score latency | 12 cycles | 12 register stages (final netlist) | 6fb6804 RTL, r9 and r14 |
 | fanout of lane-wide registers | at most 24 | worst 23 on 2,217 registers and clones, lane selects included (final database) | 6fb6804 RTL, r9 and r14 |
-| SLVT share | at most 28% | 20.09% (final database; r9: 20.00%) | 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| SLVT share | at most 28% | r17: 20.19%; r14: 20.09% (final database; r9: 20.00%) | 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 | clock gates | every unit | 8 of 8 units, 113 gates (final database) | 6fb6804 RTL, r9 and r14 |
 | global routing | no overflow | 0 overflow | b40c077, r3; 5211170, r4; 6fb6804 RTL, flow b066583, r6; flow 5f978be, r8; 6fb6804 RTL, flow 56d67ee, r9 |
 | static IR drop | within 3% per rail | r17: VDD 3.08%, VSS within 3% (sign-off, est.: memory power from stated figures); r14: VDD 3.12%, VSS 2.67% (sign-off, est.: memory power from stated figures); r9: VDD within 3%, VSS 3.85%; r6: 3.30% VDD, 3.51% VSS | 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14; flow 56d67ee, r9; flow b066583, r6 |
@@ -137,7 +138,8 @@ HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2,
 minutes (c07 to c20 beside flow runs). Later commits change records only. Runs r1 to r17 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
-are `runs/signoff.csv`.
+are `runs/signoff.csv`, whose setup and hold slack were renewed from run r17 (`signoff run --only slack
+--record`); run r17's sign-off lines and checks are `runs/r17_signoff.txt` and `runs/r17_checks.txt`.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
 saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
@@ -158,7 +160,7 @@ Python 3.
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; from a clean checkout at 14 threads it takes about 40 minutes to the tree, 30 for global routing, 2 hours for detailed routing, about 1 to 2 hours for each round of the routed-database stage (its detailed routing of the changed nets takes most of it, and needs about 47 GB at 12 threads) and 35 minutes for the final stage, GDS and sign-off |
+| `make signoff` | the whole flow to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; in run r17 at 12 threads (`make signoff NUM_CORES=12`), from the placement on: 9 minutes for the tree, 21 for global routing, 1 h 31 min for detailed routing (peak 48.9 GB), about 2 h 20 min for one round of the routed-database stage (global routes read back 17 minutes, extraction 7 to 11, repair 15, detailed routing of every net 1 h 43 min), 10 minutes for the final stage, GDS and views, 30 for sign-off and 8 for the project's checks; synthesis to placement adds about 40 minutes |
 
 ## Repository
 
