@@ -20,7 +20,7 @@ routing to no violation in 1 h 31 min; one round of the routed-database stage, w
 database on sign-off's own parasitics, buffers long clock wires, repairs slew, setup and hold, updates the
 global routes of the changed nets and routes every signal net afresh (no violation after eight iterations,
 1 h 43 min); then fill, GDS, the hand-off views, a whole `signoff run` in both modes at SS, TT and FF, and the
-project's checks. Sign-off's routing, lvs and drc checks pass. What remains stands in `signoff/pending` with
+project's checks. The verdict was SIGNOFF FAIL with 23 checks passed; lvs and drc pass. What remains stands in `signoff/pending` with
 run r17's figures: setup at SS (-224.6 ps, 760 endpoints, the worst into `u_folder.e3_max[6]_reg`), the
 output budget at `s_axis_kv_tready` (-18.0 ps), hold at FF (-7.7 ps, 13 endpoints; SS and TT pass), the port
 registers' skew (83.1 ps at SS), clock slew at TT on 9 pins (77.1 ps), data slew on 439 pins at SS, the VDD
@@ -37,7 +37,7 @@ loads. Run r8 rebuilt the frozen RTL from synthesis with them (the work area of 
 run r7 left no figure); its tree needed 12,049 hold buffers, 9,938 of them on scan inputs, and run r9, with the
 chains by clock group, needed 3,361 (`runs/r8_route.rst`). Run r10 rebuilt run r9's tree with the memory
 clock chains beyond the channels, where run r9's worst VSS drop sat (`runs/r10_memory_chains.rst`); it stopped
-after the tree and is the start of the next route.
+after the tree, and run r17 built the same tree again and routed it.
 
 The routed-database stage (`flow/eco.tcl`) reads the SPEF files that the sign-off command extracts. Its own
 extraction had read setup +73.7 ps where sign-off read -329.3 ps on run r9's layout (run r11,
