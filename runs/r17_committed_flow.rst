@@ -130,7 +130,7 @@ at which the stage's repair had stopped (-171.2 ps estimated). The worst hold pa
 Right after it, ``signoff run --only slack --record`` on the same layout renewed the slack figures in
 ``runs/signoff.csv``. The pending rows were rewritten from this run; the routing row is new, the capacitance
 row is gone. `signoff run --only electrical,slack,clocks,ir` on the same layout with the new rows read OPEN
-for electrical, slack and ir; its clocks result had not come when this record was written. The routing row
+for all four (SIGNOFF PARTIAL, open: ir, slack, clocks, electrical). The routing row
 and the stage row have not been run against sign-off.
 
 The project's checks (``runs/r17_checks.txt``) pass for scan shift through all eight chains, fanout (worst
