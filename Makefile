@@ -40,7 +40,7 @@ $(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_channels.tcl))
 $(eval $(call stamp,place,flow/place_post.tcl flow/clone_registers.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_groups.tcl flow/macro_clock.tcl))
 $(eval $(call stamp,grt,flow/grt_pre.tcl))
-$(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl flow/clock_eco.tcl flow/clock_groups.tcl flow/grt_segments.tcl flow/route_segments.tcl))
+$(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl flow/clock_eco.tcl flow/clock_groups.tcl flow/grt_segments.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 
 .PHONY: FORCE
@@ -101,18 +101,15 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 # (flow/eco.tcl), timed on the parasitics that the sign-off command extracts from it. Round 0 is the routed
 # database itself; round N starts from round N-1's database (5_4_eco_N.odb from 5_4_eco_<N-1>.odb), so that
 # raising ECO_ROUNDS runs only the new rounds. Round 1 reads back the global routes of the global-route
-# stage (flow/grt_segments.tcl); later rounds route their input globally afresh (flow/route_segments.tcl),
-# since the routes that a round writes miss the cells that its legalization moved (GRT-0263, run r15).
-# That fresh global route detoured nets that the global-route stage had routed directly (run r18: a clock
-# net from 30 um to 341 um of wire, hold -161.6 ps at FF), so later rounds are not used until their
-# global routes come from the previous round. ECO_ROUNDS=0 keeps the routed database as it is.
+# stage (flow/grt_segments.tcl); a later round reads the guides that its input keeps from the previous
+# round's incremental global route. ECO_ROUNDS=0 keeps the routed database as it is.
 ECO_ROUNDS ?= 1
 ECO_DIR = build/signoff/eco
 
-# eco_round: round, previous round, global routes to read back.
+# eco_round: round, previous round, global routes to read back (none: the input's guides).
 define eco_round
 signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_4_eco_$(2) --out $(ECO_DIR)_$(1)
-ECO_INPUT=5_4_eco_$(2).odb ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)_$(1)/parasitics ECO_SEGMENTS=$(CURDIR)/$(3) \
+ECO_INPUT=5_4_eco_$(2).odb ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)_$(1)/parasitics ECO_SEGMENTS=$(3) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)
 mv $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco_$(1).odb
 endef
@@ -123,13 +120,11 @@ $(FLOW_RESULTS)/5_4_eco_0.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
 
 $(FLOW_RESULTS)/5_4_eco_1.odb: $(FLOW_RESULTS)/5_4_eco_0.odb $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_segments.tcl RUN_LOG_NAME_STEM=5_1_grt_segments
-	$(call eco_round,1,0,$(FLOW_RESULTS)/5_1_grt.segs)
+	$(call eco_round,1,0,$(CURDIR)/$(FLOW_RESULTS)/5_1_grt.segs)
 
 define eco_later
 $(FLOW_RESULTS)/5_4_eco_$(1).odb: $(FLOW_RESULTS)/5_4_eco_$(2).odb
-	ECO_INPUT=5_4_eco_$(2).odb $$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_segments.tcl \
-	  RUN_LOG_NAME_STEM=5_route_segments_$(1)
-	$$(call eco_round,$(1),$(2),$(FLOW_RESULTS)/5_4_eco_$(2).segs)
+	$$(call eco_round,$(1),$(2),)
 endef
 $(eval $(call eco_later,2,1))
 $(eval $(call eco_later,3,2))

@@ -367,56 +367,10 @@ dict for {group arrivals} $port_groups {
 puts "clock_eco: $port_buffers delay buffers ahead of clock gates for the port registers, $port_buffers_removed removed"
 
 # LATE PORT REGISTERS
-# A port register still later than port_late_ps after the mean, once the gates are balanced, has its
-# clock buffer hung one level higher in the tree, on the input net of the buffer that drove it, which
-# takes that buffer's delay out of its clock. In run r17, three skid registers of the input stream sat
-# behind a leaf buffer at the end of 49 ps of wire (152 ps of slew at SS), and one output register of
-# the stream behind a buffer of an earlier round of this stage; a buffer ahead of a lone buffer would
-# only add its own delay.
-set port_late_ps 30.0
-set port_rehung [dict create]
-foreach inst $port_insts {
-  set clock_iterm [$inst findITerm CLK]
-  set arrival [get_property [clock_eco_pin $clock_iterm] arrival_max_rise]
-  if {![string is double -strict $arrival] || $arrival - $port_mean <= $port_late_ps} {
-    continue
-  }
-  set leaf_iterm [clock_eco_driver [$clock_iterm getNet]]
-  if {$leaf_iterm eq ""} {
-    continue
-  }
-  set leaf [$leaf_iterm getInst]
-  if {[dict exists $port_rehung [$leaf getName]]} {
-    continue
-  }
-  dict set port_rehung [$leaf getName] 1
-  set leaf_input [$leaf findITerm A]
-  if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL"} {
-    continue
-  }
-  set parent_iterm [clock_eco_driver [$leaf_input getNet]]
-  if {$parent_iterm eq ""} {
-    continue
-  }
-  set parent [$parent_iterm getInst]
-  set parent_input [$parent findITerm A]
-  if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} {
-    continue
-  }
-  set gain [expr {[get_property [clock_eco_pin $parent_iterm] arrival_max_rise] -
-    [get_property [clock_eco_pin $parent_input] arrival_max_rise]}]
-  set parent_net [$leaf_input getNet]
-  $leaf_input disconnect
-  $leaf_input connect [$parent_input getNet]
-  puts [format "clock_eco: %s (%s %.1f ps after the mean) hung ahead of %s, %.1f ps earlier" [$leaf getName] \
-    [$inst getName] [expr {$arrival - $port_mean}] [$parent getName] $gain]
-  # A parent left without loads goes.
-  if {[llength [$parent_net getITerms]] == 1} {
-    $parent_iterm disconnect
-    $parent_input disconnect
-    odb::dbInst_destroy $parent
-    odb::dbNet_destroy $parent_net
-    puts "clock_eco: [$leaf getName]'s former driver removed"
-  }
-}
-puts "clock_eco: [dict size $port_rehung] clock buffers of late port registers examined"
+# Hanging the clock buffer of a late port register one level higher in the tree, on the input net of the
+# buffer that drove it, was tried in run r19 and is not done: the stage counted the delay of the skipped
+# buffer as the gain, but 31 buffers hung on the same few nets loaded their drivers (the root buffer of
+# the output stream's gated clock went from 2 loads to 28 and from 34.3 ps to 43.4 ps at SS, its
+# branch buffer from 34.5 ps to 55.8 ps), so that u_unpacker.out_user[3]_reg came 4.9 ps earlier against
+# the 39.0 ps estimated, and its hold from scan_in[1] was repaired against a clock that sign-off does not
+# see (-28.0 ps at FF).

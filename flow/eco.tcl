@@ -8,10 +8,11 @@
 # route. A routed database has no global routes (the global router skips nets that have wires): with the
 # global routes as the source of estimates, repair stopped with RSZ-0074 at its first move on the
 # platform's gcd design, and without any global route the router's hooks crashed at the first changed
-# connection. The global routes of the global-route stage are
-# therefore read back as segments (ECO_SEGMENTS: 5_1_grt.segs, written by flow/grt_segments.tcl, or for a
-# later round the input's own, written by flow/route_segments.tcl), and the incremental route starts from
-# them. ECO_INPUT names the round's input database in the results folder.
+# connection. The incremental route therefore starts from global routes read back: in round 1 those of
+# the global-route stage, as segments (ECO_SEGMENTS: 5_1_grt.segs, written by flow/grt_segments.tcl); in a
+# later round (ECO_SEGMENTS empty) the guides that the input database keeps from the previous round's
+# incremental route, which its detailed route followed. ECO_INPUT names the round's input database in the
+# results folder.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 # Each stock stage sets the cells not to use itself. Without this, run r14's hold repair used the platform's
@@ -50,7 +51,51 @@ foreach inst [$block getInsts] {
 
 # GLOBAL ROUTES
 remove_fillers
-grt::read_segments $::env(ECO_SEGMENTS)
+if {$::env(ECO_SEGMENTS) ne ""} {
+  grt::read_segments $::env(ECO_SEGMENTS)
+} else {
+  # A fresh global route of the whole routed database detoured nets that the global-route stage had
+  # routed directly (run r18: a clock net from 30 um to 341 um of wire), so a later round reads the
+  # previous round's guides instead, through a guide file. The global router counts no usage for a net
+  # that has wires, so every signal net loses its wires first; the stage routes every signal net afresh
+  # in any case (ROUTING below).
+  set guide_file $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)].guide
+  set guide_channel [open $guide_file w]
+  set guided 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unguided [$net getName]
+      }
+      continue
+    }
+    puts $guide_channel "[$net getName]\n("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $guide_channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $guide_channel ")"
+    incr guided
+  }
+  close $guide_channel
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] signal nets of $::env(ECO_INPUT) have no guides, [lindex $unguided 0] first"
+  }
+  set stripped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  puts "eco: guides of $guided nets written to $guide_file, $stripped nets lost their wires"
+  grt::read_guides $guide_file
+}
 global_route -start_incremental
 
 # SIGN-OFF PARASITICS
