@@ -115,7 +115,9 @@ What is open (each in `signoff/pending` with run r19's figures):
   does not bear out (run r17: -7.7 ps at FF only);
 - clocks: port skew 79.4 ps at SS against 45.45 ps on 3 of 682 port registers (run r17: 82); clock slew
   met (run r17: 9 pins over);
-- electrical: slew on 443 pins at SS (run r17: 439);
+- electrical: slew on 443 pins at SS (run r17: 439), on 144 nets whose routes run a median 2.7 times their
+  pins' half perimeter and up to 11.8 times, round the zero memory or local congestion, which the resizer's
+  Steiner estimates do not see (`runs/r19_slew_detours.rst`): a matter for placement and floorplan;
 - the static drop on VDD, met in run r19 (est.), was 3.08% in run r17, at a hold buffer on the core's west
   edge: the first VDD rail above the south-west key memory's halo (y = 51.03 um) has no via to the M5 straps
   between x = 0 and 30 um, which start at y = 51.558 um (run r17's database), so that row draws its current
@@ -199,7 +201,7 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 1) rounds of the routed-database stage (`flow/eco.tcl`), round N in `5_4_eco_N.odb` from round N-1's database, so that raising `ECO_ROUNDS` runs only the new rounds; round 1 reads back the global routes of the global-route stage, later rounds route their input globally afresh (`flow/route_segments.tcl`), which detoured nets in run r18, so that they stay unused; each round extracts its input with `signoff run --only parasitics`, times it on those SPEF files, buffers long or slow clock wires and balances the gates of the port registers (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells, updates the global routes of the changed nets and then routes every signal net afresh along the global routes (from commit 114f599; before it, only the changed nets and their neighbours were routed again, which stopped with DRT-1231 in four runs); `ECO_ROUNDS=0` keeps the routed database as it is; `make picture` draws the routed GDS into `build/layout.png` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 1) rounds of the routed-database stage (`flow/eco.tcl`), round N in `5_4_eco_N.odb` from round N-1's database, so that raising `ECO_ROUNDS` runs only the new rounds; round 1 reads back the global routes of the global-route stage, a later round the guides that its input keeps from the previous round's incremental global route (from commit 88342c1; before it, later rounds routed their input globally afresh, which detoured nets in run r18); each round extracts its input with `signoff run --only parasitics`, times it on those SPEF files, buffers long or slow clock wires and balances the gates of the port registers (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells, updates the global routes of the changed nets and then routes every signal net afresh along the global routes (from commit 114f599; before it, only the changed nets and their neighbours were routed again, which stopped with DRT-1231 in four runs); `ECO_ROUNDS=0` keeps the routed database as it is; `make picture` draws the routed GDS into `build/layout.png` |
 | `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
