@@ -55,37 +55,12 @@ if {$::env(ECO_SEGMENTS) ne ""} {
   grt::read_segments $::env(ECO_SEGMENTS)
 } else {
   # A fresh global route of the whole routed database detoured nets that the global-route stage had
-  # routed directly (run r18: a clock net from 30 um to 341 um of wire), so a later round reads the
-  # previous round's guides instead, through a guide file. The global router counts no usage for a net
-  # that has wires, so every signal net loses its wires first; the stage routes every signal net afresh
-  # in any case (ROUTING below).
-  set guide_file $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)].guide
-  set guide_channel [open $guide_file w]
-  set guided 0
-  set unguided {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set guides [$net getGuides]
-    if {![llength $guides]} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        lappend unguided [$net getName]
-      }
-      continue
-    }
-    puts $guide_channel "[$net getName]\n("
-    foreach guide $guides {
-      set box [$guide getBox]
-      puts $guide_channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-    }
-    puts $guide_channel ")"
-    incr guided
-  }
-  close $guide_channel
-  if {[llength $unguided]} {
-    error "eco: [llength $unguided] signal nets of $::env(ECO_INPUT) have no guides, [lindex $unguided 0] first"
-  }
+  # routed directly (run r18: a clock net from 30 um to 341 um of wire), so a later round loads the
+  # previous round's guides from the database (grt::have_routes loads them when the router has no routes).
+  # The global router counts no usage for a net that has wires, so every signal net loses its wires first;
+  # the stage routes every signal net afresh in any case (ROUTING below). Guides written to a file and
+  # read back with read_guides lose their via layers: the incremental route then stopped with GRT-0265 (a
+  # segment that is neither a line nor a via) on the first changed net that had one (run r20).
   set stripped 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -93,8 +68,10 @@ if {$::env(ECO_SEGMENTS) ne ""} {
       incr stripped
     }
   }
-  puts "eco: guides of $guided nets written to $guide_file, $stripped nets lost their wires"
-  grt::read_guides $guide_file
+  if {![grt::have_routes]} {
+    error "eco: $::env(ECO_INPUT) has no global routes to load"
+  }
+  puts "eco: global routes loaded from the guides of $::env(ECO_INPUT), $stripped nets lost their wires"
 }
 global_route -start_incremental
 
