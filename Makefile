@@ -41,6 +41,7 @@ $(eval $(call stamp,place,flow/place_post.tcl flow/clone_registers.tcl flow/scan
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_groups.tcl flow/macro_clock.tcl))
 $(eval $(call stamp,grt,flow/grt_pre.tcl))
 $(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl flow/clock_eco.tcl flow/clock_groups.tcl flow/grt_segments.tcl))
+$(eval $(call stamp,vt,flow/eco_vt.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 
 .PHONY: FORCE
@@ -130,7 +131,20 @@ $(eval $(call eco_later,2,1))
 $(eval $(call eco_later,3,2))
 $(eval $(call eco_later,4,3))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco_$(ECO_ROUNDS).odb
+# THRESHOLD-VOLTAGE STAGE
+# With ECO_VT=1, the last round's database goes through flow/eco_vt.tcl, which only swaps cells between
+# flavours of one layout on sign-off's parasitics of that database, so that no net is routed again.
+# Going back to ECO_VT=0 needs 5_route.odb removed by hand, since it is newer than the last round.
+ECO_VT ?= 0
+# The stage stops taking new paths after VT_MINUTES.
+export VT_MINUTES ?= 45
+$(FLOW_RESULTS)/5_4_vt.odb: $(FLOW_RESULTS)/5_4_eco_$(ECO_ROUNDS).odb $(STAMPS)/vt
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=5_4_eco_$(ECO_ROUNDS) --out $(ECO_DIR)_vt
+	ECO_INPUT=5_4_eco_$(ECO_ROUNDS).odb ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)_vt/parasitics \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt
+
+ROUTED = $(if $(filter 1,$(ECO_VT)),5_4_vt,5_4_eco_$(ECO_ROUNDS))
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/$(ROUTED).odb
 	cp $< $@
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final
