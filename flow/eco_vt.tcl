@@ -12,14 +12,13 @@
 # Registers, memories, clock gates and every cell that a clock reaches as a clock (the tree's buffers and
 # the tree builder's dummy loads) stay as they are. The SLVT share stays under vt_slvt_limit of the cells
 # (the project's limit is 28%).
-# XOR2, XNOR2 and HAxp5 cells stay as they are too: the platform's fast-corner RVT library (250407) lacks
-# timing arcs of theirs that the slow-corner library has (STA-1111), and with swaps among them allowed the
-# timer read run r19's routed database at -1,106 ps of setup after a pass, where a fresh timing of the
-# database that the pass wrote read -120.1 ps (from -166.0 ps).
-# The timer's own figures drift during the stage: in a trial on run r19's routed database (1,284 swaps for
-# setup, 71 for hold, 179 for slew) it read -751.8 ps of setup at the end, where a fresh timing of the
-# written database on the same parasitics read -110.7 ps (from -166.0 ps; hold -23.1 ps, unchanged). The
-# cause is not found; the stage's figures are therefore not reported as results, and sign-off judges it.
+# XOR2, XNOR2 and HAxp5 cells stay as they are too, as a precaution: the platform's fast-corner RVT library
+# (250407) lacks timing arcs of theirs that the slow-corner library has (STA-1111).
+# The timer's own figures drift during the stage. With those cells allowed, a first pass on run r19's
+# routed database read -1,106 ps of setup where a fresh timing of the database that it wrote, on the same
+# parasitics, read -120.1 ps (from -166.0 ps); without them, a trial of four passes (1,284 swaps for setup,
+# 71 for hold, 179 for slew) read -751.8 ps at the end where a fresh timing read -110.7 ps (hold -23.1 ps,
+# unchanged). The cause is not found; the stage's own figures are not results, and sign-off judges it.
 # No parasitic estimate is made: a swap changes no net, so every net keeps sign-off's figures. A probe on
 # run r19's routed database swapped the last cell of the worst path from R to L and back, with odb and with
 # replace_cell: setup went from -165.96 ps to -145.73 ps and back to -165.96 ps exactly, and the net's
