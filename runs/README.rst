@@ -340,6 +340,20 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 41,004 after the first iteration, none after the seventh; sign-off's fresh check: none
      - -
      - r19_first_round_buffering.rst
+   * - r20
+     - 6fb6804 (flow ecf0314), run r19's first round
+     - `make signoff ECO_ROUNDS=2 NUM_CORES=12`: a second round of the routed-database stage from the first
+       round's guides, then GDS, views, `signoff run` (SIGNOFF FAIL, 24 passed; VDD drop 3.14%, port skew on
+       15 registers) and the project's checks (stage 6 at -13.3 ps); a first attempt from a guide file stopped
+       with GRT-0265
+     - -166.0 before repair, +0.09 after repair (est.); -163.5 at SS (sign-off, 390 endpoints)
+     - -16.62 before repair; -11.73 at SS (sign-off)
+     - -23.1 before, +10.0 after repair (est.), 720 hold buffers; -5.2 at FF (sign-off, 11 endpoints), TT
+       and SS met
+     - -
+     - 41,661 after the first iteration, none at the end; sign-off's fresh check: none
+     - -
+     - r20_second_round_guides.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing
@@ -439,6 +453,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - 23,970 at synthesis (143,414 cells)
+     - -
+   * - c23
+     - 88342c1
+     - global placement (CI), passed in 14.1 minutes beside run r20's routed-database stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
    * - c07
      - fa384a8

@@ -5,15 +5,26 @@ channels to a cache streamed in groups of 32 quantized tokens (2- or 4-bit codes
 a 256-bit AXI4-Stream port, and returns 128 BF16 outputs and a base-2 log-sum-exp on a 128-bit port. The
 block `attn_engine` is hardened flat in ASAP7 at 1.1 GHz with seven SRAM macros and 32 score and value lanes.
 
-![routed layout, run r19](runs/layout.png)
+![routed layout, run r20](runs/layout.png)
 
-The picture is the GDS of run r19 (frozen RTL, `make signoff` with the committed flow), drawn by `make
-picture`: M2 to M7 signal wiring, M8 and M9 supply straps. Key memories stand in the west
+The picture is the GDS of run r20 (frozen RTL, `make signoff ECO_ROUNDS=2` with the committed flow), drawn
+by `make picture`: M2 to M7 signal wiring, M8 and M9 supply straps. Key memories stand in the west
 corners, value memories in the east corners, and the scale, query and zero memories on the north edge.
 
 ## Status
 
-The block is not signed off. The current layout is run r19 (`runs/r19_first_round_buffering.rst`, described
+The block is not signed off. The current layout is run r20 (`runs/r20_second_round_guides.rst`): `make
+signoff ECO_ROUNDS=2` with the committed flow of commit ecf0314 on run r19's first round, that is, a second
+round of the routed-database stage that starts from the guides of the first (loaded from the database;
+from a guide file the round stopped with GRT-0265), without the clock step's re-hanging of late port
+registers. Its sign-off (SIGNOFF FAIL, 24 checks passed, `runs/r20_signoff.txt`): setup -163.5 ps at SS
+(390 endpoints, -11.73 ns; run r19: -166.0 ps, 508, -16.61 ns), output budget -8.2 ps, hold -5.2 ps at FF
+on 11 endpoints (TT and SS met; run r19: -28.0 ps on 251), data slew on 420 pins, port skew 80.1 ps on 15
+of 682 registers (run r19: 3), the VDD drop 3.14% (est.; run r19: within 3%) at a hold buffer on the rail
+named below, clock slew and routing met. Its project checks pass but for score stage 6 (-13.3 ps;
+`runs/r20_checks.txt`). The round repaired setup to +0.09 ps on its estimates of the nets it changed; as in
+every round so far, sign-off did not bear that out, and the worst path loses 217 ps into a NAND2 on a
+46.5 fF net. The current layout before it was run r19 (`runs/r19_first_round_buffering.rst`, described
 below): `make signoff` with the committed flow of commit a1e4e7e on run r17's routed database. Run r17
 (`runs/r17_committed_flow.rst`) was `make signoff`
 with the committed flow (commit 114f599) from run r9's placement on (the stages before it have the committed
@@ -39,10 +50,10 @@ in run r17), and from commit 04c13d4 the placement estimate is the source while 
 net. Its clock step (commits 64ce27d and 5ca3990) balances the port registers' gates against the mean
 arrival of all registers, as sign-off does, and buffers slow clock pins. Run r18 (`runs/r18_second_round.rst`)
 ran these as a second round on run r17's layout: its repair reached -11.3 ps of setup and met hold on its
-estimates, but the fresh global route that later rounds start from (`flow/route_segments.tcl`) detoured
+estimates, but the fresh global route that later rounds then started from (`flow/route_segments.tcl`, since removed) detoured
 nets that the global-route stage had routed directly (a clock net of the sequencer from 30 um to 341 um of
 wire, `scan_out[0]` from 213 um to 559 um), and sign-off read setup -324.6 ps, hold -161.6 ps at FF, port
-skew 160.0 ps and clock slew 320.3 ps: run r18 did not replace run r17, and later rounds stay unused. Run
+skew 160.0 ps and clock slew 320.3 ps: run r18 did not replace run r17, and later rounds stayed unused until run r20. Run
 r19 (`runs/r19_first_round_buffering.rst`), `make signoff` with one round of the stage as committed at a1e4e7e
 on run r17's routed database, repaired to +0.01 ps of setup and met hold at its 10 ps margin with 705
 buffers on its estimates (run r17: -171.2 ps and 1,504 buffers). Its sign-off (SIGNOFF FAIL, 23 checks
@@ -52,9 +63,8 @@ no routing marker, data slew on 443 pins, but hold -28.0 ps at FF (251 endpoints
 worst from `scan_in[1]` into a port register whose clock buffer the clock step had hung higher on an
 estimate of 39 ps earlier that sign-off does not bear out (3.8 ps). Run r19's routing, ir and clocks checks
 failed only on run r17's pending rows, whose misses it no longer has. Its project checks pass but for score
-stages 1, 6 and 12, which miss setup (`runs/r19_checks.txt`). Run r19 is the current layout: setup, port
-skew, clock slew, the VDD drop and routing are better than run r17's, hold worse, and `signoff/pending` holds
-its figures. The stage check on the final layout now times
+stages 1, 6 and 12, which miss setup (`runs/r19_checks.txt`). Run r19 was the current layout until run r20:
+setup, port skew, clock slew, the VDD drop and routing were better than run r17's, hold worse. The stage check on the final layout now times
 the propagated clock (commit 0937413): on run r17's layout stage 3 reads 117.5 ps, within the ceiling, and
 stage 11 -2.2 ps, a miss (`runs/r17_stages_propagated.txt`).
 
@@ -86,51 +96,50 @@ The last RTL change moved logic between score stages 6 to 12, which run r2 had f
 slack in stages 8 and 11.
 
 What is closed:
-- in run r19, the current layout: sign-off's routing (no marker), lvs, drc, clock slew, the static drop on
-  both rails (est.), setup at TT and FF, and 23 of sign-off's checks in all (`runs/r19_signoff.txt`); the
-  project's checks but the score stages (`runs/r19_checks.txt`);
+- in run r20, the current layout: sign-off's routing (no marker), lvs, drc, clock slew, the static drop on
+  VSS (est.), setup at TT and FF, hold at SS and TT, and 24 of sign-off's checks in all
+  (`runs/r20_signoff.txt`); the project's checks but score stage 6 (`runs/r20_checks.txt`);
 - function on the routed netlist: bench, coverage (99.9% lines and branches) and mutants (29 of 30, 19 of 20)
   pass, the bench passes on the synthesised and the final netlist, and the final netlist is proved equal to
-  the synthesised one and matched to the RTL (`signoff run`, runs r9, r14 and r17);
-- layout: sign-off's routing (router rules, shorts; run r17: one M3 corner-spacing marker, open), lvs (no
-  short in the GDS) and drc (98 of 486 windows) checks clean (runs r9, r14 and r17; the detailed routing of runs r9 and r17 and the routed-database stage
-  of run r17 ended with no violation of the router's own);
+  the synthesised one and matched to the RTL (`signoff run`, runs r9, r14, r17, r19 and r20);
+- layout: sign-off's routing (router rules, shorts), lvs (no short in the GDS) and drc (98 of 486 windows)
+  checks clean (runs r9, r14, r19 and r20; run r17: one M3 corner-spacing marker); the detailed routing of
+  every round of the routed-database stage since run r17 ended with no violation of the router's own;
 - structure, crossings, placement, macros, grid, power, parasitics, corners, SDC, constrained paths and
-  exceptions pass in `signoff run` on the routed layout (runs r9, r14 and r17);
-- setup at TT and FF, hold at SS and TT, and the static drop on VSS within 3% (run r17, estimate: memory power
-  from stated figures);
-- the project's checks on the final layout (see `runs/r17_checks.txt` for run r17, `runs/r14_checks.txt` for
-  run r14: the eight scan chains shift end to end, the reset simulation leaves no control output unknown,
-  every unit has clock gates, no lane-wide register or clone drives over 24 loads, SLVT share, score latency
-  of 12 register stages);
+  exceptions pass in `signoff run` on the routed layout (runs r9, r14, r17, r19 and r20);
+- the project's checks on the final layout (`runs/r20_checks.txt`; run r14's in `runs/r14_checks.txt`): the
+  eight scan chains shift end to end, the reset simulation leaves no control output unknown, every unit has
+  clock gates, no lane-wide register or clone drives over 24 loads, SLVT share, score latency of 12
+  register stages, floorplan;
 - global routing with no overflow, and both throughput limits;
-- `make signoff` has run once with the committed flow from placement to the project's checks (run r17).
+- `make signoff` has run with the committed flow from placement to the project's checks (run r17), and
+  with a second round of the routed-database stage on a kept first round (run r20).
 
-What is open (each in `signoff/pending` with run r19's figures):
-- setup at SS: -166.0 ps (508 endpoints, -16.61 ns, the worst from `u_folder.bias_exp[0]_reg` into
-  `u_folder.m3_zero_shift[1][0]_reg`; run r17: -224.6 ps); output budget at `s_axis_kv_tready` -14.7 ps; score
-  stages 1, 6 and 12 below 0 with the propagated clock;
-- hold: -28.0 ps at FF (251 endpoints), -22.5 ps at TT, -13.8 ps at SS, the worst from `scan_in[1]` into
-  `u_unpacker.out_user[3]_reg/SI`, whose clock buffer the clock step hung higher on an estimate that sign-off
-  does not bear out (run r17: -7.7 ps at FF only);
-- clocks: port skew 79.4 ps at SS against 45.45 ps on 3 of 682 port registers (run r17: 82); clock slew
-  met (run r17: 9 pins over);
-- electrical: slew on 443 pins at SS (run r17: 439), on 144 nets whose routes run a median 2.7 times their
+What is open (each in `signoff/pending` with run r20's figures):
+- setup at SS: -163.5 ps (390 endpoints, -11.73 ns, the worst from `u_folder.m2_sign_fraction[22]_reg` into
+  `u_folder.e3_max_zero[6]_reg`; run r19: -166.0 ps); output budget at `s_axis_kv_tready` -8.2 ps; score
+  stage 6 at -13.3 ps with the propagated clock. Each round of the routed-database stage meets setup on its
+  estimates of the nets it changes (+0.09 ps in run r20, +0.01 ps in run r19) and sign-off reads about
+  -165 ps; repair estimates those nets on Steiner trees, and routed nets here run a median 2.7 times their
+  pins' span on the slew misses' nets, the likely cause, not yet shown path by path;
+- hold: -5.2 ps at FF (11 endpoints, the worst from `s_axis_kv_tdata[95]`; run r19: -28.0 ps on 251);
+- clocks: port skew 80.1 ps at SS against 45.45 ps on 15 of 682 port registers (run r19: 3), the output
+  stream's registers behind its gate, whose balance buffers stay while its enable has 11 ps of slack;
+- electrical: slew on 420 pins at SS (run r19: 443), on nets whose routes run a median 2.7 times their
   pins' half perimeter and up to 11.8 times, round the zero memory or local congestion, which the resizer's
   Steiner estimates do not see (`runs/r19_slew_detours.rst`): a matter for placement and floorplan;
-- the static drop on VDD, met in run r19 (est.), was 3.08% in run r17, at a hold buffer on the core's west
-  edge: the first VDD rail above the south-west key memory's halo (y = 51.03 um) has no via to the M5 straps
-  between x = 0 and 30 um, which start at y = 51.558 um (run r17's database), so that row draws its current
-  along the rail; the grid's macro halo (2.0 um) is the place to mend it, at the floorplan;
-- one round of the routed-database stage leaves the misses above; a second round (run r18) was run to the
-  end and made every timing figure worse through the detours of its fresh global route, so later rounds
-  need global routes from the previous round before they are used;
-- a probe of flavour swaps on the routed database (a script outside the flow, run on run r17's layout) saw
-  the worst setup slack jump from -209 ps to -1,061 ps when one swap of a hold buffer was reverted with
-  `replace_cell`, also when both cells came from the slow corner's library; the cause is not found. The
-  routed-database stage's stage recovery (`flow/stage_recover.tcl`) swaps and reverts cells the same way; it
-  swapped no cell in runs r17, r18 and r19, but until the cause is known its figures after a revert are not
-  to be trusted;
+- the static drop on VDD: 3.14% in run r20 (est.; met in run r19, 3.08% in run r17), at a hold buffer on the
+  core's west edge: the first VDD rail above the south-west key memory's halo (y = 51.03 um) has no via to
+  the M5 straps between x = 0 and 30 um, which start at y = 51.558 um (run r17's database), so that row
+  draws its current along the rail; the grid's macro halo (2.0 um) is the place to mend it, at the
+  floorplan;
+- the threshold-voltage stage (`flow/eco_vt.tcl`, `make ECO_VT=1`) swaps flavours on the routed database
+  with no routing; a trial on run r19's routed database took setup from -166.0 ps to -110.7 ps by a fresh
+  timing of its output, but the timer's own figures drift during the stage (-751.8 ps at the end of that
+  trial), for a cause not found; it is off by default until sign-off has judged a layout made with it. A
+  probe on run r17's layout had seen the same kind of jump after one revert with `replace_cell`; the
+  routed-database stage's stage recovery (`flow/stage_recover.tcl`) swaps and reverts cells the same way
+  (no cell swapped in runs r17 to r20);
 - two mutants survive the bench (sign-off's mutants check passes at 29 of 30 and 19 of 20): the query memory's
   chip enable stuck at 1 (`rtl/sram_256x32.v:13`), which is equivalent at the ports, and `~rst_n` inverted in
   the enable of the clock gate `u_value.u_gate_lane2` (`rtl/value_lanes.v:189`), which changes only
@@ -166,26 +175,28 @@ only.
 | clocks, electrical, `make signoff` | sign-off limits | port skew 83.1 ps against 45.45 ps (82 of 682 port registers at SS); clock slew 77.1 ps at TT on 9 pins; data slew over 0.32 ns on 439 pins at SS; no pin over its capacitance limit | 6fb6804 RTL, flow 114f599, r17 |
 | stage balance at SS, `make signoff` | 0 to 136 ps each stage | propagated clock: stage 11 -2.2 ps (below 0); the other eleven within +2.6 to +117.5 ps (check of 0937413); ideal clock, as the check of 114f599 timed it: stage 3 +159.8 ps, the other eleven within +7.9 to +113.5 ps | 6fb6804 RTL, flow 114f599, r17 |
 | core clock, clocks, electrical after a second round of the routed-database stage | 909 ps at SS, hold at every corner, sign-off limits | before the round (its log, sign-off's parasitics): setup -224.6 ps, hold -7.7 ps; after its repair (est.): -11.3 ps, hold met at a 10 ps margin; sign-off: setup -324.6 ps at SS (603 endpoints, -56.65 ns), -107.5 ps at TT; hold -161.6 ps at FF (473 endpoints); output budget -342.8 ps at `scan_out[0]`; port skew 160.0 ps; clock slew 320.3 ps at TT on 112 pins; data slew on 624 pins at SS; 17 pins over their capacitance limit; VDD drop 3.09% (est.); the fresh global route of the round detoured nets (`runs/r18_second_round.rst`) | 6fb6804 RTL, r17's first round and a second round of flow 64ce27d, r18 |
-| core clock, clocks, electrical, `make signoff` with buffering restored (current layout) | 909 ps at SS, hold at every corner, sign-off limits | setup -166.0 ps at SS (508 endpoints, -16.61 ns), TT and FF met; hold -28.0 ps at FF (251 endpoints), -22.5 ps at TT, -13.8 ps at SS; output budget -14.7 ps at `s_axis_kv_tready`; port skew 79.4 ps on 3 of 682 port registers; clock slew met; data slew on 443 pins at SS; no pin over its capacitance limit; VDD and VSS drop within 3%; no routing marker (est.: fakeram views typical only) | 6fb6804 RTL, flow a1e4e7e, r19 |
+| core clock, clocks, electrical, `make signoff` with buffering restored | 909 ps at SS, hold at every corner, sign-off limits | setup -166.0 ps at SS (508 endpoints, -16.61 ns), TT and FF met; hold -28.0 ps at FF (251 endpoints), -22.5 ps at TT, -13.8 ps at SS; output budget -14.7 ps at `s_axis_kv_tready`; port skew 79.4 ps on 3 of 682 port registers; clock slew met; data slew on 443 pins at SS; no pin over its capacitance limit; VDD and VSS drop within 3%; no routing marker (est.: fakeram views typical only) | 6fb6804 RTL, flow a1e4e7e, r19 |
 | stage balance at SS, `make signoff` with buffering restored | 0 to 136 ps each stage | stages 1, 6 and 12 at -25.8, -12.5 and -4.0 ps; the other nine within +8.8 to +119.0 ps (propagated clock) | 6fb6804 RTL, flow a1e4e7e, r19 |
+| core clock, clocks, electrical, second round from the first round's guides (current layout) | 909 ps at SS, hold at every corner, sign-off limits | before the round (its log, sign-off's parasitics): setup -166.0 ps, hold -23.1 ps; after its repair (est.): +0.09 ps, hold met at a 10 ps margin; sign-off: setup -163.5 ps at SS (390 endpoints, -11.73 ns), TT and FF met; hold -5.2 ps at FF (11 endpoints), TT and SS met; output budget -8.2 ps at `s_axis_kv_tready`; port skew 80.1 ps on 15 of 682 port registers; clock slew met; data slew on 420 pins at SS; no pin over its capacitance limit; VDD drop 3.14%, VSS within 3%; no routing marker (est.: fakeram views typical only) | 6fb6804 RTL, r19's first round and a second round of flow ecf0314, r20 |
+| stage balance at SS, second round | 0 to 136 ps each stage | stage 6 at -13.3 ps; the other eleven within +2.4 to +119.4 ps (propagated clock) | 6fb6804 RTL, r19's first round and a second round of flow ecf0314, r20 |
 | score latency | 12 cycles | 12 register stages (final netlist) | 6fb6804 RTL, r9 and r14 |
 | fanout of lane-wide registers | at most 24 | worst 23 on 2,217 registers and clones, lane selects included (final database) | 6fb6804 RTL, r9 and r14 |
-| SLVT share | at most 28% | r17: 20.19%; r14: 20.09% (final database; r9: 20.00%) | 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| SLVT share | at most 28% | r20: 19.92%; r19: 19.99%; r17: 20.19%; r14: 20.09% (final database; r9: 20.00%) | r20 and r19 (flow ecf0314 and a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 | clock gates | every unit | 8 of 8 units, 113 gates (final database) | 6fb6804 RTL, r9 and r14 |
 | global routing | no overflow | 0 overflow | b40c077, r3; 5211170, r4; 6fb6804 RTL, flow b066583, r6; flow 5f978be, r8; 6fb6804 RTL, flow 56d67ee, r9 |
-| static IR drop | within 3% per rail | r17: VDD 3.08%, VSS within 3% (sign-off, est.: memory power from stated figures); r14: VDD 3.12%, VSS 2.67% (sign-off, est.: memory power from stated figures); r9: VDD within 3%, VSS 3.85%; r6: 3.30% VDD, 3.51% VSS | 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14; flow 56d67ee, r9; flow b066583, r6 |
-| detailed routing, GDS | clean | r17: 0 router violations after eight iterations, and after the routed-database stage's eight, but sign-off's fresh check finds one M3 corner-spacing marker; lvs and drc clean; r9: 0 router violations after nine iterations; r14: 3,079 router violations after the stage's thirtieth iteration; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean in both | 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, flow 56d67ee, r9; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
-| sign-off | SIGNOFF PASS | r19: SIGNOFF FAIL, 23 checks passed (failed: routing, ir and clocks only on run r17's pending rows, record; open: slack, electrical). r18: SIGNOFF FAIL, 23 checks passed (failed: routing, on run r17's pending row, electrical, record; open: ir, slack, clocks). r17: SIGNOFF FAIL, 23 checks passed; failed: routing (one marker), electrical (run r14's capacitance row matched nothing; removed since), record (run r14's slack figures; renewed from run r17); open: ir, slack, clocks. r14: SIGNOFF FAIL: 24 checks passed; ir failed on the pending row that named VSS (now moved to VDD); slack, clocks and electrical open (r9: 21 passed) | 6fb6804 RTL, flow a1e4e7e, r19; 6fb6804 RTL, r17's first round and a second round of flow 64ce27d, r18; 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| static IR drop | within 3% per rail | r20: VDD 3.14% at `hold6417`, VSS within 3%; r19: both within 3% (sign-off, est.); r17: VDD 3.08%, VSS within 3% (sign-off, est.: memory power from stated figures); r14: VDD 3.12%, VSS 2.67% (sign-off, est.: memory power from stated figures); r9: VDD within 3%, VSS 3.85%; r6: 3.30% VDD, 3.51% VSS | r20, r19 (flows ecf0314, a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14; flow 56d67ee, r9; flow b066583, r6 |
+| detailed routing, GDS | clean | r20 and r19: 0 router violations at the end of the stage's route, sign-off routing, lvs and drc clean; r17: 0 router violations after eight iterations, and after the routed-database stage's eight, but sign-off's fresh check finds one M3 corner-spacing marker; lvs and drc clean; r9: 0 router violations after nine iterations; r14: 3,079 router violations after the stage's thirtieth iteration; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean in both | r20, r19 (flows ecf0314, a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, flow 56d67ee, r9; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| sign-off | SIGNOFF PASS | r20: SIGNOFF FAIL, 24 checks passed (failed: ir on the VDD drop, record on the hold figure, which run r20 betters; open: slack, clocks, electrical). r19: SIGNOFF FAIL, 23 checks passed (failed: routing, ir and clocks only on run r17's pending rows, record; open: slack, electrical). r18: SIGNOFF FAIL, 23 checks passed (failed: routing, on run r17's pending row, electrical, record; open: ir, slack, clocks). r17: SIGNOFF FAIL, 23 checks passed; failed: routing (one marker), electrical (run r14's capacitance row matched nothing; removed since), record (run r14's slack figures; renewed from run r17); open: ir, slack, clocks. r14: SIGNOFF FAIL: 24 checks passed; ir failed on the pending row that named VSS (now moved to VDD); slack, clocks and electrical open (r9: 21 passed) | 6fb6804 RTL, r19's first round and a second round of flow ecf0314, r20; 6fb6804 RTL, flow a1e4e7e, r19; 6fb6804 RTL, r17's first round and a second round of flow 64ce27d, r18; 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 
-Runs c06 to c22 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
-2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d and a1e4e7e with an empty
-HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1, 13.2, 12.1, 11.5 and
-12.8 minutes (c07 to c22 beside flow runs). Later commits change records only. Runs r1 to r19 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+Runs c06 to c23 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
+2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e and 88342c1 with an empty
+HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1, 13.2, 12.1, 11.5, 12.8
+and 14.1 minutes (c07 to c23 beside flow runs). Later commits change records only. Runs r1 to r20 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
 are `runs/signoff.csv`, whose setup and hold slack were renewed from run r19 (`signoff run --only slack
 --record`, which read the slack check OPEN under run r17's rows of the same names); run r17's sign-off lines and checks are `runs/r17_signoff.txt` and `runs/r17_checks.txt`, its score stages with
-the propagated clock `runs/r17_stages_propagated.txt`, run r18's sign-off lines `runs/r18_signoff.txt`, and run r19's `runs/r19_signoff.txt` and `runs/r19_checks.txt`.
+the propagated clock `runs/r17_stages_propagated.txt`, run r18's sign-off lines `runs/r18_signoff.txt`, run r19's `runs/r19_signoff.txt` and `runs/r19_checks.txt`, and run r20's `runs/r20_signoff.txt` and `runs/r20_checks.txt`.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
 saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
