@@ -464,6 +464,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c24
+     - ff68371
+     - global placement (CI), passed in 15.5 minutes beside run r21's sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - c07
      - fa384a8
      - global placement (CI), passed in 28.7 minutes beside run r4
