@@ -104,7 +104,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 # raising ECO_ROUNDS runs only the new rounds. Round 1 reads back the global routes of the global-route
 # stage (flow/grt_segments.tcl); a later round reads the guides that its input keeps from the previous
 # round's incremental global route. ECO_ROUNDS=0 keeps the routed database as it is.
-ECO_ROUNDS ?= 1
+# Two rounds and the threshold-voltage stage made the current layout (runs r20 and r21).
+ECO_ROUNDS ?= 2
 ECO_DIR = build/signoff/eco
 
 # eco_round: round, previous round, global routes to read back (none: the input's guides).
@@ -135,7 +136,7 @@ $(eval $(call eco_later,4,3))
 # With ECO_VT=1, the last round's database goes through flow/eco_vt.tcl, which only swaps cells between
 # flavours of one layout on sign-off's parasitics of that database, so that no net is routed again.
 # Going back to ECO_VT=0 needs 5_route.odb removed by hand, since it is newer than the last round.
-ECO_VT ?= 0
+ECO_VT ?= 1
 # The stage stops taking new paths after VT_MINUTES.
 export VT_MINUTES ?= 45
 $(FLOW_RESULTS)/5_4_vt.odb: $(FLOW_RESULTS)/5_4_eco_$(ECO_ROUNDS).odb $(STAMPS)/vt

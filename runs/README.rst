@@ -354,6 +354,18 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 41,661 after the first iteration, none at the end; sign-off's fresh check: none
      - -
      - r20_second_round_guides.rst
+   * - r21
+     - 6fb6804 (flow 91e39e9), run r20's routed database
+     - the threshold-voltage stage (flavour swaps only, no routing; 978 for setup, 3 for hold, 185 for slew),
+       then `make signoff ECO_ROUNDS=2 ECO_VT=1 NUM_CORES=12`: GDS, views, `signoff run` (SIGNOFF FAIL, 24
+       passed; VDD 3.14% and VSS 3.08%) and the project's checks (all pass)
+     - -163.5 before the stage (run r20's sign-off); -114.9 at SS (sign-off, 90 endpoints)
+     - -11.73 before; -2.64 at SS (sign-off)
+     - -2.9 at FF (sign-off, 11 endpoints), TT and SS met
+     - -
+     - no routing; sign-off's fresh check: none
+     - -
+     - r21_threshold_voltage.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing
