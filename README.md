@@ -22,7 +22,9 @@ ECO_VT=1`. Its sign-off (SIGNOFF FAIL, 24 checks passed, `runs/r21_signoff.txt`)
 r20), the VDD drop 3.14% and the VSS drop 3.08% (est.; run r20: 2.91% at the same buffer), clock slew,
 routing, lvs and drc met. Every project check passes, stage balance included (`runs/r21_checks.txt`). The
 stage was started by hand on the SPEF of run r20's sign-off, which has the same wires; run from the
-Makefile it extracts its input itself, which was not run.
+Makefile it extracts its input itself, which was not run. From commit 01920bb `make signoff` runs two
+rounds and the stage by default; that default has not been run end to end from a clean checkout, and its
+first round would differ from run r19's, since the clock step no longer re-hangs late port registers.
 
 Run r20 (`runs/r20_second_round_guides.rst`) is `make signoff ECO_ROUNDS=2` with the committed flow of commit ecf0314 on run r19's first round, that is, a second
 round of the routed-database stage that starts from the guides of the first (loaded from the database;
