@@ -216,8 +216,8 @@ HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2,
 14.1 and 15.5 minutes (c07 to c24 beside flow runs). Later commits change records only. Runs r1 to r21 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
-are `runs/signoff.csv`, whose setup and hold slack were renewed from run r20 (`signoff run --only slack
---record`, which read the slack check OPEN: -163.49 ps and -5.15 ps); run r17's sign-off lines and checks are `runs/r17_signoff.txt` and `runs/r17_checks.txt`, its score stages with
+are `runs/signoff.csv`, whose setup and hold slack were renewed from run r21 (`signoff run --only slack
+--record`, which read the slack check OPEN under run r21's rows: -114.86 ps and -2.86 ps); run r17's sign-off lines and checks are `runs/r17_signoff.txt` and `runs/r17_checks.txt`, its score stages with
 the propagated clock `runs/r17_stages_propagated.txt`, run r18's sign-off lines `runs/r18_signoff.txt`, run r19's `runs/r19_signoff.txt` and `runs/r19_checks.txt`, run r20's `runs/r20_signoff.txt` and `runs/r20_checks.txt`, and run r21's `runs/r21_signoff.txt` and `runs/r21_checks.txt`.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
