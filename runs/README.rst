@@ -486,6 +486,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c25
+     - 1edfe03
+     - global placement (CI), passed in 13.7 minutes beside run r21's record and pending checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - c07
      - fa384a8
      - global placement (CI), passed in 28.7 minutes beside run r4
