@@ -14,11 +14,12 @@
 # (the project's limit is 28%).
 # XOR2, XNOR2 and HAxp5 cells stay as they are too, as a precaution: the platform's fast-corner RVT library
 # (250407) lacks timing arcs of theirs that the slow-corner library has (STA-1111).
-# The timer's own figures drift during the stage. With those cells allowed, a first pass on run r19's
-# routed database read -1,106 ps of setup where a fresh timing of the database that it wrote, on the same
-# parasitics, read -120.1 ps (from -166.0 ps); without them, a trial of four passes (1,284 swaps for setup,
-# 71 for hold, 179 for slew) read -751.8 ps at the end where a fresh timing read -110.7 ps (hold -23.1 ps,
-# unchanged). The cause is not found; the stage's own figures are not results, and sign-off judges it.
+# The timer's summary figures (worst_slack, total_negative_slack) drift during the stage, while its paths do
+# not: after one pass on run r19's routed database (1,153 swaps) worst_slack read -855.0 ps, where the
+# worst path that report_checks and find_timing_paths gave read -120.08 ps, as a fresh timing of the
+# written database on the same parasitics did (-120.08 ps). With XOR2, XNOR2 and HAxp5 cells allowed, an
+# earlier pass read -1,106 ps against -120.1 ps. The stage's figures therefore come from its paths, and it
+# reports no total.
 # No parasitic estimate is made: a swap changes no net, so every net keeps sign-off's figures. A probe on
 # run r19's routed database swapped the last cell of the worst path from R to L and back, with odb and with
 # replace_cell: setup went from -165.96 ps to -145.73 ps and back to -165.96 ps exactly, and the net's
@@ -45,9 +46,16 @@ set vt_paths 600
 set vt_minutes [expr {[info exists ::env(VT_MINUTES)] ? $::env(VT_MINUTES) : 45}]
 set vt_deadline [expr {[clock seconds] + 60 * $vt_minutes}]
 
+proc vt_worst_path {kind} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "eco_vt: no $kind path to report"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 proc vt_report {label} {
-  puts [format "eco_vt: %s: setup %.2f ps, hold %.2f ps, tns %.1f ps, slew violations %d" $label \
-    [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [sta::max_slew_violation_count]]
+  puts [format "eco_vt: %s: worst setup path %.2f ps, worst hold path %.2f ps, slew violations %d" $label \
+    [vt_worst_path max] [vt_worst_path min] [sta::max_slew_violation_count]]
 }
 
 # Pins over their slew limit, from the timer's own report.

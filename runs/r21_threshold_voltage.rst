@@ -19,9 +19,10 @@ itself with `signoff run --only parasitics`; that way was not run.
 The stage kept the 4,989 cells that a clock reaches as a clock, registers, memories, clock gates and the
 XOR2, XNOR2 and HAxp5 cells as they are, and in four passes swapped 978 cells for setup, 3 for hold and 185
 for slew, to an SLVT share of 20.19%. Its own timer read -163.49 ps of setup before (run r20's sign-off
-figure) and -714.86 ps after the last pass, a figure that does not stand: the timer's figures drift during
-such swaps (`flow/eco_vt.tcl` records a trial on run r19's database, where a fresh timing of the written
-database read -110.7 ps while the stage read -751.8 ps).
+figure) and -714.86 ps after the last pass, a figure that does not stand: the timer's worst_slack drifts
+during such swaps while its paths do not (a probe on run r19's database after one pass: worst_slack -855.0
+ps, the worst path -120.08 ps, a fresh timing of the written database -120.08 ps), and the stage now
+reports its paths' figures.
 
 Sign-off
 --------

@@ -153,10 +153,11 @@ What is open (each in `signoff/pending` with run r21's figures):
   draws its current along the rail; the grid's macro halo (2.0 um) is the place to mend it, at the
   floorplan;
 - the threshold-voltage stage (`flow/eco_vt.tcl`, `make ECO_VT=1`) swaps flavours on the routed database
-  with no routing; sign-off judged it in run r21 (setup -163.5 to -114.9 ps), but the timer's own figures
-  drift during the stage (-714.9 ps at its end in run r21, -751.8 ps in a trial on run r19's database whose
-  output a fresh timing read at -110.7 ps), for a cause not found, so its choices rest on drifting figures;
-  it stays off by default (`ECO_VT ?= 0`), and run r21 ran it by hand on run r20's sign-off SPEF. A
+  with no routing; sign-off judged it in run r21 (setup -163.5 to -114.9 ps). The timer's summary figures
+  (worst_slack, total_negative_slack) drift during its swaps while its paths do not: after one pass on run
+  r19's database worst_slack read -855.0 ps where the worst path read -120.08 ps, as a fresh timing of the
+  written database did; the stage reports its paths' figures since commit after 0c696e7 (run r21's log
+  still shows the drifting -714.9 ps), and the cause in the timer is not found. A
   probe on run r17's layout had seen the same kind of jump after one revert with `replace_cell`; the
   routed-database stage's stage recovery (`flow/stage_recover.tcl`) swaps and reverts cells the same way
   (no cell swapped in runs r17 to r20);
