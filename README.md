@@ -156,7 +156,7 @@ What is open (each in `signoff/pending` with run r21's figures):
   with no routing; sign-off judged it in run r21 (setup -163.5 to -114.9 ps). The timer's summary figures
   (worst_slack, total_negative_slack) drift during its swaps while its paths do not: after one pass on run
   r19's database worst_slack read -855.0 ps where the worst path read -120.08 ps, as a fresh timing of the
-  written database did; the stage reports its paths' figures since commit after 0c696e7 (run r21's log
+  written database did; the stage reports its paths' figures since commit 2d2b93c (run r21's log
   still shows the drifting -714.9 ps), and the cause in the timer is not found. A
   probe on run r17's layout had seen the same kind of jump after one revert with `replace_cell`; the
   routed-database stage's stage recovery (`flow/stage_recover.tcl`) swaps and reverts cells the same way
