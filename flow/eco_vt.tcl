@@ -40,7 +40,8 @@ foreach {corner file} {slow SS.spef fast FF.spef} {
 set vt_slvt_limit 0.26
 # A swap may take the other kind of slack at the cell's outputs down to this margin (ps), no further.
 set vt_other_margin 10.0
-set vt_passes 4
+# Run r21's fourth pass still made 65 swaps.
+set vt_passes 8
 set vt_paths 600
 # The stage stops taking new paths after vt_minutes.
 set vt_minutes [expr {[info exists ::env(VT_MINUTES)] ? $::env(VT_MINUTES) : 45}]
