@@ -496,6 +496,26 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c26
+     - d51df53
+     - stopped during its mutants step when commit 6f42327 superseded it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c27
+     - 6f42327
+     - global placement (CI), passed in 12.2 minutes beside run r22's threshold-voltage stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - c07
      - fa384a8
      - global placement (CI), passed in 28.7 minutes beside run r4
