@@ -366,6 +366,18 @@ Each run that decided something has a record beside this table. Slack is the wor
      - no routing; sign-off's fresh check: none
      - -
      - r21_threshold_voltage.rst
+   * - r22
+     - 6fb6804 (flow 6f42327), run r20's routed database
+     - the threshold-voltage stage with eight passes, then `make signoff`; two copies of the command were
+       started in the same work area by mistake, the final report's SPEF came out corrupt (STA-1670), no GDS
+       was written, and sign-off's lvs and drc could not run: discarded. The stage's own path figures
+       (both copies printed the same) reached -114.86 ps at its second pass and kept it through the eighth
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing
