@@ -528,6 +528,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c28
+     - 9a7e5bd
+     - global placement (CI), passed in 11.5 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - c07
      - fa384a8
      - global placement (CI), passed in 28.7 minutes beside run r4

@@ -211,10 +211,10 @@ only.
 | detailed routing, GDS | clean | r21 (no routing after run r20's), r20 and r19: 0 router violations at the end of the stage's route, sign-off routing, lvs and drc clean; r17: 0 router violations after eight iterations, and after the routed-database stage's eight, but sign-off's fresh check finds one M3 corner-spacing marker; lvs and drc clean; r9: 0 router violations after nine iterations; r14: 3,079 router violations after the stage's thirtieth iteration; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean in both | r21, r20, r19 (flows 91e39e9, ecf0314, a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, flow 56d67ee, r9; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 | sign-off | SIGNOFF PASS | r21: SIGNOFF FAIL, 24 checks passed (failed: ir on both rails, record on run r19's slack figures; open: slack, clocks, electrical). r20: SIGNOFF FAIL, 24 checks passed (failed: ir on the VDD drop, record on the hold figure, which run r20 betters; open: slack, clocks, electrical). r19: SIGNOFF FAIL, 23 checks passed (failed: routing, ir and clocks only on run r17's pending rows, record; open: slack, electrical). r18: SIGNOFF FAIL, 23 checks passed (failed: routing, on run r17's pending row, electrical, record; open: ir, slack, clocks). r17: SIGNOFF FAIL, 23 checks passed; failed: routing (one marker), electrical (run r14's capacitance row matched nothing; removed since), record (run r14's slack figures; renewed from run r17); open: ir, slack, clocks. r14: SIGNOFF FAIL: 24 checks passed; ir failed on the pending row that named VSS (now moved to VDD); slack, clocks and electrical open (r9: 21 passed) | 6fb6804 RTL, flow 91e39e9, r21; 6fb6804 RTL, r19's first round and a second round of flow ecf0314, r20; 6fb6804 RTL, flow a1e4e7e, r19; 6fb6804 RTL, r17's first round and a second round of flow 64ce27d, r18; 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 
-Runs c06 to c25 and c27 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
-2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e, 88342c1, ff68371, 1edfe03 and 6f42327 with an empty
+Runs c06 to c25, c27 and c28 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
+2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e, 88342c1, ff68371, 1edfe03, 6f42327 and 9a7e5bd with an empty
 HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1, 13.2, 12.1, 11.5, 12.8,
-14.1, 15.5, 13.7 and 12.2 minutes (c07 to c27 beside flow runs; c26, on d51df53, was stopped when 6f42327 superseded it). Later commits change records only. Runs r1 to r21 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+14.1, 15.5, 13.7, 12.2 and 11.5 minutes (c07 to c27 beside flow runs; c26, on d51df53, was stopped when 6f42327 superseded it). Later commits change records only. Runs r1 to r21 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
 are `runs/signoff.csv`, whose setup and hold slack were renewed from run r21 (`signoff run --only slack
