@@ -33,7 +33,8 @@ $(STAMPS)/$(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL) flow/synth.tcl))
+# The flow's settings (flow/config.mk) reach every stage, so a change there starts again from synthesis.
+$(eval $(call stamp,synth,$(RTL) flow/synth.tcl flow/config.mk))
 $(eval $(call stamp,constraints,$(SDC)))
 $(eval $(call stamp,floorplan,flow/outline.tcl flow/floorplan.tcl flow/scan_flops.tcl flow/scan_swap.tcl))
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_channels.tcl))

@@ -25,10 +25,9 @@ proc clock_eco_driver {net} {
 # found in a channel moves just beyond the channel's edge away from the memory, and legalization places
 # it exactly. The chain's last buffer stays beside the memory's clock pin.
 set channels {}
+# The floorplan's only placement blockages are the channels (flow/floorplan.tcl).
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    lappend channels [$blockage getBBox]
-  }
+  lappend channels [$blockage getBBox]
 }
 set macro_boxes {}
 foreach inst [$block getInsts] {

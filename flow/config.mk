@@ -54,9 +54,13 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# The placer's routability and timing modes took 43 of the 50 minutes of global placement. Run r2 placed
-# without them, and met global routing with no overflow and setup within 4 ps after placement repair.
-export GPL_ROUTABILITY_DRIVEN = 0
+# The placer's timing mode is off: with the routability mode it took 43 of the 50 minutes of global
+# placement (run r1). The routability mode is on since run r23. Without it (runs r2 to r22) global routing
+# needed 46 extra rip-up iterations to clear overflow, and the 344 nets that it routed more than 50 um
+# beyond 1.3 times their half perimeter clustered round the north-edge memories and in front of the code
+# memories (run r21). They carry 132 of the 136 nets of sign-off's slew misses at SS and the net that costs
+# the worst setup path 214 ps (run r21: 243 um of wire over a half perimeter of 78 um, by the zero memory).
+export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/place_post.tcl
 export SCAN_CHAINS = 8

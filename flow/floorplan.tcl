@@ -78,8 +78,11 @@ place_at $value_mem0 R0 [expr {$core_right - $code_width}] [expr {$core_top - $c
 place_at $value_mem1 MX [expr {$core_right - $code_width}] $core_bottom
 
 # CHANNELS
-# The 512 nets that leave each code macro on M4 turn onto vertical layers in front of it, so a soft
-# blockage keeps that strip free of logic. Repair buffers may still go there.
+# The 512 nets that leave each code macro on M4 turn onto vertical layers in front of it, so a placement
+# blockage keeps that strip free of cells. The channels have no supply stacks (flow/pdn_channels.tcl), and a
+# cell there draws its current along the rails from beyond the channel's far edge: with soft blockages the
+# worst static drop on VSS (3.08%, run r21) sat at one of the 241 BUFx16f repair buffers that the resizer
+# had put into the channels. The blockages are hard since run r23.
 set key_front [expr {$core_left + $code_width}]
 set value_front [expr {$core_right - $code_width}]
 foreach macro [list $key_mem0 $key_mem1 $value_mem0 $value_mem1] {
@@ -89,7 +92,6 @@ foreach macro [list $key_mem0 $key_mem1 $value_mem0 $value_mem1] {
   } else {
     set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
   }
-  $blockage setSoft
 }
 
 # SMALL MACROS

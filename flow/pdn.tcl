@@ -31,8 +31,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # MEMORY GRID
 # The memories' supply pins are M4 bars across the macro. Narrow M5 straps over each macro cross every
 # bar and reach the M8 straps, so a narrow macro is fed even where no M9 strap passes over it.
+# The halo also keeps the core grid's M5 straps and stacks away from the macro. At 2.0 um it kept them off
+# the first rail above the south-west key memory's placement halo (y = 51.03 um), whose cells were then fed
+# along the rail from the channel's far side: 3.14% static drop on VDD at SS in run r21. At 1.8 um the stack
+# on that rail fits, and the same routed database gave 2.23% (sign-off's ir check on run r21's final
+# database with only the supply grid built again).
 define_pdn_grid -name memories -macro -cells $::env(MEMORY_MACROS) -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.8 1.8 1.8 1.8}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 6

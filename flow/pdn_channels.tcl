@@ -4,10 +4,9 @@
 # A stack is its vias from M2 to M5 and the metal pieces between them on M3 and M4.
 set block [ord::get_db_block]
 set channels {}
+# The floorplan's only placement blockages are the channels (flow/floorplan.tcl).
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    lappend channels [$blockage getBBox]
-  }
+  lappend channels [$blockage getBBox]
 }
 
 set removed 0

@@ -168,13 +168,17 @@ foreach wrapper {u_scale_mem u_query_mem u_zero_mem} {
 }
 
 # CHANNELS
-# A soft blockage of the channel width in front of each code macro's pin edge, over its full height,
+# A hard placement blockage of the channel width in front of each code macro's pin edge, over its full height,
 # with no supply stack down to the rails (vias V2 to V4) inside it.
 set channels {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
-    lappend channels [$blockage getBBox]
+    set area [$blockage getBBox]
+    fail [format "the placement blockage at (%.3f %.3f) to (%.3f %.3f) um is soft, so repair may put cells into it" \
+      [expr {[$area xMin] / $micron}] [expr {[$area yMin] / $micron}] [expr {[$area xMax] / $micron}] \
+      [expr {[$area yMax] / $micron}]]
   }
+  lappend channels [$blockage getBBox]
 }
 foreach wrapper {u_key_mem0 u_key_mem1 u_value_mem0 u_value_mem1} {
   set box [[macro $wrapper] getBBox]
@@ -221,6 +225,33 @@ if {$stacked} {
   fail "$stacked supply vias from the rails stand in the channels"
 } else {
   pass "no supply via stack from the rails in the channels"
+}
+# No cell but well taps and fillers stands in a channel, since the rails there are fed only from beyond it.
+set inside 0
+set example ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} ||
+      [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] ||
+      [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $channels {
+    if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] &&
+        [$box yMin] < [$area yMax]} {
+      incr inside
+      if {$example eq ""} {
+        set example [$inst getName]
+      }
+      break
+    }
+  }
+}
+if {$inside} {
+  fail "$inside cells stand in the channels, $example among them"
+} else {
+  pass "no cell but taps and fillers in the channels"
 }
 
 # PINS
