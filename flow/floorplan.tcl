@@ -82,7 +82,34 @@ place_at $value_mem1 MX [expr {$core_right - $code_width}] $core_bottom
 # blockage keeps that strip free of cells. The channels have no supply stacks (flow/pdn_channels.tcl), and a
 # cell there draws its current along the rails from beyond the channel's far edge: with soft blockages the
 # worst static drop on VSS (3.08%, run r21) sat at one of the 241 BUFx16f repair buffers that the resizer
-# had put into the channels. The blockages are hard since run r23.
+# had put into the channels. The blockages are hard since run r23, and the rows inside them are cut, since
+# the detailed placer's check fails on taps and end caps in a hard blockage.
+proc cut_rows_in {box} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax] || [$row_box xMax] <= [$box xMin] ||
+        [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    lassign [$row getOrigin] x0 y0
+    set x1 [$row_box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {([$box xMin] - $x0) / $pitch}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $x0 $y0 $orientation HORIZONTAL $west_sites $pitch
+    }
+    set east_x [expr {$x0 + (([$box xMax] - $x0 + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {($x1 - $east_x) / $pitch}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $y0 $orientation HORIZONTAL $east_sites $pitch
+    }
+  }
+}
 set key_front [expr {$core_left + $code_width}]
 set value_front [expr {$core_right - $code_width}]
 foreach macro [list $key_mem0 $key_mem1 $value_mem0 $value_mem1] {
@@ -92,6 +119,7 @@ foreach macro [list $key_mem0 $key_mem1 $value_mem0 $value_mem1] {
   } else {
     set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
   }
+  cut_rows_in [$blockage getBBox]
 }
 
 # SMALL MACROS
