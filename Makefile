@@ -158,9 +158,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 .PHONY: timing-placed placed-checks ci-flow ci views picture signoff check-floorplan clean-flow
 
 # CHECKS
+# CHANNEL_DB, a legalized database, is read for the cells in the channels (checks-final: the final layout).
 check-floorplan:
 	FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	$(if $(CHANNEL_DB),CHANNEL_DB=$(CHANNEL_DB)) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Placed timing at the slow corner, then the score stages, on the database as it stands.
 timing-placed:
@@ -257,6 +258,6 @@ checks-placed: check-scan check-fanout check-slvt check-latency check-reset chec
 checks-final:
 	$(MAKE) -k check-scan check-fanout check-slvt check-latency check-reset check-gates check-stages check-floorplan \
 		CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_OUT=build/checks-final \
-		STAGE_SPEF=build/signoff/attn_engine/parasitics/SS.spef STAGE_CLOCK=propagated
+		STAGE_SPEF=build/signoff/attn_engine/parasitics/SS.spef STAGE_CLOCK=propagated CHANNEL_DB=$(FLOW_RESULTS)/6_final.odb
 
 .PHONY: check-scan check-fanout check-slvt check-latency check-reset check-gates check-stages checks-placed checks-final

@@ -226,33 +226,6 @@ if {$stacked} {
 } else {
   pass "no supply via stack from the rails in the channels"
 }
-# No cell but well taps and fillers stands in a channel, since the rails there are fed only from beyond it.
-set inside 0
-set example ""
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} ||
-      [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] ||
-      [string match DECAP* [$master getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $channels {
-    if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] &&
-        [$box yMin] < [$area yMax]} {
-      incr inside
-      if {$example eq ""} {
-        set example [$inst getName]
-      }
-      break
-    }
-  }
-}
-if {$inside} {
-  fail "$inside cells stand in the channels, $example among them"
-} else {
-  pass "no cell but taps and fillers in the channels"
-}
 
 # PINS
 # Each interface on its edge, inside its window, on the layers of its edge.
@@ -441,6 +414,53 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
 }
 if {$stitched != $scan_flops} {
   fail "the chains hold $stitched of $scan_flops scan flops"
+}
+
+# CELLS IN THE CHANNELS
+# No cell but well taps and fillers stands in a channel, since the rails there are fed only from beyond it.
+# Global placement leaves the cells that its hook inserts (register clones, their inverters) where they were
+# made, so this part reads a legalized database, CHANNEL_DB (make checks-final: the final layout), and says
+# so when none is given.
+if {[info exists ::env(CHANNEL_DB)]} {
+  if {![file exists $::env(CHANNEL_DB)]} {
+    error "missing input $::env(CHANNEL_DB)"
+  }
+  set block [load $::env(CHANNEL_DB)]
+  set channels {}
+  foreach blockage [$block getBlockages] {
+    lappend channels [$blockage getBBox]
+  }
+  if {![llength $channels]} {
+    fail "$::env(CHANNEL_DB) has no channel blockage"
+  }
+  set inside 0
+  set example ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} ||
+        [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] ||
+        [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $channels {
+      if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] &&
+          [$box yMin] < [$area yMax]} {
+        incr inside
+        if {$example eq ""} {
+          set example [$inst getName]
+        }
+        break
+      }
+    }
+  }
+  if {$inside} {
+    fail "$inside cells stand in the channels of $::env(CHANNEL_DB), $example among them"
+  } else {
+    pass "no cell but taps and fillers in the channels of $::env(CHANNEL_DB)"
+  }
+} else {
+  puts "not checked: cells in the channels, which needs a legalized database (CHANNEL_DB)"
 }
 
 if {[llength $failures]} {
