@@ -378,6 +378,19 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+     - -
+   * - r23
+     - 6fb6804 (flow 03e37da), from synthesis
+     - routability-driven placement, hard channels with their rows cut, memory grid halo 1.8 um; global
+       routing: 11 extra iterations (run r17's: 46), 5 nets with guides more than 50 um beyond their pins'
+       span (run r17's: 233); detailed routing and later stages running when this table was written
+     - +0.035 after the tree (estimates)
+     - -
+     - met after the tree at 10 ps (estimates, 1,334 buffers)
+     - 0
+     - -
+     - -
+     - r23_routability_channels.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing
@@ -577,4 +590,35 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - 23,970 at synthesis (143,414 cells)
+     - -
+   * - c29
+     - 22e05f9
+     - global placement (CI), stopped: superseded by b2770e5 before it ended
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c30
+     - b2770e5
+     - global placement (CI), failed: the floorplan check counted 15 register-clone inverters in the channels
+       of global placement, which the placer's hook had made there before legalization
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c31
+     - 03e37da
+     - global placement (CI), passed in 14.7 minutes beside run r23's tree and global routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - -

@@ -1,0 +1,59 @@
+Run r23: routability-driven placement, hard channels and the memory grid's halo, from synthesis
+===============================================================================================
+
+Run r23 is `make signoff NUM_CORES=12` in a clone of commit b2770e5 (the files that the stages read are
+those of commit 03e37da), started on 2026-12-26 with an empty work area: the first run of the committed
+flow from synthesis since run r8. It carries three changes against the flow that made runs r17 to r21,
+each from a measurement on run r21:
+
+* Global placement runs in the placer's routability mode (`GPL_ROUTABILITY_DRIVEN = 1`). On run r21's final
+  database 344 signal nets carried more than 50 um of wire beyond 1.3 times their pins' half perimeter
+  (35 mm of excess in all), clustered round the north-edge memories and west of the centre; 132 of the 136
+  nets behind sign-off's slew misses at SS are among them, and so is the net that costs run r21's worst
+  setup path 214 ps (`net3011`, 243 um of wire over a half perimeter of 78 um, beside the zero memory).
+  Global routing of run r21 had needed 46 extra rip-up iterations to clear overflow.
+* The memory grid's halo is 1.8 um instead of 2.0 um (`flow/pdn.tcl`). The supply grid of run r21's final
+  database, built again with 1.8 um and nothing else changed, gave 2.23% static drop on VDD in sign-off's
+  ir check, against 3.14% with 2.0 um (the same check on the same database rebuilt with 2.0 um gave
+  3.1371% and 3.0796%, sign-off's own figures for run r21, so the rebuild itself changes nothing).
+* The channels in front of the code memories are hard placement blockages with their rows cut
+  (`flow/floorplan.tcl`): run r21's worst VSS drop (3.08%) sat at a repair buffer inside a channel, whose
+  rails have no supply stacks, and 340 cells stood in the channels of its final database (the floorplan
+  check now counts them on the final layout and fails on that database). The first attempt, with hard
+  blockages and the rows kept, stopped in detailed placement (DPL-0033 on 805 taps and end caps inside the
+  blockages).
+
+Placement and tree
+------------------
+
+Synthesis gave the netlist of the earlier runs, bit for bit. Global placement took 3 min 54 s, with four routability
+iterations (overflowed tiles from 1,073 to 800 by the fourth). Timing repair after placement met setup on
+placement estimates (+0.115 ps) after 2,857 violating endpoints at -746 ps. The tree and its repair (with
+the constraints read again) met setup on estimates (+0.035 ps) and hold at its 10 ps margin with 1,334 hold
+buffers.
+
+Global routing
+--------------
+
++----------------------------------------------+-----------------+----------------+
+|                                              | run r21 (r17's) | run r23        |
++==============================================+=================+================+
+| extra rip-up iterations to clear overflow    | 46              | 11             |
++----------------------------------------------+-----------------+----------------+
+| global routing time (route only)             | 16 min 7 s      | 2 min 49 s     |
++----------------------------------------------+-----------------+----------------+
+| total wire length of the global routes       | 1,430,815 um    | 1,392,612 um   |
++----------------------------------------------+-----------------+----------------+
+| nets whose guides' bounding box exceeds the  | 233             | 5              |
+| pins' half perimeter by more than 50 um      |                 |                |
++----------------------------------------------+-----------------+----------------+
+| the same, by more than 20 um                 | 657             | 290            |
++----------------------------------------------+-----------------+----------------+
+| final overflow                               | 0               | 0              |
++----------------------------------------------+-----------------+----------------+
+
+The guide measure was taken with a short OpenROAD Python script outside the flow on both `5_1_grt.odb`
+databases (signal nets; guides' bounding box against the pins' bounding box). Run r21's global routes are
+those of run r17, whose placement and tree runs r19 to r21 kept.
+
+Detailed routing and the routed-database stage were running when this record was written.

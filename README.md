@@ -26,6 +26,17 @@ Makefile it extracts its input itself, which was not run. From commit 01920bb `m
 rounds and the stage by default; that default has not been run end to end from a clean checkout, and its
 first round would differ from run r19's, since the clock step no longer re-hangs late port registers.
 
+Since commit 22e05f9 the flow differs from the one that made run r21 at the floorplan and placement, each
+change from a measurement on run r21 (`runs/r23_routability_channels.rst`): the memory grid's halo is
+1.8 um (run r21's final database with only its supply grid rebuilt that way: VDD drop 2.23% in sign-off's
+ir check, against 3.14%), the channels in front of the code memories are hard blockages with their rows
+cut (run r21's worst VSS drop sat at one of 340 cells that repair had put into the soft channels), and
+global placement runs in the placer's routability mode (run r21's slew misses and worst setup net lie on
+nets routed far beyond their pins). Run r23 is `make signoff` with that flow from an empty work area; its
+global routing needed 11 extra iterations against 46 and left 5 nets with guides more than 50 um beyond
+their pins' span against 233. Its detailed routing and later stages had not finished when this was
+written, so run r21 stays the current layout and the figures below are run r21's.
+
 Run r20 (`runs/r20_second_round_guides.rst`) is `make signoff ECO_ROUNDS=2` with the committed flow of commit ecf0314 on run r19's first round, that is, a second
 round of the routed-database stage that starts from the guides of the first (loaded from the database;
 from a guide file the round stopped with GRT-0265), without the clock step's re-hanging of late port
