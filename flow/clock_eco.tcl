@@ -288,6 +288,63 @@ if {$register_count == 0} {
 set port_mean [expr {$register_sum / $register_count}]
 puts [format "clock_eco: %d port registers of clk, mean arrival %.1f ps; %d registers of clk, mean arrival %.1f ps" \
   $port_count [expr {$port_sum / $port_count}] $register_count $port_mean]
+# ENABLE BUFFERS
+# The output stream's gate kept its three balance buffers in run r20's second round, its enable having
+# 11 ps of setup slack. On run r21's sign-off parasitics that enable came over a 15 fF wire from an AO21x2
+# with 99 ps of slew, and the gate's setup time at that slew was 78.7 ps of the cycle. A strong buffer
+# beside the driver takes the wire, so that the slew at the enable and with it the setup time fall. The
+# buffer stays only if the enable's slack grows. On run r21's final database and sign-off parasitics, a
+# probe of this step (outside the flow) raised that enable's slack from 15.2 to 27.6 ps, and one balance
+# buffer of 24.0 ps came out ahead of the gate.
+set enable_buffers [dict create]
+set enable_buffer_cell BUFx6f_ASAP7_75t_SL
+set enable_wire_um 20.0
+proc enable_buffer {gate} {
+  global block micron enable_buffer_cell enable_wire_um
+  set enable [[$block findInst $gate] findITerm ENA]
+  set net [$enable getNet]
+  set driver [clock_eco_driver $net]
+  if {$driver eq ""} {
+    puts "clock_eco: the enable of $gate has no cell driver, no enable buffer"
+    return ""
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [[$block findInst $gate] getLocation] gate_x gate_y
+  set distance [expr {double(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / $micron}]
+  if {$distance < $enable_wire_um} {
+    puts [format "clock_eco: the enable of %s is driven from %.1f um, no enable buffer" $gate $distance]
+    return ""
+  }
+  set before [get_property [get_pins $gate/ENA] slack_max]
+  set name "enablebuf_[dict size $::enable_buffers]"
+  insert_buffer -buffer_cell $enable_buffer_cell -load_pins [clock_eco_pin $enable] \
+    -location [list [expr {double($driver_x) / $micron}] [expr {double($driver_y) / $micron}]] \
+    -buffer_name $name -net_name "${name}_net"
+  set buffer_iterm [clock_eco_driver [$enable getNet]]
+  if {$buffer_iterm eq "" || ![string match "${name}*" [[$buffer_iterm getInst] getName]]} {
+    error "clock_eco: no buffer inserted ahead of $gate/ENA"
+  }
+  set buffer [$buffer_iterm getInst]
+  set after [get_property [get_pins $gate/ENA] slack_max]
+  if {[string is double -strict $after] && $after > $before} {
+    puts [format "clock_eco: %s on the enable of %s (driven from %.1f um): enable slack %.1f to %.1f ps" \
+      $name $gate $distance $before $after]
+    return $name
+  }
+  # No gain: the buffer goes again, and the enable goes back on the driver's net.
+  set buffer_net [$enable getNet]
+  set input_iterm [$buffer findITerm A]
+  set driver_net [$input_iterm getNet]
+  $enable disconnect
+  $input_iterm disconnect
+  $buffer_iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  $enable connect $driver_net
+  puts [format "clock_eco: a buffer on the enable of %s gave %.1f ps against %.1f ps, removed" $gate $after $before]
+  return ""
+}
+
 set port_buffers 0
 set port_buffers_removed 0
 dict for {group arrivals} $port_groups {
@@ -319,8 +376,14 @@ dict for {group arrivals} $port_groups {
         break
       }
       # The gate's enable loses as much setup slack as its clock gains: in run r18, the input skid
-      # gate's enable missed by 11.3 ps after one removal, and repair could not mend it.
+      # gate's enable missed by 11.3 ps after one removal, and repair could not mend it. A gate whose
+      # enable is too slow gets a buffer on its enable first (enable_buffer).
       set enable_slack [get_property [get_pins $source/ENA] slack_max]
+      if {[string is double -strict $enable_slack] && $enable_slack - $delay < 0.0 &&
+          ![dict exists $enable_buffers $source]} {
+        dict set enable_buffers $source [enable_buffer $source]
+        set enable_slack [get_property [get_pins $source/ENA] slack_max]
+      }
       if {![string is double -strict $enable_slack] || $enable_slack - $delay < 0.0} {
         puts "clock_eco: $source keeps its balance buffers, its enable has $enable_slack ps of setup slack"
         break
