@@ -622,3 +622,13 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c32
+     - f69c9ee
+     - global placement (CI), passed in 16.9 minutes beside run r23's detailed routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -56,4 +56,36 @@ The guide measure was taken with a short OpenROAD Python script outside the flow
 databases (signal nets; guides' bounding box against the pins' bounding box). Run r21's global routes are
 those of run r17, whose placement and tree runs r19 to r21 kept.
 
-Detailed routing and the routed-database stage were running when this record was written.
+Detailed routing
+----------------
+
+Detailed routing converged to no violation of the router's own in 1 h 35 min (40,062 violations after the
+first iteration, 5,335 after the second, 151 after the fourth; peak memory 47.7 GB at 12 threads).
+
+The routed-database stage, first round
+--------------------------------------
+
+The round (commit f69c9ee's `flow/eco.tcl` and `flow/clock_eco.tcl`) timed the routed database on the
+parasitics that `signoff run --only parasitics` extracted from it:
+
++----------------------------------------------+-----------------+----------------+
+| routed database before repair, sign-off SPEF | run r17         | run r23        |
++==============================================+=================+================+
+| worst setup slack (SS)                       | -573.9 ps       | -263.1 ps      |
++----------------------------------------------+-----------------+----------------+
+| worst hold slack                             | -288.6 ps       | -57.1 ps       |
++----------------------------------------------+-----------------+----------------+
+| pins over the slew limit                     | -               | 499            |
++----------------------------------------------+-----------------+----------------+
+
+Its clock step buffered nine long clock wires, among them a leaf of the ungated register tree
+(`clknet_3_5__leaf_clk_regs`: 66.4 ps of wire, 203 ps of slew). The gated port-register groups then lay
+within 12 ps of the mean arrival of all 17,310 registers of `clk` (558.3 ps), and no balance buffer was
+moved. The nine port registers clocked straight from the port's tree, which the step does not balance,
+lay at 569.4 to 622.6 ps, up to 64 ps late against a port-skew limit of 45.45 ps; the latest,
+`u_core_reset.u_sync.sync_stage2_reg`, sits behind a 122 ps leaf of that tree on the sign-off SPEF, and
+twelve balance and delay buffers stand ahead of the tree's root. Repair then met setup on its estimates
+(+0.055 ps) and hold at its 10 ps margin with 342 hold buffers, changing 2,194 cells and 4,817 nets, and
+every signal net was routed afresh.
+
+Detailed routing of the round and the later stages were running when this record was written.
