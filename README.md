@@ -34,8 +34,13 @@ cut (run r21's worst VSS drop sat at one of 340 cells that repair had put into t
 global placement runs in the placer's routability mode (run r21's slew misses and worst setup net lie on
 nets routed far beyond their pins). Run r23 is `make signoff` with that flow from an empty work area; its
 global routing needed 11 extra iterations against 46 and left 5 nets with guides more than 50 um beyond
-their pins' span against 233. Its detailed routing and later stages had not finished when this was
-written, so run r21 stays the current layout and the figures below are run r21's.
+their pins' span against 233; its detailed routing converged to no violation in 1 h 35 min, and on
+sign-off's parasitics the routed database read -263.1 ps of setup and -57.1 ps of hold before the
+routed-database stage (run r17's: -573.9 ps and -288.6 ps). Commit f69c9ee gave the stage's clock step a
+buffer on a slow clock-gate enable, so that the output stream's gate can lose its balance buffers (a probe
+on run r21's database: enable slack 15.2 to 27.6 ps, one 24 ps buffer out). Run r23's first round and later
+stages had not finished when this was written, so run r21 stays the current layout and the figures below
+are run r21's.
 
 Run r20 (`runs/r20_second_round_guides.rst`) is `make signoff ECO_ROUNDS=2` with the committed flow of commit ecf0314 on run r19's first round, that is, a second
 round of the routed-database stage that starts from the guides of the first (loaded from the database;
