@@ -383,12 +383,15 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 6fb6804 (flow 03e37da), from synthesis
      - routability-driven placement, hard channels with their rows cut, memory grid halo 1.8 um; global
        routing: 11 extra iterations (run r17's: 46), 5 nets with guides more than 50 um beyond their pins'
-       span (run r17's: 233); detailed routing and later stages running when this table was written
-     - +0.035 after the tree (estimates)
-     - -
-     - met after the tree at 10 ps (estimates, 1,334 buffers)
+       span (run r17's: 233); detailed routing clean in 1 h 35 min; one round of the routed-database stage
+       (clean in 1 h 47 min) and the threshold-voltage stage (`make signoff ECO_ROUNDS=1`); sign-off
+       running when this table was written
+     - -263.1 before the round, -81.2 after it, -56.3 after the threshold-voltage stage (sign-off SPEF, the
+       stages' own timing)
+     - -43.57 before the round
+     - -57.1 before the round, +3.6 after it (sign-off SPEF)
      - 0
-     - -
+     - none after either detailed route
      - -
      - r23_routability_channels.rst
    * - c13

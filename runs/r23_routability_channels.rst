@@ -88,4 +88,30 @@ twelve balance and delay buffers stand ahead of the tree's root. Repair then met
 (+0.055 ps) and hold at its 10 ps margin with 342 hold buffers, changing 2,194 cells and 4,817 nets, and
 every signal net was routed afresh.
 
-Detailed routing of the round and the later stages were running when this record was written.
+Detailed routing of the round converged to no violation in 1 h 47 min (40,831 violations after the
+first iteration, 125 after the fourth).
+
+The threshold-voltage stage
+---------------------------
+
+The round wrote `5_4_eco_1.odb` at 00:35. The command line's `make signoff` would have gone on with a
+second round (the Makefile's default `ECO_ROUNDS = 2`); to reach sign-off within the session, it was
+stopped as the second round's extraction began and started again as `make signoff NUM_CORES=12
+ECO_ROUNDS=1`, which found every stage up to the first round up to date. The threshold-voltage stage
+(commit 6f42327's `flow/eco_vt.tcl`, run from the Makefile this time, extracting its input itself) read
+on sign-off's parasitics of the first round's database, and swapped in eight passes:
+
++----------------------------------------------+-----------------------------+----------------------+
+| on sign-off SPEF, the stage's own timing     | after run r23's first round | after the stage      |
++==============================================+=============================+======================+
+| worst setup path (SS)                        | -81.16 ps                   | -56.30 ps            |
++----------------------------------------------+-----------------------------+----------------------+
+| worst hold path                              | +3.62 ps                    | +3.62 ps             |
++----------------------------------------------+-----------------------------+----------------------+
+| slew violations (the timer's count)          | 36                          | 31                   |
++----------------------------------------------+-----------------------------+----------------------+
+
+It swapped 1,570 cells for setup, none for hold and 20 for slew, to an SLVT share of 20.41%. For
+comparison, run r19's first round (the same stage on run r17's routed database) read -166.0 ps of setup
+and -28.0 ps of hold in sign-off. Fill, GDS, the views, sign-off and the project's checks were running
+when this record was written.

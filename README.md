@@ -38,9 +38,11 @@ their pins' span against 233; its detailed routing converged to no violation in 
 sign-off's parasitics the routed database read -263.1 ps of setup and -57.1 ps of hold before the
 routed-database stage (run r17's: -573.9 ps and -288.6 ps). Commit f69c9ee gave the stage's clock step a
 buffer on a slow clock-gate enable, so that the output stream's gate can lose its balance buffers (a probe
-on run r21's database: enable slack 15.2 to 27.6 ps, one 24 ps buffer out). Run r23's first round and later
-stages had not finished when this was written, so run r21 stays the current layout and the figures below
-are run r21's.
+on run r21's database: enable slack 15.2 to 27.6 ps, one 24 ps buffer out). Run r23's first round converged
+to no violation, and on sign-off's parasitics of its database the threshold-voltage stage read -81.2 ps of
+setup, +3.6 ps of hold and 36 slew violations before its swaps and -56.3 ps of setup after them (the
+stage's own timing, `runs/r23_routability_channels.rst`). Its sign-off had not finished when this was
+written, so run r21 stays the current layout and the figures below are run r21's.
 
 Run r20 (`runs/r20_second_round_guides.rst`) is `make signoff ECO_ROUNDS=2` with the committed flow of commit ecf0314 on run r19's first round, that is, a second
 round of the routed-database stage that starts from the guides of the first (loaded from the database;
