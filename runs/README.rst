@@ -380,19 +380,21 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
    * - r23
-     - 6fb6804 (flow 03e37da), from synthesis
+     - 6fb6804 (flow f69c9ee), from synthesis
      - routability-driven placement, hard channels with their rows cut, memory grid halo 1.8 um; global
        routing: 11 extra iterations (run r17's: 46), 5 nets with guides more than 50 um beyond their pins'
        span (run r17's: 233); detailed routing clean in 1 h 35 min; one round of the routed-database stage
-       (clean in 1 h 47 min) and the threshold-voltage stage (`make signoff ECO_ROUNDS=1`); sign-off
-       running when this table was written
-     - -263.1 before the round, -81.2 after it, -56.3 after the threshold-voltage stage (sign-off SPEF, the
-       stages' own timing)
-     - -43.57 before the round
-     - -57.1 before the round, +3.6 after it (sign-off SPEF)
+       (clean in 1 h 47 min) and the threshold-voltage stage (`make signoff ECO_ROUNDS=1`), GDS, views,
+       `signoff run` (SIGNOFF FAIL, 25 passed; both drops met) and the project's checks (all pass): the
+       current layout
+     - -263.1 before the round, -81.2 after it (sign-off SPEF); sign-off: -56.3 at SS in the functional
+       mode (107 endpoints), -99.2 in the shift mode (67, `scan_en`)
+     - -43.57 before the round; sign-off: -2.02 functional, -5.50 shift
+     - -57.1 before the round, +3.6 after it (sign-off SPEF); sign-off: -0.9 at FF (1 endpoint), -1.9 in
+       the shift mode (5)
      - 0
-     - none after either detailed route
-     - -
+     - none after either detailed route; sign-off's fresh check: none
+     - 20,644
      - r23_routability_channels.rst
    * - c13
      - fb7fdd5

@@ -2,7 +2,8 @@ Run r23: routability-driven placement, hard channels and the memory grid's halo,
 ===============================================================================================
 
 Run r23 is `make signoff NUM_CORES=12` in a clone of commit b2770e5 (the files that the stages read are
-those of commit 03e37da), started on 2026-12-26 with an empty work area: the first run of the committed
+those of commit f69c9ee; the routed-database stage's clock step of f69c9ee was in place before that stage
+began), started on 2026-12-26 with an empty work area: the first run of the committed
 flow from synthesis since run r8. It carries three changes against the flow that made runs r17 to r21,
 each from a measurement on run r21:
 
@@ -113,5 +114,53 @@ on sign-off's parasitics of the first round's database, and swapped in eight pas
 
 It swapped 1,570 cells for setup, none for hold and 20 for slew, to an SLVT share of 20.41%. For
 comparison, run r19's first round (the same stage on run r17's routed database) read -166.0 ps of setup
-and -28.0 ps of hold in sign-off. Fill, GDS, the views, sign-off and the project's checks were running
-when this record was written.
+and -28.0 ps of hold in sign-off.
+
+Sign-off
+--------
+
+`signoff run` after fill, GDS and the views (`runs/r23_signoff.txt`; the pending rows in force were run
+r21's): SIGNOFF FAIL with 25 checks passed. Against run r21:
+
++------------------------------------+------------------------------------+---------------------------------------+
+| item                               | run r21                            | run r23                               |
++====================================+====================================+=======================================+
+| setup, functional mode, SS         | -114.9 ps, 90 endpoints, -2.64 ns  | -56.3 ps, 107 endpoints, -2.02 ns     |
++------------------------------------+------------------------------------+---------------------------------------+
+| setup, shift mode, SS              | met                                | -99.2 ps, 67 endpoints, -5.50 ns      |
++------------------------------------+------------------------------------+---------------------------------------+
+| output budget, SS                  | -8.2 ps (`s_axis_kv_tready`)       | -13.6 ps (`m_axis_out_tvalid`)        |
++------------------------------------+------------------------------------+---------------------------------------+
+| hold, FF                           | -2.9 ps, 11 endpoints              | -0.9 ps, 1 (shift mode: -1.9 ps, 5)   |
++------------------------------------+------------------------------------+---------------------------------------+
+| data slew over 0.32 ns, SS         | 393 pins                           | 25 pins                               |
++------------------------------------+------------------------------------+---------------------------------------+
+| port skew, SS                      | 80.1 ps, 15 of 682 registers       | 71.0 ps, 4 of 683 registers           |
++------------------------------------+------------------------------------+---------------------------------------+
+| static drop VDD / VSS (est.)       | 3.14% / 3.08%                      | 1.93% / 1.34%                         |
++------------------------------------+------------------------------------+---------------------------------------+
+| routing, lvs, drc, clock slew      | met                                | met                                   |
++------------------------------------+------------------------------------+---------------------------------------+
+| signal wire length                 | 1,124,400 um                       | 1,101,600 um                          |
++------------------------------------+------------------------------------+---------------------------------------+
+| power (est.)                       | 85.36 mW                           | 84.75 mW                              |
++------------------------------------+------------------------------------+---------------------------------------+
+
+The ir check failed only on run r21's two pending rows, whose misses run r23 no longer has (the rows are
+removed). The shift-mode miss is the scan-enable net: from `scan_en` it passes 29 buffers in series (two
+hold buffers, the input buffer and 26 slew and wire buffers of 39 to 67 loads each) to the scan-enable
+pins, against the shift mode's budget of 3 ns after the port's 2 ns input delay. The flow's own
+constraints (`constraints/flow.sdc`) make setup from `scan_en` a false path, so no stage before sign-off
+timed it; in run r21 the same kind of net met the budget. The port-skew miss is
+`u_normalizer.out_user_reg`, one of the nine port registers clocked straight from the port's tree, which
+the routed-database stage's clock step does not balance (its estimate: 569.4 to 622.6 ps against a mean
+of 558.3 ps).
+
+Every project check passes on the final layout (`runs/r23_checks.txt`), stage balance with the
+propagated clock at +0.4 to +109.7 ps and no cell in the channels among them. SLVT share 20.41%.
+
+While sign-off ran, `make picture` was started in the work area without `ECO_ROUNDS=1`, so that make
+began the default second round: it extracted the first round's database (`build/signoff/eco_2`) and had
+started the round's script, which rewrote only the round's intermediate `5_4_eco_placed.odb`, when it
+was stopped. No input of the final database or of sign-off changed; the picture was then drawn with
+`scripts/gds_picture.py` directly.
