@@ -237,6 +237,7 @@ proc port_registers {} {
 }
 
 set port_groups [dict create]
+set ungated_ports {}
 set port_insts {}
 set port_sum 0.0
 set port_count 0
@@ -252,6 +253,9 @@ foreach cell [port_registers] {
   }
   set arrival [get_property [clock_eco_pin [$inst findITerm CLK]] arrival_max_rise]
   dict lappend port_groups [list $kind $source] $arrival
+  if {$kind eq "port"} {
+    lappend ungated_ports [list $inst $arrival]
+  }
   lappend port_insts $inst
   set port_sum [expr {$port_sum + $arrival}]
   incr port_count
@@ -427,6 +431,90 @@ dict for {group arrivals} $port_groups {
   puts "clock_eco: $count delay buffers ahead of $source"
 }
 puts "clock_eco: $port_buffers delay buffers ahead of clock gates for the port registers, $port_buffers_removed removed"
+
+# UNGATED PORT REGISTERS
+# Port registers clocked from the port's tree without a gate hang on subtrees that the tree's balancing
+# delayed with chains of balance and delay buffers. In run r23's first round the nine of them lay at 569.4
+# to 622.6 ps against a mean of 558.3 ps, the latest behind a 122 ps leaf wire of the ungated register
+# tree, whose root stood behind twelve such buffers. For each such root, buffers of that chain come out
+# while each removal lowers the largest distance of the root's port registers from the mean; every
+# register under the root comes earlier with them. Sign-off of run r23 found the port skew at 71.0 ps on
+# u_normalizer.out_user_reg, one of these nine. A probe of this step on run r23's routed database and
+# sign-off parasitics (outside the flow) took one 24.3 ps buffer out ahead of clkbuf_regs_0_clk, the root
+# of all nine, and then estimated the latest of them within 15 ps of the mean.
+proc delay_chain_root {iterm} {
+  set sink $iterm
+  while {1} {
+    set net [$sink getNet]
+    set driver [clock_eco_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(clkbal|clkport|delaybuf)_} [$inst getName]] && [llength [$net getITerms]] == 2} {
+      return $sink
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set sink [$inst findITerm A]
+    if {$sink eq "NULL" || [$sink getNet] eq "NULL"} {
+      return ""
+    }
+  }
+}
+set ungated_roots [dict create]
+foreach member $ungated_ports {
+  lassign $member inst arrival
+  set root [delay_chain_root [$inst findITerm CLK]]
+  if {$root ne ""} {
+    dict lappend ungated_roots "[[$root getInst] getName]/[[$root getMTerm] getName]" $inst
+  }
+}
+set ungated_removed 0
+dict for {root_name insts} $ungated_roots {
+  lassign [split $root_name /] root_inst root_pin
+  set root_iterm [[$block findInst $root_inst] findITerm $root_pin]
+  while {1} {
+    set deviations {}
+    foreach inst $insts {
+      lappend deviations [expr {[get_property [clock_eco_pin [$inst findITerm CLK]] arrival_max_rise] - $port_mean}]
+    }
+    set late [tcl::mathfunc::max {*}$deviations]
+    set early [tcl::mathfunc::min {*}$deviations]
+    set worst [tcl::mathfunc::max $late [expr {-$early}]]
+    if {$late <= $port_tolerance_ps} {
+      break
+    }
+    set buffer_iterm [clock_eco_driver [$root_iterm getNet]]
+    if {$buffer_iterm eq ""} {
+      break
+    }
+    set buffer [$buffer_iterm getInst]
+    set input_iterm [$buffer findITerm A]
+    if {![regexp {^(clkbal|clkport|delaybuf)_} [$buffer getName]] || $input_iterm eq "NULL" ||
+        [llength [[$root_iterm getNet] getITerms]] != 2} {
+      break
+    }
+    set delay [expr {[get_property [clock_eco_pin $buffer_iterm] arrival_max_rise] -
+      [get_property [clock_eco_pin $input_iterm] arrival_max_rise]}]
+    if {[tcl::mathfunc::max [expr {$late - $delay}] [expr {$delay - $early}]] >= $worst} {
+      break
+    }
+    set old_net [$root_iterm getNet]
+    set input_net [$input_iterm getNet]
+    $root_iterm disconnect
+    $input_iterm disconnect
+    $buffer_iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    $root_iterm connect $input_net
+    incr ungated_removed
+    puts [format "clock_eco: buffer of %.1f ps removed ahead of %s (%d port registers, %.1f to %.1f ps from the mean)" \
+      $delay $root_name [llength $insts] $early $late]
+  }
+}
+puts "clock_eco: $ungated_removed buffers removed ahead of ungated port registers"
 
 # LATE PORT REGISTERS
 # Hanging the clock buffer of a late port register one level higher in the tree, on the input net of the
