@@ -168,8 +168,8 @@ What is open (each in `signoff/pending` with run r23's figures):
 - clocks: port skew 71.0 ps at SS against 45.45 ps on 4 of 683 port registers, the latest
   `u_normalizer.out_user_reg`; the routed-database stage's estimate had the nine port registers clocked
   straight from the port's tree at 569.4 to 622.6 ps against a mean of 558.3 ps, and its clock step
-  balances only gated groups (a step for these is written and probed on run r23's database, not committed:
-  one 24.3 ps buffer out ahead of the ungated register tree);
+  balanced only gated groups then; from commit f7c8b5e it balances these too (a probe on run r23's routed
+  database: one 24.3 ps buffer out ahead of the ungated register tree), which no run has yet been through;
 - electrical: slew on 25 pins at SS (run r21: 393), the worst 0.406 ns at `wire1981/A`;
 - the threshold-voltage stage (`flow/eco_vt.tcl`) swaps flavours on the routed database with no routing
   (run r23: -81.2 to -56.3 ps on its own timing). The timer's summary figures (worst_slack,
@@ -254,7 +254,7 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 2, from commit 01920bb; 1 before) rounds of the routed-database stage (`flow/eco.tcl`), round N in `5_4_eco_N.odb` from round N-1's database, so that raising `ECO_ROUNDS` runs only the new rounds; round 1 reads back the global routes of the global-route stage, a later round the guides that its input keeps from the previous round's incremental global route (from commit 88342c1; before it, later rounds routed their input globally afresh, which detoured nets in run r18); each round extracts its input with `signoff run --only parasitics`, times it on those SPEF files, buffers long or slow clock wires and balances the gates of the port registers (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells, updates the global routes of the changed nets and then routes every signal net afresh along the global routes (from commit 114f599; before it, only the changed nets and their neighbours were routed again, which stopped with DRT-1231 in four runs); `ECO_ROUNDS=0` keeps the routed database as it is; then, with `ECO_VT=1` (the default since the same commit), the threshold-voltage stage (`flow/eco_vt.tcl`) extracts the last round's database with `signoff run --only parasitics` and swaps cells among the flavours of one layout for setup, hold and slew, with no routing (`VT_MINUTES`, default 45, bounds it); `make picture` draws the routed GDS into `build/layout.png` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 2, from commit 01920bb; 1 before) rounds of the routed-database stage (`flow/eco.tcl`), round N in `5_4_eco_N.odb` from round N-1's database, so that raising `ECO_ROUNDS` runs only the new rounds; round 1 reads back the global routes of the global-route stage, a later round the guides that its input keeps from the previous round's incremental global route (from commit 88342c1; before it, later rounds routed their input globally afresh, which detoured nets in run r18); each round extracts its input with `signoff run --only parasitics`, times it on those SPEF files, buffers long or slow clock wires and balances the gates of the port registers and, from commit f7c8b5e, the port registers of the ungated tree (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells, updates the global routes of the changed nets and then routes every signal net afresh along the global routes (from commit 114f599; before it, only the changed nets and their neighbours were routed again, which stopped with DRT-1231 in four runs); `ECO_ROUNDS=0` keeps the routed database as it is; then, with `ECO_VT=1` (the default since the same commit), the threshold-voltage stage (`flow/eco_vt.tcl`) extracts the last round's database with `signoff run --only parasitics` and swaps cells among the flavours of one layout for setup, hold and slew, with no routing (`VT_MINUTES`, default 45, bounds it); `make picture` draws the routed GDS into `build/layout.png` |
 | `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
