@@ -637,3 +637,13 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c33
+     - f7c8b5e
+     - global placement (CI), passed in 17.0 minutes beside run r23's pending-row check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
