@@ -162,7 +162,11 @@ on run r23's layout under these rows read slack, clocks and electrical OPEN and 
   shift mode (67 endpoints, -5.50 ns) from `scan_en` to the scan-enable pins, whose net reaches them
   through 29 buffers in series, each of 39 to 67 loads (slew repair's chain on a net of every scan flop;
   the flow's own constraints, `constraints/flow.sdc`, make setup from `scan_en` a false path, so no stage
-  before sign-off times the shift mode's 3 ns budget for it); output budget
+  before sign-off times the shift mode's 3 ns budget for it; from commit f36fd49 the routed-database
+  stage drives that net's 323 load buffers from 21 middle and 4 upper buffers over clusters of them,
+  `flow/scan_enable_eco.tcl`, which no sign-off has yet been through: a probe on run r23's routed
+  database moved the worst hold slack from `scan_en` at FF on the flow's constraints from -49.0 to
+  +197.1 ps); output budget
   -13.6 ps at `m_axis_out_tvalid` from the core reset synchronizer (run r21: -8.2 ps at
   `s_axis_kv_tready`). A second round of the routed-database stage has not run on run r23;
 - hold: -0.9 ps at FF (1 endpoint, `m_axis_out_tready` into `u_normalizer.out_valid_reg`) and -1.9 ps in
@@ -256,7 +260,7 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 2, from commit 01920bb; 1 before) rounds of the routed-database stage (`flow/eco.tcl`), round N in `5_4_eco_N.odb` from round N-1's database, so that raising `ECO_ROUNDS` runs only the new rounds; round 1 reads back the global routes of the global-route stage, a later round the guides that its input keeps from the previous round's incremental global route (from commit 88342c1; before it, later rounds routed their input globally afresh, which detoured nets in run r18); each round extracts its input with `signoff run --only parasitics`, times it on those SPEF files, buffers long or slow clock wires and balances the gates of the port registers and, from commit f7c8b5e, the port registers of the ungated tree (`flow/clock_eco.tcl`), repairs slew, setup and hold, legalizes the new cells, updates the global routes of the changed nets and then routes every signal net afresh along the global routes (from commit 114f599; before it, only the changed nets and their neighbours were routed again, which stopped with DRT-1231 in four runs); `ECO_ROUNDS=0` keeps the routed database as it is; then, with `ECO_VT=1` (the default since the same commit), the threshold-voltage stage (`flow/eco_vt.tcl`) extracts the last round's database with `signoff run --only parasitics` and swaps cells among the flavours of one layout for setup, hold and slew, with no routing (`VT_MINUTES`, default 45, bounds it); `make picture` draws the routed GDS into `build/layout.png` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 2, from commit 01920bb; 1 before) rounds of the routed-database stage (`flow/eco.tcl`), round N in `5_4_eco_N.odb` from round N-1's database, so that raising `ECO_ROUNDS` runs only the new rounds; round 1 reads back the global routes of the global-route stage, a later round the guides that its input keeps from the previous round's incremental global route (from commit 88342c1; before it, later rounds routed their input globally afresh, which detoured nets in run r18); each round extracts its input with `signoff run --only parasitics`, times it on those SPEF files, buffers long or slow clock wires and balances the gates of the port registers and, from commit f7c8b5e, the port registers of the ungated tree (`flow/clock_eco.tcl`), from commit f36fd49 drives the scan-enable net's load buffers from two levels of clustered buffers when its tree is more than five buffers deep (`flow/scan_enable_eco.tcl`), repairs slew, setup and hold, legalizes the new cells, updates the global routes of the changed nets and then routes every signal net afresh along the global routes (from commit 114f599; before it, only the changed nets and their neighbours were routed again, which stopped with DRT-1231 in four runs); `ECO_ROUNDS=0` keeps the routed database as it is; then, with `ECO_VT=1` (the default since the same commit), the threshold-voltage stage (`flow/eco_vt.tcl`) extracts the last round's database with `signoff run --only parasitics` and swaps cells among the flavours of one layout for setup, hold and slew, with no routing (`VT_MINUTES`, default 45, bounds it); `make picture` draws the routed GDS into `build/layout.png` |
 | `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
