@@ -396,6 +396,24 @@ Each run that decided something has a record beside this table. Slack is the wor
      - none after either detailed route; sign-off's fresh check: none
      - 20,644
      - r23_routability_channels.rst
+   * - r24
+     - 6fb6804 (run r23's routed database; routed-database stage of f36fd49)
+     - run r23's work area at commit f36fd49 (`make signoff NUM_CORES=12 ECO_ROUNDS=1`): the first round of
+       the routed-database stage again, with the ungated tree's port registers balanced and the
+       scan-enable net's 323 load buffers driven from 21 middle and 4 upper clustered buffers (was 26
+       deep); detailed routing clean in 1 h 58 min; the threshold-voltage stage, GDS, views, `signoff run`
+       (SIGNOFF OPEN, 26 passed, every miss under a pending row) and the project's checks: the current
+       layout
+     - -263.1 before the round, -123.3 after it (sign-off SPEF), -99.4 after the threshold-voltage stage;
+       sign-off: -99.4 at SS in the functional mode (145 endpoints), the shift mode met (+1,947 from
+       `scan_en`)
+     - -43.57 before the round; sign-off: -4.67 functional
+     - -57.1 before the round, -6.0 after it (sign-off SPEF); sign-off: -8.5 at FF (2 endpoints in each
+       mode)
+     - 0
+     - none after the round's detailed route; sign-off's fresh check: none
+     - 20,652
+     - r24_scan_enable_tree.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing
@@ -640,6 +658,16 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - c33
      - f7c8b5e
      - global placement (CI), passed in 17.0 minutes beside run r23's pending-row check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c34
+     - f36fd49
+     - global placement (CI), passed in 16.4 minutes beside run r24's extraction and repair
      - -
      - -
      - -
