@@ -463,7 +463,15 @@ proc delay_chain_root {iterm} {
     }
   }
 }
+# In a later round (the global routes loaded from the input's guides, ECO_SEGMENTS empty) a buffer removed
+# here left the estimator inconsistent: the next repair stopped with EST-0104 (inconsistent parasitics
+# state) in the second round on run r24's database, after one removal, and the same round with this step
+# left out passed that repair (a probe outside the flow). The step therefore runs in the first round only.
 set ungated_roots [dict create]
+if {$::env(ECO_SEGMENTS) eq ""} {
+  puts "clock_eco: later round, ungated port registers not balanced"
+  set ungated_ports {}
+}
 foreach member $ungated_ports {
   lassign $member inst arrival
   set root [delay_chain_root [$inst findITerm CLK]]
