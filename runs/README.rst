@@ -414,6 +414,18 @@ Each run that decided something has a record beside this table. Slack is the wor
      - none after the round's detailed route; sign-off's fresh check: none
      - 20,652
      - r24_scan_enable_tree.rst
+   * - r25
+     - 6fb6804 (run r24's database; flow c3cff44)
+     - second round of the routed-database stage on run r24 (`make signoff NUM_CORES=12`): stopped at its
+       first repair with EST-0104 after the clock step removed a buffer ahead of the ungated tree; a probe
+       without that removal passed the repair, and commit a82d017 keeps the removal to the first round
+     - -123.3 (sign-off SPEF, before the round)
+     - -
+     - -6.0 (sign-off SPEF, before the round)
+     - -
+     - -
+     - -
+     - r24_scan_enable_tree.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing

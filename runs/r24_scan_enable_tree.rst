@@ -109,8 +109,20 @@ Project checks
 
 `make checks-final` within `make signoff` (`runs/r24_checks.txt`).
 
+The second round (run r25)
+--------------------------
+
+`make signoff NUM_CORES=12` in the same work area at commit c3cff44 (the Makefile's default of two rounds)
+extracted run r24's round-1 database and began the second round from the guides it keeps. The clock step
+found no long clock wire and took one more buffer of 24.7 ps out ahead of `clkbuf_regs_0_clk` (the nine
+ungated port registers at -11.5 to +50.1 ps from the mean); the first repair after it then stopped with
+EST-0104 (inconsistent parasitics state). The same database, parasitics and flow, with that removal left
+out, passed the repair in a probe outside the flow; the first round had passed it with the same
+removal in run r24. Commit a82d017 confines the removal to the first round. The
+command line's `make signoff` went on to sign the unchanged final database again, and was stopped.
+
 What was not run
 ----------------
 
-A second round of the routed-database stage on run r24 (the Makefile's default is two rounds) has not
-run; nor has `make signoff` from an empty work area with the flow of commit f36fd49.
+The second round with commit a82d017 is running at the time of writing and has no figure; `make signoff`
+from an empty work area with the flow of commit f36fd49 or later has not run.

@@ -27,8 +27,11 @@ and FF met); static drop 1.93% on VDD and 1.34% on VSS (est.), routing, lvs, drc
 Against run r23 the shift mode's setup, the output budget and port skew are better and the sum of the
 setup misses is smaller (-4.67 against -7.52 ns); functional setup (-99.4 against -56.3 ps), hold and
 slew are worse, from the round's repair and routing on paths that neither change touches. The
-Makefile's default is two rounds; run r24 ran one, so that sign-off fitted in its session, and a second
-round on its database has not run.
+Makefile's default is two rounds; run r24 ran one, so that sign-off fitted in its session. A second round
+on its database (run r25) stopped at its first repair with EST-0104 (inconsistent parasitics state), right
+after the clock step had removed a buffer ahead of the ungated tree; the same round with that removal left
+out passed the repair in a probe, and from commit a82d017 the step balances the ungated tree's port
+registers in the first round only. The second round runs again with that commit; it has no figure yet.
 
 Run r23 (`runs/r23_routability_channels.rst`) was the current layout before run r24:
 `make signoff NUM_CORES=12 ECO_ROUNDS=1` from an empty work area with the flow of commit f69c9ee, that is,
@@ -181,6 +184,13 @@ same, `runs/r23_pending_rows.txt`):
   database then read -81.2 and -123.3 ps on sign-off's parasitics, 42 ps apart from the same input with
   few changes, none of them on either worst path. A second round of the
   routed-database stage has not run on run r24;
+- the key-lane select: 81 of the 147 worst setup paths of run r24 at SS (one per endpoint, read outside
+  the flow on sign-off's parasitics) pass ten buffers in series on the select's net, the chain that the
+  placement stage's repair builds along a net's Steiner tree. A probe outside the flow that rebuilt 17
+  such trees (deeper than five buffers, negative slack at the driver) on run r23's routed database as the
+  scan-enable step does, with the upper buffer at the centre of its clusters, made the driver's slack
+  worse on most (-112.7 to -214.6 ps on the select's first net) and the worst slack -2,688.7 ps, which
+  is not explained yet; it is not in the flow;
 - output budget: -2.3 ps at SS at `s_axis_kv_tready` from the core reset synchronizer (run r23: -13.6 ps
   at `m_axis_out_tvalid`, from the same register);
 - hold: -8.5 ps at FF in both modes (2 endpoints, `m_axis_out_tready` through two hold buffers into
@@ -254,7 +264,7 @@ only.
 Runs c06 to c25, c27, c28 and c31 to c34 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
 2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e, 88342c1, ff68371, 1edfe03, 6f42327, 9a7e5bd, 03e37da, f69c9ee, f7c8b5e and f36fd49 with an empty
 HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1, 13.2, 12.1, 11.5, 12.8,
-14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0 and 16.4 minutes (c07 to c27 and c31 to c34 beside flow runs; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r24 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0 and 16.4 minutes (c07 to c27 and c31 to c34 beside flow runs; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r25 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
 are `runs/signoff.csv`, whose setup and hold slack were renewed from run r24 (`signoff run --only slack
@@ -275,7 +285,7 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 2, from commit 01920bb; 1 before) rounds of the routed-database stage (`flow/eco.tcl`), round N in `5_4_eco_N.odb` from round N-1's database, so that raising `ECO_ROUNDS` runs only the new rounds; round 1 reads back the global routes of the global-route stage, a later round the guides that its input keeps from the previous round's incremental global route (from commit 88342c1; before it, later rounds routed their input globally afresh, which detoured nets in run r18); each round extracts its input with `signoff run --only parasitics`, times it on those SPEF files, buffers long or slow clock wires and balances the gates of the port registers and, from commit f7c8b5e, the port registers of the ungated tree (`flow/clock_eco.tcl`), from commit f36fd49 drives the scan-enable net's load buffers from two levels of clustered buffers when its tree is more than five buffers deep (`flow/scan_enable_eco.tcl`), repairs slew, setup and hold, legalizes the new cells, updates the global routes of the changed nets and then routes every signal net afresh along the global routes (from commit 114f599; before it, only the changed nets and their neighbours were routed again, which stopped with DRT-1231 in four runs); `ECO_ROUNDS=0` keeps the routed database as it is; then, with `ECO_VT=1` (the default since the same commit), the threshold-voltage stage (`flow/eco_vt.tcl`) extracts the last round's database with `signoff run --only parasitics` and swaps cells among the flavours of one layout for setup, hold and slew, with no routing (`VT_MINUTES`, default 45, bounds it); `make picture` draws the routed GDS into `build/layout.png` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes; `make route` ends with `ECO_ROUNDS` (default 2, from commit 01920bb; 1 before) rounds of the routed-database stage (`flow/eco.tcl`), round N in `5_4_eco_N.odb` from round N-1's database, so that raising `ECO_ROUNDS` runs only the new rounds; round 1 reads back the global routes of the global-route stage, a later round the guides that its input keeps from the previous round's incremental global route (from commit 88342c1; before it, later rounds routed their input globally afresh, which detoured nets in run r18); each round extracts its input with `signoff run --only parasitics`, times it on those SPEF files, buffers long or slow clock wires and balances the gates of the port registers and, from commit f7c8b5e, the port registers of the ungated tree (`flow/clock_eco.tcl`; from commit a82d017 in the first round only), from commit f36fd49 drives the scan-enable net's load buffers from two levels of clustered buffers when its tree is more than five buffers deep (`flow/scan_enable_eco.tcl`), repairs slew, setup and hold, legalizes the new cells, updates the global routes of the changed nets and then routes every signal net afresh along the global routes (from commit 114f599; before it, only the changed nets and their neighbours were routed again, which stopped with DRT-1231 in four runs); `ECO_ROUNDS=0` keeps the routed database as it is; then, with `ECO_VT=1` (the default since the same commit), the threshold-voltage stage (`flow/eco_vt.tcl`) extracts the last round's database with `signoff run --only parasitics` and swaps cells among the flavours of one layout for setup, hold and slew, with no routing (`VT_MINUTES`, default 45, bounds it); `make picture` draws the routed GDS into `build/layout.png` |
 | `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
