@@ -188,9 +188,11 @@ same, `runs/r23_pending_rows.txt`):
   the flow on sign-off's parasitics) pass ten buffers in series on the select's net, the chain that the
   placement stage's repair builds along a net's Steiner tree. A probe outside the flow that rebuilt 17
   such trees (deeper than five buffers, negative slack at the driver) on run r23's routed database as the
-  scan-enable step does, with the upper buffer at the centre of its clusters, made the driver's slack
-  worse on most (-112.7 to -214.6 ps on the select's first net) and the worst slack -2,688.7 ps, which
-  is not explained yet; it is not in the flow;
+  scan-enable step does, with the upper buffer at the centre of its clusters, read the driver's slack
+  worse on most (-112.7 to -214.6 ps on the select's first net; with the upper buffer beside the driver,
+  -209.7 ps); the timer's summary then read -2,688.7 ps while its worst path still read -263.1 ps, the
+  drift noted below for the threshold-voltage stage, so the pin figures are not trusted either and the
+  probe decides nothing yet; the step is not in the flow;
 - output budget: -2.3 ps at SS at `s_axis_kv_tready` from the core reset synchronizer (run r23: -13.6 ps
   at `m_axis_out_tvalid`, from the same register);
 - hold: -8.5 ps at FF in both modes (2 endpoints, `m_axis_out_tready` through two hold buffers into
