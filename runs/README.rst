@@ -687,3 +687,23 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c35
+     - c3cff44
+     - global placement (CI), passed in 18.7 minutes beside run r25's extraction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c36
+     - a82d017
+     - global placement (CI), passed in 19.2 minutes beside the repair of the second round's second attempt
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
