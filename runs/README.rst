@@ -426,6 +426,18 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - r24_scan_enable_tree.rst
+   * - r26
+     - 6fb6804 (run r24's database; flow a82d017)
+     - second round of the routed-database stage on run r24 again, started by hand with the Makefile's
+       command on run r25's extraction: repair met setup on its estimates (-0.001) with 475 changed cells;
+       detailed routing clean in 1 h 51 min; threshold-voltage stage and sign-off not yet run
+     - -123.3 (sign-off SPEF, before the round); -0.001 on the round's estimates
+     - -
+     - -6.0 before the round; hold met at the 10 ps margin on its estimates
+     - -
+     - none after the round's detailed route
+     - -
+     - r24_scan_enable_tree.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing

@@ -121,8 +121,20 @@ out, passed the repair in a probe outside the flow; the first round had passed i
 removal in run r24. Commit a82d017 confines the removal to the first round. The
 command line's `make signoff` went on to sign the unchanged final database again, and was stopped.
 
+The second round again (run r26)
+--------------------------------
+
+The work area was brought to commit a82d017. The change leaves the first round's behaviour as it was (the
+first round reads global-route segments, and the removal is kept to that case), so the first round's
+database was marked current after the stamp of the stage changed, and the second round was started by
+hand with the Makefile's own command for it, on the extraction of run r24's round-1 database that run r25
+had made. The clock step left the ungated tree alone; repair met setup on its estimates (-0.001 ps) after
+487 violating endpoints and hold at its 10 ps margin with 46 hold buffers, changing 475 cells and 1,104
+nets; detailed routing converged to no violation in 1 h 51 min and wrote `5_4_eco_2.odb`.
+
 What was not run
 ----------------
 
-The second round with commit a82d017 is running at the time of writing and has no figure; `make signoff`
-from an empty work area with the flow of commit f36fd49 or later has not run.
+The threshold-voltage stage, GDS, views and sign-off on run r26's second round have not run (the
+session's time ran short); `make signoff` in that work area takes them up from `5_4_eco_2.odb`.
+`make signoff` from an empty work area with the flow of commit f36fd49 or later has not run.

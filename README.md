@@ -31,7 +31,8 @@ Makefile's default is two rounds; run r24 ran one, so that sign-off fitted in it
 on its database (run r25) stopped at its first repair with EST-0104 (inconsistent parasitics state), right
 after the clock step had removed a buffer ahead of the ungated tree; the same round with that removal left
 out passed the repair in a probe, and from commit a82d017 the step balances the ungated tree's port
-registers in the first round only. The second round runs again with that commit; it has no figure yet.
+registers in the first round only. The second round ran again with that commit (run r26): it routed
+clean in 1 h 51 min, and its threshold-voltage stage and sign-off have not run.
 
 Run r23 (`runs/r23_routability_channels.rst`) was the current layout before run r24:
 `make signoff NUM_CORES=12 ECO_ROUNDS=1` from an empty work area with the flow of commit f69c9ee, that is,
@@ -266,7 +267,7 @@ only.
 Runs c06 to c25, c27, c28 and c31 to c36 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
 2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e, 88342c1, ff68371, 1edfe03, 6f42327, 9a7e5bd, 03e37da, f69c9ee, f7c8b5e, f36fd49, c3cff44 and a82d017 with an empty
 HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1, 13.2, 12.1, 11.5, 12.8,
-14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0, 16.4, 18.7 and 19.2 minutes (c07 to c27 and c31 to c36 beside flow runs; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r25 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0, 16.4, 18.7 and 19.2 minutes (c07 to c27 and c31 to c36 beside flow runs; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r26 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
 are `runs/signoff.csv`, whose setup and hold slack were renewed from run r24 (`signoff run --only slack
