@@ -427,17 +427,21 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - r24_scan_enable_tree.rst
    * - r26
-     - 6fb6804 (run r24's database; flow a82d017)
-     - second round of the routed-database stage on run r24 again, started by hand with the Makefile's
-       command on run r25's extraction: repair met setup on its estimates (-0.001) with 475 changed cells;
-       detailed routing clean in 1 h 51 min; threshold-voltage stage and sign-off not yet run
-     - -123.3 (sign-off SPEF, before the round); -0.001 on the round's estimates
+     - 6fb6804 (run r24's first-round database; flow a82d017)
+     - second round of the routed-database stage on run r24's first round, started by hand with the
+       Makefile's command on run r25's extraction: repair met setup on its estimates (-0.001) with 475
+       changed cells; detailed routing clean in 1 h 51 min; then `make signoff NUM_CORES=12`: the
+       threshold-voltage stage, GDS, views, `signoff run` (SIGNOFF FAIL, 25 passed: only the stale hold
+       row and the recorded slack; open: slack, clocks, electrical) and the project's checks (all pass):
+       the current layout
+     - -123.3 before the round (sign-off SPEF), -84.8 after it, -65.0 after the threshold-voltage stage;
+       sign-off: -65.0 at SS in the functional mode (45 endpoints), the shift mode met (+1,952)
+     - sign-off: -1.46 functional
+     - -6.0 before the round; sign-off: +1.9 at FF, met at every corner in both modes
      - -
-     - -6.0 before the round; hold met at the 10 ps margin on its estimates
-     - -
-     - none after the round's detailed route
-     - -
-     - r24_scan_enable_tree.rst
+     - none after the round's detailed route; sign-off routing, lvs and drc clean
+     - 20,660
+     - r26_second_round.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing

@@ -135,6 +135,6 @@ nets; detailed routing converged to no violation in 1 h 51 min and wrote `5_4_ec
 What was not run
 ----------------
 
-The threshold-voltage stage, GDS, views and sign-off on run r26's second round have not run (the
-session's time ran short); `make signoff` in that work area takes them up from `5_4_eco_2.odb`.
-`make signoff` from an empty work area with the flow of commit f36fd49 or later has not run.
+The threshold-voltage stage, GDS, views and sign-off on run r26's second round ran in the next session
+(`runs/r26_second_round.rst`). `make signoff` from an empty work area with the flow of commit f36fd49 or
+later has not run.
