@@ -14,6 +14,12 @@
 # takes about five minutes. On run r26's database, rebuilding the two key-lane select nets at the head of
 # that path took its slack from -84.8 ps to -30.3 ps and the total negative slack at SS from -7.25 ns to
 # -5.61 ns before repair (paths reported through the drivers).
+# In a later round (the global routes loaded from the input's guides, ECO_SEGMENTS empty) the rip-up
+# stopped the round: on run r26's second-round database (run r27, a third round) the first two nets were
+# rebuilt and the third, the key-lane select's inverted net, stopped the global router with GRT-0703 (no
+# segment found in the routing that connects to the pin position) during its rip-up. In the first round
+# the routes are the global-route stage's own segments, on the placement they were made for. The step
+# therefore runs in the first round only.
 set broadcast_depth 5
 set broadcast_limit 8
 
@@ -45,7 +51,12 @@ proc broadcast_tree {net} {
 
 set broadcast_roots {}
 set broadcast_deep 0
-foreach inst [$block getInsts] {
+set broadcast_candidates [$block getInsts]
+if {$::env(ECO_SEGMENTS) eq ""} {
+  puts "broadcast_eco: later round, no tree rebuilt"
+  set broadcast_candidates {}
+}
+foreach inst $broadcast_candidates {
   if {[se_is_buffer $inst] || [[$inst getMaster] isBlock]} {
     continue
   }
