@@ -442,6 +442,30 @@ Each run that decided something has a record beside this table. Slack is the wor
      - none after the round's detailed route; sign-off routing, lvs and drc clean
      - 20,660
      - r26_second_round.rst
+   * - r27
+     - 6fb6804 (run r26's databases; flow 12e26ba)
+     - third round of the routed-database stage on run r26's second round with the broadcast rebuffer
+       step: two key-lane select trees rebuilt (-84.8 to -29.3 and -78.3 to +53.3 ps at their drivers),
+       the third stopped the round with GRT-0703 on the later round's loaded guides; no layout
+     - -84.8 before the round (sign-off SPEF)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r27_broadcast_rebuffer.rst
+   * - r28
+     - 6fb6804 (run r23's routed database; flow e8f407c)
+     - first round of the routed-database stage on run r23's routed database with the broadcast rebuffer
+       step, then the threshold-voltage stage and sign-off (`make signoff NUM_CORES=12 ECO_ROUNDS=1`);
+       running when recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r27_broadcast_rebuffer.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing

@@ -1,0 +1,55 @@
+Runs r27 and r28: rip-up and rebuffer of deep broadcast trees
+================================================================
+
+6fb6804 RTL. The routed-database step `flow/broadcast_eco.tcl` (commit 12e26ba) hands each driver whose
+output net carries buffers more than five deep, and whose output has negative setup slack, to the
+resizer's rip-up and rebuffer (`rsz::fully_rebuffer`), worst first, eight at most.
+
+Why
+---
+
+The worst setup paths of runs r24 and r26 at SS start at `u_sequencer.key_lane_index[0]_reg` and run
+along the key-lane select: a NAND, ten load-slew buffers in series, an inverter, three more buffers, a
+53-load net and a clone reached through about 190 ps of wire, then the weight mux into
+`u_score.score_s0_weight[*]_reg`. In run r24 81 of the 147 worst paths (one per endpoint) passed those ten
+buffers. The rounds' repair met setup on its own estimates and left the chain in place.
+
+Probe on run r26's second-round database
+----------------------------------------
+
+Outside the flow: `flow/eco.tcl` up to its stage recovery, then the clock and scan-enable steps, on the
+database `5_4_eco_2.odb` and sign-off's extraction of it (4 threads). Figures are paths reported through
+the drivers (`report_checks -through`), not the timer's summary.
+
+- The deep trees near the key-lane registers: `_189989_/Y` (38 buffers, 12 in series, 513 loads) and
+  `_189990_/Y` (38, 11, 513), at -84.8 and -80.5 ps.
+- `rsz::fully_rebuffer` on each took about 5 minutes; it removed 38 buffers and inserted 14 on each
+  (4 and 5 deep after). The worst path through `_189989_/Y` went from -84.8 to -30.3 ps, through
+  `_189990_/Y` from -80.5 to -71.4 ps; total negative slack at SS from -7.25 to -5.61 ns; the worst
+  path of the design was then the other key-lane chain (`_189991_/Y`), not rebuilt in this probe.
+- Design-wide (second probe): 90 nets with trees five or more deep, 13 with negative slack at the
+  driver: the four key-lane select nets (-84.8 to -80.5 ps), `u_unpacker.skid_valid_reg` (17 deep,
+  -57.1 ps), three reciprocal bits of the normalizer (-29.4 to -18.2 ps) and five between -10.5 and
+  -3.6 ps.
+
+Run r27: a third round on run r26's database (failed)
+-----------------------------------------------------
+
+A work area with run r26's databases, the stamp of the routed-database stage rewritten for commit 12e26ba
+and rounds 1 and 2 marked current, `make signoff NUM_CORES=12 ECO_ROUNDS=3`. The step found 40 nets deeper
+than five buffers, 12 with negative slack. It rebuilt `_189989_/Y` (38 buffers, 12 deep, to 13 buffers, 4
+deep; slack at the driver -84.8 to -29.3 ps) and `_189991_/Y` (1,025 loads, 68 buffers 14 deep, to 25
+buffers 4 deep; -78.3 to +53.3 ps). The third, the select's inverted net `_189992_/Y`, stopped the round
+with GRT-0703 (no segment found in the routing that connects to the pin position). A later round's global
+routes are loaded from the guides that its input database keeps; the probe above had rebuilt two nets in
+the same state without error. The command line went on to the sign-off step on the old final database
+and was stopped; no figure of run r27 exists beyond the step's own lines. Commit e8f407c runs the step in
+the first round only.
+
+Run r28: the first round again with the step
+--------------------------------------------
+
+The same work area at commit e8f407c, `make signoff NUM_CORES=12 ECO_ROUNDS=1`: the first round of the
+routed-database stage on run r23's routed database, as run r24 ran it, with the broadcast step added, then
+the threshold-voltage stage, GDS, views, `signoff run` and the project's checks. Its comparison with run
+r24 shows the step's effect on the same input. It was running when this record was written.

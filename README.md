@@ -31,8 +31,11 @@ placement's repair builds along a net's Steiner tree. Commit 12e26ba adds a step
 stage (`flow/broadcast_eco.tcl`) that hands each driver whose buffer tree runs more than five deep with
 negative setup slack to the resizer's rip-up and rebuffer; in a probe on run r26's second-round
 database the two key-lane select nets at the head of the worst path took it from -84.8 to -30.3 ps
-before repair. A third round with that step on run r26's database (run r27) was running when this file
-was written; it has no figure yet.
+before repair. A third round with that step on run r26's database (run r27) rebuilt two of those nets
+and stopped at the third with GRT-0703 on the routes that a later round loads from its input's guides
+(`runs/r27_broadcast_rebuffer.rst`); from commit e8f407c the step runs in the first round only. The first
+round again on run r23's routed database with the step (run r28, to compare with run r24) was running
+when this file was written; it has no figure yet.
 
 Run r24 (`runs/r24_scan_enable_tree.rst`) was the current layout before run r26: run r23's routed
 database through one round of the stage of commit f36fd49 (scan-enable tree rebuilt from 21 middle and 4
@@ -194,7 +197,7 @@ matched nothing and is removed; the rows as they now stand have not been through
   rounds' repair met setup on its own estimates (+0.014 ps in run r24, -0.001 ps in run r26), and the
   routed databases then read -123.3 and -84.8 ps on sign-off's parasitics: repair does not take such a
   chain apart, and the new route adds its own detours. The step of commit 12e26ba rebuffers these trees
-  (Status); its round (run r27) has no figure yet. An earlier probe that rebuilt such trees as the
+  in the first round (Status); its run (r28) has no figure yet. An earlier probe that rebuilt such trees as the
   scan-enable step does (clusters under upper buffers, odb edits) read worse pin slack, from a timer
   whose summary figures had drifted, and was not taken into the flow;
 - output budget: -0.4 ps at SS at `s_axis_kv_tready` from the core reset synchronizer (run r24: -2.3 ps);
