@@ -42,7 +42,7 @@ $(eval $(call stamp,place,flow/place_post.tcl flow/clone_registers.tcl flow/scan
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_groups.tcl flow/macro_clock.tcl))
 $(eval $(call stamp,grt,flow/grt_pre.tcl))
 $(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl flow/clock_eco.tcl flow/clock_groups.tcl flow/grt_segments.tcl \
-	flow/scan_enable_eco.tcl flow/broadcast_eco.tcl))
+	flow/scan_enable_eco.tcl))
 $(eval $(call stamp,vt,flow/eco_vt.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 

@@ -104,7 +104,6 @@ source flow/stage_recover.tcl
 # REPAIR
 source flow/clock_eco.tcl
 source flow/scan_enable_eco.tcl
-source flow/broadcast_eco.tcl
 # Slew and capacitance first (run r6 left 574 pins over the slew limit at SS), then setup and hold.
 repair_design_helper
 repair_timing_helper
