@@ -457,9 +457,10 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - r28
      - 6fb6804 (run r23's routed database; flow e8f407c)
      - first round of the routed-database stage on run r23's routed database with the broadcast rebuffer
-       step, then the threshold-voltage stage and sign-off (`make signoff NUM_CORES=12 ECO_ROUNDS=1`);
-       running when recorded
-     - -
+       step (`make signoff NUM_CORES=12 ECO_ROUNDS=1`): two key-lane select trees rebuilt (-112.7 to -26.9
+       and -44.2 to +6.3 ps at their drivers), the third stopped the round with GRT-0703 as in run r27; no
+       layout
+     - -263.1 before the round (sign-off SPEF)
      - -
      - -
      - -

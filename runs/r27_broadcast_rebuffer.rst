@@ -46,10 +46,43 @@ the same state without error. The command line went on to the sign-off step on t
 and was stopped; no figure of run r27 exists beyond the step's own lines. Commit e8f407c runs the step in
 the first round only.
 
-Run r28: the first round again with the step
---------------------------------------------
+Run r28: the first round again with the step (failed)
+-----------------------------------------------------
 
-The same work area at commit e8f407c, `make signoff NUM_CORES=12 ECO_ROUNDS=1`: the first round of the
-routed-database stage on run r23's routed database, as run r24 ran it, with the broadcast step added, then
-the threshold-voltage stage, GDS, views, `signoff run` and the project's checks. Its comparison with run
-r24 shows the step's effect on the same input. It was running when this record was written.
+The same work area at commit e8f407c (the step in the first round only), `make signoff NUM_CORES=12
+ECO_ROUNDS=1`: the first round of the routed-database stage on run r23's routed database, as run r24 ran
+it, with the step added. The clock and scan-enable steps ran as in run r24. The step found 39 nets deeper
+than five buffers, 17 with negative slack; it rebuilt `_189992_/Y` (531 loads, 38 buffers 6 deep, to 62
+buffers 4 deep; slack at the driver -112.7 to -26.9 ps) and `_189989_/Y` (513 loads, 38 buffers 12 deep,
+to 14 buffers 3 deep; -44.2 to +6.3 ps), and stopped at the third (`_189991_/Y`) with the same GRT-0703.
+The command line again went on to sign the old final database and was stopped. No figure of run r28
+exists beyond the step's lines. The guard of commit e8f407c rested on a wrong reading of run r27.
+
+Probes after run r28
+--------------------
+
+All outside the flow, 4 threads, with the figures the probe printed.
+
+- The later-round state (run r26's second-round database and its extraction), the select's inverted net
+  `_189992_/Y` alone: GRT-0703 at once, so the error does not come from earlier rebuilds.
+- The same state with the incremental route ended before the rip-up and started again after it: the
+  rebuild itself passed (61 to 42 buffers, 6 to 4 deep; slack at the driver -84.8 to +2.3 ps), and the
+  router then stopped with a segmentation fault in `grt::GlobalRouter::addDirtyNet` when a net made
+  between the two sessions was marked for routing.
+- The first-round state with the rip-up before any route was loaded: the three nets were rebuilt without
+  error (`_189992_/Y` -112.7 to -26.9 ps, `_189989_/Y` -44.2 to +6.3 ps, `_189991_/Y` -34.4 to +116.7 ps
+  at the drivers). Loading the global-route stage's segments then needs the removed nets (GRT-0258) and
+  the changed ones (GRT-0263, pins not covered) left out; with both left out and each changed net's pin
+  connected again inside the incremental route, the route's end left 27 of the 28 changed nets (the new
+  buffers' nets) without a global route.
+- The first-round state, inside the incremental route, with the tree's buffers taken out by database
+  edits (loads moved onto the driver's net) before the rebuffer: the rebuffer stopped at once with EST-0104
+  (inconsistent parasitics state).
+
+Decision
+--------
+
+Commit 6c3a977 takes the step out of the routed-database stage, which is again that of commit a82d017.
+The rip-up and rebuffer improves the select's trees by 50 to 150 ps at their drivers in every state where
+it ran, but no way was found to give its nets global routes within the stage. The step's last version is
+that of commit e8f407c.

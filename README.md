@@ -27,15 +27,14 @@ routing, lvs, drc and clock slew; every project check passed (`runs/r26_checks.t
 every miss is smaller but slew at SS (34 against 33 pins).
 
 The worst setup paths still run along the key-lane select's broadcast tree, the chain of buffers that
-placement's repair builds along a net's Steiner tree. Commit 12e26ba adds a step to the routed-database
-stage (`flow/broadcast_eco.tcl`) that hands each driver whose buffer tree runs more than five deep with
-negative setup slack to the resizer's rip-up and rebuffer; in a probe on run r26's second-round
-database the two key-lane select nets at the head of the worst path took it from -84.8 to -30.3 ps
-before repair. A third round with that step on run r26's database (run r27) rebuilt two of those nets
-and stopped at the third with GRT-0703 on the routes that a later round loads from its input's guides
-(`runs/r27_broadcast_rebuffer.rst`); from commit e8f407c the step runs in the first round only. The first
-round again on run r23's routed database with the step (run r28, to compare with run r24) was running
-when this file was written; it has no figure yet.
+placement's repair builds along a net's Steiner tree. A step that handed each driver of such a tree (more
+than five buffers deep, negative setup slack) to the resizer's rip-up and rebuffer (`rsz::fully_rebuffer`)
+improved the select's trees by 50 to 150 ps at their drivers wherever it ran, but could not be kept in
+the routed-database stage (`runs/r27_broadcast_rebuffer.rst`): inside the stage's incremental global route
+the rip-up stopped the router with GRT-0703, in a third round on run r26's database (run r27, at the
+third net) and in the first round on run r23's routed database (run r28, at the third net); run before the
+routes are loaded, its new nets were left without a global route. Neither run has a layout, and commit
+6c3a977 takes the step out again: the stage is that of commit a82d017, which made run r26.
 
 Run r24 (`runs/r24_scan_enable_tree.rst`) was the current layout before run r26: run r23's routed
 database through one round of the stage of commit f36fd49 (scan-enable tree rebuilt from 21 middle and 4
@@ -196,8 +195,8 @@ matched nothing and is removed; the rows as they now stand have not been through
   in series on the select's net, and a 53-load net whose clone is reached through 190 ps of wire. The
   rounds' repair met setup on its own estimates (+0.014 ps in run r24, -0.001 ps in run r26), and the
   routed databases then read -123.3 and -84.8 ps on sign-off's parasitics: repair does not take such a
-  chain apart, and the new route adds its own detours. The step of commit 12e26ba rebuffers these trees
-  in the first round (Status); its run (r28) has no figure yet. An earlier probe that rebuilt such trees as the
+  chain apart, and the new route adds its own detours. The rip-up and rebuffer of these trees
+  could not be kept in the stage (Status, `runs/r27_broadcast_rebuffer.rst`). An earlier probe that rebuilt such trees as the
   scan-enable step does (clusters under upper buffers, odb edits) read worse pin slack, from a timer
   whose summary figures had drifted, and was not taken into the flow;
 - output budget: -0.4 ps at SS at `s_axis_kv_tready` from the core reset synchronizer (run r24: -2.3 ps);
@@ -271,7 +270,7 @@ only.
 Runs c06 to c25, c27, c28 and c31 to c36 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
 2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e, 88342c1, ff68371, 1edfe03, 6f42327, 9a7e5bd, 03e37da, f69c9ee, f7c8b5e, f36fd49, c3cff44 and a82d017 with an empty
 HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1, 13.2, 12.1, 11.5, 12.8,
-14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0, 16.4, 18.7 and 19.2 minutes (c07 to c27 and c31 to c36 beside flow runs; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r26 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0, 16.4, 18.7 and 19.2 minutes (c07 to c27 and c31 to c36 beside flow runs; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r28 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
 are `runs/signoff.csv`, whose setup and hold slack were renewed from run r26 (`signoff run --only slack
