@@ -208,10 +208,13 @@ picture: $(FLOW_RESULTS)/6_final.gds scripts/gds_picture.py
 
 # SIGN-OFF
 # The whole flow from a clean checkout to GDS and the views, the sign-off command, then the project's own
-# checks on the final layout. Every part runs even when an earlier one fails, and the target fails if any did.
+# checks on the final layout. If the layout cannot be built the target stops there: runs r25, r27 and r28
+# went on to sign the final database of an earlier run after their round had stopped. Past the GDS every
+# part runs even when an earlier one fails, and the target fails if any did.
 signoff:
+	$(MAKE) gds
 	status=0; \
-	$(MAKE) gds views || status=1; \
+	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks-final || status=1; \
 	exit $$status
