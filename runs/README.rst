@@ -467,6 +467,19 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - r27_broadcast_rebuffer.rst
+   * - r29
+     - 6fb6804 (run r26's databases; flow c2ab536, whose routed-database stage is that of a82d017)
+     - third round of the routed-database stage on run r26's second round (`make signoff NUM_CORES=12
+       ECO_ROUNDS=3` in a work area with run r26's databases, rounds 1 and 2 marked current): repair met
+       setup on its estimates (+0.009) with 263 changed cells and hold with 31 hold buffers; detailed
+       routing running when recorded
+     - -84.8 before the round (sign-off SPEF); +0.009 on the round's estimates
+     - -7.25 before the round
+     - +6.65 before the round; hold met at the 10 ps margin on its estimates
+     - -
+     - -
+     - -
+     - r27_broadcast_rebuffer.rst
    * - c13
      - fb7fdd5
      - global placement (CI), passed in 18.4 minutes beside run r9's detailed routing
@@ -741,6 +754,36 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - c36
      - a82d017
      - global placement (CI), passed in 19.2 minutes beside the repair of the second round's second attempt
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c37
+     - f5a898e
+     - global placement (CI), passed in 21.3 minutes beside runs r27 and r28 and their probes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c38
+     - fe87cce
+     - global placement (CI), stopped when c2ab536 superseded it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c39
+     - c2ab536
+     - global placement (CI), passed in 19.0 minutes beside run r29's routed-database round
      - -
      - -
      - -

@@ -79,6 +79,13 @@ All outside the flow, 4 threads, with the figures the probe printed.
   edits (loads moved onto the driver's net) before the rebuffer: the rebuffer stopped at once with EST-0104
   (inconsistent parasitics state).
 
+- The first-round state, inside the incremental route, with the clustered rebuild of the scan-enable
+  step instead (leaf buffers kept, middle and upper buffers over clusters of them; the earlier probe's
+  script), this time read through the drivers: 17 trees rebuilt in 34 to 38 s; the worst path through the
+  key-lane select went from -112.7 ps to -134.1 ps with the upper buffer at the centre of its clusters,
+  and to -102.7 ps with it beside the driver. The rip-up and rebuffer had reached -26.9 ps on the first
+  of those nets alone.
+
 Decision
 --------
 
@@ -86,3 +93,15 @@ Commit 6c3a977 takes the step out of the routed-database stage, which is again t
 The rip-up and rebuffer improves the select's trees by 50 to 150 ps at their drivers in every state where
 it ran, but no way was found to give its nets global routes within the stage. The step's last version is
 that of commit e8f407c.
+
+Run r29: a third round without the step
+---------------------------------------
+
+The work area of runs r27 and r28 at commit c2ab536 (its routed-database stage is that of commit a82d017;
+the stage's stamp was rewritten and rounds 1 and 2, run r26's databases, marked current), `make signoff
+NUM_CORES=12 ECO_ROUNDS=3`. On sign-off's extraction of run r26's second-round database: -84.83 ps of
+setup, +6.65 ps of hold, 41 pins over the slew limit. The clock step changed nothing (later round), the
+scan-enable tree was left as it was; repair fixed 16 slew violations with 4 buffers, then met setup on
+its estimates (+0.009 ps from -57.1 ps, 276 endpoints; 40 cells resized, 12 buffers inserted, 2 removed,
+3 cloned, 15 pin swaps) and hold at its 10 ps margin with 31 hold buffers: 263 changed cells, 658 nets
+with changed pins. Detailed routing was running when this record was written.

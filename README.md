@@ -34,7 +34,9 @@ the routed-database stage (`runs/r27_broadcast_rebuffer.rst`): inside the stage'
 the rip-up stopped the router with GRT-0703, in a third round on run r26's database (run r27, at the
 third net) and in the first round on run r23's routed database (run r28, at the third net); run before the
 routes are loaded, its new nets were left without a global route. Neither run has a layout, and commit
-6c3a977 takes the step out again: the stage is that of commit a82d017, which made run r26.
+6c3a977 takes the step out again: the stage is that of commit a82d017, which made run r26. A third round
+of that stage on run r26's database (run r29) met setup on its estimates (+0.009 ps, 263 changed cells)
+and was in detailed routing when this file was written; it has no sign-off figure.
 
 Run r24 (`runs/r24_scan_enable_tree.rst`) was the current layout before run r26: run r23's routed
 database through one round of the stage of commit f36fd49 (scan-enable tree rebuilt from 21 middle and 4
@@ -267,10 +269,10 @@ only.
 | detailed routing, GDS | clean | r26: 0 router violations after the second round's detailed route (1 h 51 min), sign-off routing, lvs and drc clean; r24: 0 router violations after the round's detailed route (1 h 58 min), sign-off routing, lvs and drc clean; r23: 0 router violations after the first detailed route (1 h 35 min) and after the round's (1 h 47 min), sign-off routing, lvs and drc clean; r21 (no routing after run r20's), r20 and r19: 0 router violations at the end of the stage's route, sign-off routing, lvs and drc clean; r17: 0 router violations after eight iterations, and after the routed-database stage's eight, but sign-off's fresh check finds one M3 corner-spacing marker; lvs and drc clean; r9: 0 router violations after nine iterations; r14: 3,079 router violations after the stage's thirtieth iteration; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean in both | r26 (a82d017); r24 (f36fd49); r23 (flow f69c9ee); r21, r20, r19 (flows 91e39e9, ecf0314, a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, flow 56d67ee, r9; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 | sign-off | SIGNOFF PASS | r26: SIGNOFF FAIL, 25 checks passed (failed: slack, only on run r24's hold row, hold being met, and record, on run r24's slack figure; both renewed; open: slack, clocks, electrical, every miss under a pending row). r24: SIGNOFF OPEN, 26 checks passed (open: slack, clocks, electrical, every miss under a pending row). r23: SIGNOFF FAIL, 25 checks passed (failed: ir, only on run r21's two pending rows, both drops being met; open: slack, clocks, electrical). r21: SIGNOFF FAIL, 24 checks passed (failed: ir on both rails, record on run r19's slack figures; open: slack, clocks, electrical). r20: SIGNOFF FAIL, 24 checks passed (failed: ir on the VDD drop, record on the hold figure, which run r20 betters; open: slack, clocks, electrical). r19: SIGNOFF FAIL, 23 checks passed (failed: routing, ir and clocks only on run r17's pending rows, record; open: slack, electrical). r18: SIGNOFF FAIL, 23 checks passed (failed: routing, on run r17's pending row, electrical, record; open: ir, slack, clocks). r17: SIGNOFF FAIL, 23 checks passed; failed: routing (one marker), electrical (run r14's capacitance row matched nothing; removed since), record (run r14's slack figures; renewed from run r17); open: ir, slack, clocks. r14: SIGNOFF FAIL: 24 checks passed; ir failed on the pending row that named VSS (now moved to VDD); slack, clocks and electrical open (r9: 21 passed) | 6fb6804 RTL, run r24's first round through a second round of a82d017, r26; 6fb6804 RTL, run r23's routed database through the routed-database stage of f36fd49, r24; 6fb6804 RTL, flow f69c9ee, r23; 6fb6804 RTL, flow 91e39e9, r21; 6fb6804 RTL, r19's first round and a second round of flow ecf0314, r20; 6fb6804 RTL, flow a1e4e7e, r19; 6fb6804 RTL, r17's first round and a second round of flow 64ce27d, r18; 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 
-Runs c06 to c25, c27, c28 and c31 to c36 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
-2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e, 88342c1, ff68371, 1edfe03, 6f42327, 9a7e5bd, 03e37da, f69c9ee, f7c8b5e, f36fd49, c3cff44 and a82d017 with an empty
+Runs c06 to c25, c27, c28, c31 to c37 and c39 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
+2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e, 88342c1, ff68371, 1edfe03, 6f42327, 9a7e5bd, 03e37da, f69c9ee, f7c8b5e, f36fd49, c3cff44, a82d017, f5a898e and c2ab536 with an empty
 HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1, 13.2, 12.1, 11.5, 12.8,
-14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0, 16.4, 18.7 and 19.2 minutes (c07 to c27 and c31 to c36 beside flow runs; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r28 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0, 16.4, 18.7, 19.2, 21.3 and 19.0 minutes (c07 to c27, c31 to c37 and c39 beside flow runs; c38, on fe87cce, was stopped when c2ab536 superseded it; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r28 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
 are `runs/signoff.csv`, whose setup and hold slack were renewed from run r26 (`signoff run --only slack
