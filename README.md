@@ -198,9 +198,9 @@ matched nothing and is removed; the rows as they now stand have not been through
   rounds' repair met setup on its own estimates (+0.014 ps in run r24, -0.001 ps in run r26), and the
   routed databases then read -123.3 and -84.8 ps on sign-off's parasitics: repair does not take such a
   chain apart, and the new route adds its own detours. The rip-up and rebuffer of these trees
-  could not be kept in the stage (Status, `runs/r27_broadcast_rebuffer.rst`). An earlier probe that rebuilt such trees as the
-  scan-enable step does (clusters under upper buffers, odb edits) read worse pin slack, from a timer
-  whose summary figures had drifted, and was not taken into the flow;
+  could not be kept in the stage (Status, `runs/r27_broadcast_rebuffer.rst`). Rebuilding such trees as the scan-enable step does
+  (clusters under upper buffers) moved the worst path through the select only from -112.7 to -102.7 ps at
+  best in a probe on run r23's routed database (read through the drivers), and is not in the flow;
 - output budget: -0.4 ps at SS at `s_axis_kv_tready` from the core reset synchronizer (run r24: -2.3 ps);
 - clocks: port skew 49.1 ps at SS against 45.45 ps on 4 of 683 port registers, the latest
   `u_normalizer.out_user_reg` behind the output stream's gate; TT (40.7 ps) and FF (35.8 ps) met (run
