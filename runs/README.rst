@@ -472,13 +472,15 @@ Each run that decided something has a record beside this table. Slack is the wor
      - third round of the routed-database stage on run r26's second round (`make signoff NUM_CORES=12
        ECO_ROUNDS=3` in a work area with run r26's databases, rounds 1 and 2 marked current): repair met
        setup on its estimates (+0.009) with 263 changed cells and hold with 31 hold buffers; detailed
-       routing running when recorded
-     - -84.8 before the round (sign-off SPEF); +0.009 on the round's estimates
-     - -7.25 before the round
-     - +6.65 before the round; hold met at the 10 ps margin on its estimates
+       routing clean in 1 h 32 min; the threshold-voltage stage, GDS, views, `signoff run` (SIGNOFF OPEN,
+       26 passed, every miss under a pending row) and the project's checks (all pass): the current layout
+     - -84.8 before the round (sign-off SPEF), -77.6 after it, -57.5 after the threshold-voltage stage;
+       sign-off: -57.5 at SS in the functional mode (49 endpoints), the shift mode met (+1,953)
+     - -7.25 before the round; sign-off: -1.22 functional
+     - +6.65 before the round, +8.35 after it; sign-off: +5.8 at FF, met at every corner in both modes
      - -
-     - -
-     - -
+     - none after the round's detailed route; sign-off routing, lvs and drc clean
+     - 20,665
      - r27_broadcast_rebuffer.rst
    * - c13
      - fb7fdd5

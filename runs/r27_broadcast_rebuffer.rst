@@ -1,5 +1,5 @@
-Runs r27 and r28: rip-up and rebuffer of deep broadcast trees
-================================================================
+Runs r27 to r29: rip-up and rebuffer of deep broadcast trees, and a third round
+================================================================================
 
 6fb6804 RTL. The routed-database step `flow/broadcast_eco.tcl` (commit 12e26ba) hands each driver whose
 output net carries buffers more than five deep, and whose output has negative setup slack, to the
@@ -104,4 +104,23 @@ setup, +6.65 ps of hold, 41 pins over the slew limit. The clock step changed not
 scan-enable tree was left as it was; repair fixed 16 slew violations with 4 buffers, then met setup on
 its estimates (+0.009 ps from -57.1 ps, 276 endpoints; 40 cells resized, 12 buffers inserted, 2 removed,
 3 cloned, 15 pin swaps) and hold at its 10 ps margin with 31 hold buffers: 263 changed cells, 658 nets
-with changed pins. Detailed routing was running when this record was written.
+with changed pins. Detailed routing converged to no violation in 1 h 32 min. The threshold-voltage stage
+(paths' figures on sign-off's extraction of the round's database): worst setup path -77.59 ps before,
+-57.46 ps after eight passes (642 swaps for setup, 15 for slew, none for hold); worst hold path +8.35 ps;
+30 pins over the slew limit at SS (34 before); SLVT 20.15% (30,944 of 153,567 cells). Run r26's stage
+went from -84.83 to -65.00 ps.
+
+Then fill, GDS, the views, `signoff run` and the project's checks (`runs/r29_signoff.txt`,
+`runs/r29_checks.txt`): SIGNOFF OPEN, 26 checks passed, every miss under run r26's pending rows. Setup at
+SS in the functional mode -57.5 ps (49 of 36,207 endpoints, -1.22 ns; run r26: -65.0 ps, 45 endpoints,
+-1.46 ns), still from `u_sequencer.key_lane_index[0]_reg` into `u_score.score_s0_weight[24]_reg`; TT
++96.9 ps, FF +169.7 ps; the shift mode +1.95 ns. Output budget -7.8 ps at `s_axis_kv_tready` (run r26:
+-0.4 ps). Hold met at every corner in both modes (+5.8 ps at FF). Port skew 48.2 ps at SS on 4 of 683
+port registers (run r26: 49.1 ps); TT 40.1 ps, FF 35.3 ps. Data slew on 19 pins at SS (worst 0.420 ns at
+`wire1981/A`), 24 at TT, 29 at FF (run r26: 34, 29, 32). Static drop 1.93% on VDD and 1.34% on VSS
+(est.). Every project check passes; stage balance +3.8 to +109.7 ps at SS; SLVT share 20.15%.
+
+Run r29 becomes the current layout: setup, slew and port skew are better than run r26's, the output
+budget worse. The pending rows were rewritten with its figures and the slack figures of `runs/signoff.csv`
+renewed from it (`signoff run --only slack --record` under run r26's rows: setup -0.057457 ns, hold
++0.005806 ns).

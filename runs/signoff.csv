@@ -6,11 +6,11 @@ attn_engine,core_area_um2,43926.2
 attn_engine,die_area_um2,45792.9
 attn_engine,excepted_endpoints,188
 attn_engine,exceptions,15
-attn_engine,hold_slack_ns,0.001939
+attn_engine,hold_slack_ns,0.005806
 attn_engine,max_delays_ns,9.909
 attn_engine,period_ns,0.909
 attn_engine,power_mw,85.248
-attn_engine,setup_slack_ns,-0.065
+attn_engine,setup_slack_ns,-0.057457
 attn_engine,synth_cells,143407
 attn_engine,timed_endpoints,90258
 attn_engine,wire_length_um,1.12038e+06

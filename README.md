@@ -5,26 +5,32 @@ channels to a cache streamed in groups of 32 quantized tokens (2- or 4-bit codes
 a 256-bit AXI4-Stream port, and returns 128 BF16 outputs and a base-2 log-sum-exp on a 128-bit port. The
 block `attn_engine` is hardened flat in ASAP7 at 1.1 GHz with seven SRAM macros and 32 score and value lanes.
 
-![routed layout, run r26](runs/layout.png)
+![routed layout, run r29](runs/layout.png)
 
-The picture is the GDS of run r26 (frozen RTL, run r23's routed database through two rounds of the
+The picture is the GDS of run r29 (frozen RTL, run r23's routed database through three rounds of the
 routed-database stage and the threshold-voltage stage), drawn by `scripts/gds_picture.py` as `make picture` runs it: M2 to M7 signal wiring, M8 and M9 supply straps. Key memories stand in the west
 corners, value memories in the east corners, and the scale, query and zero memories on the north edge.
 
 ## Status
 
-The block is not signed off. The current layout is run r26 (`runs/r26_second_round.rst`): run r24's
-first-round database through a second round of the routed-database stage at commit a82d017, started by
-hand with the Makefile's command for that round, then `make signoff NUM_CORES=12` in the same work area,
-which ran the threshold-voltage stage, fill, GDS, the views, `signoff run` and the project's checks. Its
-sign-off (`runs/r26_signoff.txt`) read SIGNOFF FAIL with 25 checks passed, failing only on the records:
-hold was met everywhere, so run r24's hold row matched nothing, and the recorded setup slack was run
-r24's; both were renewed from run r26. Open: setup -65.0 ps at SS in the functional mode (45 endpoints,
--1.46 ns), output budget -0.4 ps at `s_axis_kv_tready`, port skew 49.1 ps at SS on 4 of 683 registers
-(TT and FF met), data slew on 34 pins at SS. Met: hold at every corner in both modes (+1.9 ps at FF),
-setup at TT and FF and in the shift mode (+1.95 ns), static drop 1.93% on VDD and 1.34% on VSS (est.),
-routing, lvs, drc and clock slew; every project check passed (`runs/r26_checks.txt`). Against run r24
-every miss is smaller but slew at SS (34 against 33 pins).
+The block is not signed off. The current layout is run r29 (`runs/r27_broadcast_rebuffer.rst`): run r26's
+second-round database through a third round of the routed-database stage (the stage of commit a82d017)
+and the threshold-voltage stage, `make signoff NUM_CORES=12 ECO_ROUNDS=3` at commit c2ab536 in a work area
+holding run r26's databases, with the first two rounds marked current. Its sign-off
+(`runs/r29_signoff.txt`): SIGNOFF OPEN, 26 checks passed, every miss under a pending row. Open: setup
+-57.5 ps at SS in the functional mode (49 endpoints, -1.22 ns), output budget -7.8 ps at
+`s_axis_kv_tready`, port skew 48.2 ps at SS on 4 of 683 registers (TT and FF met), data slew on 19 pins at
+SS. Met: hold at every corner in both modes (+5.8 ps at FF), setup at TT and FF and in the shift mode
+(+1.95 ns), static drop 1.93% on VDD and 1.34% on VSS (est.), routing, lvs, drc and clock slew. Against
+run r26 setup (-57.5 against -65.0 ps; -1.22 against -1.46 ns), slew (19 against 34 pins) and port skew
+are better, the output budget worse (-7.8 against -0.4 ps). The project's checks are in
+`runs/r29_checks.txt`.
+
+Run r26 (`runs/r26_second_round.rst`) was the current layout before run r29: run r24's first-round
+database through a second round at commit a82d017 and the threshold-voltage stage; SIGNOFF FAIL with 25
+checks passed, failing only on the records (the hold row that matched nothing, the recorded slack):
+setup -65.0 ps (45 endpoints, -1.46 ns), output budget -0.4 ps, port skew 49.1 ps at SS, slew on 34
+pins at SS, hold met (`runs/r26_signoff.txt`, `runs/r26_checks.txt`).
 
 The worst setup paths still run along the key-lane select's broadcast tree, the chain of buffers that
 placement's repair builds along a net's Steiner tree. A step that handed each driver of such a tree (more
@@ -34,9 +40,7 @@ the routed-database stage (`runs/r27_broadcast_rebuffer.rst`): inside the stage'
 the rip-up stopped the router with GRT-0703, in a third round on run r26's database (run r27, at the
 third net) and in the first round on run r23's routed database (run r28, at the third net); run before the
 routes are loaded, its new nets were left without a global route. Neither run has a layout, and commit
-6c3a977 takes the step out again: the stage is that of commit a82d017, which made run r26. A third round
-of that stage on run r26's database (run r29) met setup on its estimates (+0.009 ps, 263 changed cells)
-and was in detailed routing when this file was written; it has no sign-off figure.
+6c3a977 takes the step out again: the stage is that of commit a82d017, which made runs r26 and r29.
 
 Run r24 (`runs/r24_scan_enable_tree.rst`) was the current layout before run r26: run r23's routed
 database through one round of the stage of commit f36fd49 (scan-enable tree rebuilt from 21 middle and 4
@@ -161,53 +165,56 @@ The last RTL change moved logic between score stages 6 to 12, which run r2 had f
 slack in stages 8 and 11.
 
 What is closed:
-- in run r26, the current layout: sign-off's routing (no marker), lvs, drc, clock slew, the static drop on
+- in run r29, the current layout: sign-off's routing (no marker), lvs, drc, clock slew, the static drop on
   both rails (1.93% and 1.34%, est.), setup at TT and FF and in the shift mode, hold at every corner in
-  both modes, port skew at TT and FF, and 25 of sign-off's checks in all, the two failed ones being the
-  records that run r26 renewed (`runs/r26_signoff.txt`); every project check, stage balance and the
-  count of cells in the channels included (`runs/r26_checks.txt`);
+  both modes, port skew at TT and FF, and 26 of sign-off's checks in all (`runs/r29_signoff.txt`); every
+  project check (`runs/r29_checks.txt`); run r26 before it met the same (`runs/r26_signoff.txt`,
+  `runs/r26_checks.txt`);
 - function on the routed netlist: bench, coverage (99.9% lines and branches) and mutants (29 of 30, 19 of 20)
   pass, the bench passes on the synthesised and the final netlist, and the final netlist is proved equal to
-  the synthesised one and matched to the RTL (`signoff run`, runs r9, r14, r17, r19, r20, r21, r23, r24 and r26);
+  the synthesised one and matched to the RTL (`signoff run`, runs r9, r14, r17, r19, r20, r21, r23, r24, r26 and r29);
 - layout: sign-off's routing (router rules, shorts), lvs (no short in the GDS) and drc (98 of 486 windows)
-  checks clean (runs r9, r14, r19, r20, r21, r23, r24 and r26; run r17: one M3 corner-spacing marker); the detailed
+  checks clean (runs r9, r14, r19, r20, r21, r23, r24, r26 and r29; run r17: one M3 corner-spacing marker); the detailed
   routing of every round of the routed-database stage since run r17 ended with no violation of the router's
   own;
 - structure, crossings, placement, macros, grid, power, parasitics, corners, SDC, constrained paths and
-  exceptions pass in `signoff run` on the routed layout (runs r9, r14, r17, r19, r20, r21, r23, r24 and r26);
-- the project's checks on the final layout (`runs/r26_checks.txt`): the eight scan chains shift end to end,
+  exceptions pass in `signoff run` on the routed layout (runs r9, r14, r17, r19, r20, r21, r23, r24, r26 and r29);
+- the project's checks on the final layout (`runs/r29_checks.txt`): the eight scan chains shift end to end,
   the reset simulation leaves no control output unknown, every unit has clock gates, no lane-wide register
   or clone drives over 24 loads, SLVT share, score latency of 12 register stages, floorplan (no cell in the
   channels), and the score stages' balance;
 - global routing with no overflow, and both throughput limits;
 - `make signoff` has run with the committed flow from synthesis to the project's checks with one round of
   the routed-database stage (run r23, flow f69c9ee), from the routed database with one round of the stage
-  of commit f36fd49 (run r24), from the second round's database (run r26, commit a82d017), and from
+  of commit f36fd49 (run r24), from the second round's database (run r26, commit a82d017), from the second round's database through a
+  third round (run r29, commit c2ab536), and from
   placement with one round (run r17); a second
   round on a kept first round (run r20) and the threshold-voltage stage after it (run r21) ran on the
   flow before commit 22e05f9.
 
-What is open (each in `signoff/pending` with run r26's figures; run r26's sign-off ran under run r24's
-rows, whose names these rows keep: every miss was covered, and slack failed only on the hold row, which
-matched nothing and is removed; the rows as they now stand have not been through `signoff run`):
-- setup at SS in the functional mode: -65.0 ps (45 endpoints, -1.46 ns), the worst from
+What is open (each in `signoff/pending` with run r29's figures; run r29's sign-off ran under run r26's
+rows, whose names these rows keep, and read slack, clocks and electrical OPEN with every miss covered):
+- setup at SS in the functional mode: -57.5 ps (49 endpoints, -1.22 ns), the worst from
   `u_sequencer.key_lane_index[0]_reg` along the key-lane select's broadcast into
-  `u_score.score_s0_weight[24]_reg` (run r24: -99.4 ps, 145 endpoints). In run r24, 81 of the 147 worst
-  setup paths at SS (one per endpoint, read outside the flow on sign-off's parasitics) passed ten buffers
-  in series on the select's net, and a 53-load net whose clone is reached through 190 ps of wire. The
-  rounds' repair met setup on its own estimates (+0.014 ps in run r24, -0.001 ps in run r26), and the
-  routed databases then read -123.3 and -84.8 ps on sign-off's parasitics: repair does not take such a
-  chain apart, and the new route adds its own detours. The rip-up and rebuffer of these trees
-  could not be kept in the stage (Status, `runs/r27_broadcast_rebuffer.rst`). Rebuilding such trees as the scan-enable step does
-  (clusters under upper buffers) moved the worst path through the select only from -112.7 to -102.7 ps at
-  best in a probe on run r23's routed database (read through the drivers), and is not in the flow;
-- output budget: -0.4 ps at SS at `s_axis_kv_tready` from the core reset synchronizer (run r24: -2.3 ps);
-- clocks: port skew 49.1 ps at SS against 45.45 ps on 4 of 683 port registers, the latest
-  `u_normalizer.out_user_reg` behind the output stream's gate; TT (40.7 ps) and FF (35.8 ps) met (run
-  r24: 50.3 ps);
-- electrical: slew on 34 pins at SS (run r24: 33), the worst 0.434 ns at `wire1981/A`;
+  `u_score.score_s0_weight[24]_reg` (run r26: -65.0 ps, 45 endpoints; run r24: -99.4 ps, 145). In run
+  r24, 81 of the 147 worst setup paths at SS (one per endpoint, read outside the flow on sign-off's
+  parasitics) passed ten buffers in series on the select's net, and a 53-load net whose clone is reached
+  through 190 ps of wire. The rounds' repair met setup on its own estimates (+0.014, -0.001 and +0.009 ps
+  in runs r24, r26 and r29), and the routed databases then read -123.3, -84.8 and -77.6 ps on sign-off's
+  parasitics: repair does not take such a chain apart, and the new route adds its own detours. The rip-up
+  and rebuffer of these trees could not be kept in the stage (Status, `runs/r27_broadcast_rebuffer.rst`).
+  Rebuilding such trees as the scan-enable step does (clusters under upper buffers) moved the worst path
+  through the select only from -112.7 to -102.7 ps at best in a probe on run r23's routed database (read
+  through the drivers), and is not in the flow;
+- output budget: -7.8 ps at SS at `s_axis_kv_tready` from the core reset synchronizer through the reset
+  distribution (run r26: -0.4 ps); at SS the synchronizer's clock leaf buffer took 64 ps, its input
+  wire included, behind its branch buffer of the ungated tree (run r26, read outside the flow);
+- clocks: port skew 48.2 ps at SS against 45.45 ps on 4 of 683 port registers, the latest
+  `u_normalizer.out_user_reg`, clocked from the ungated tree behind eleven balance and delay buffers and,
+  under the same branch buffer, a long-wire clock buffer of 67 ps with its input wire (run r26); TT (40.1 ps) and FF (35.3 ps) met (run r26: 49.1 ps);
+- electrical: slew on 19 pins at SS (run r26: 34), the worst 0.420 ns at `wire1981/A`;
 - the threshold-voltage stage (`flow/eco_vt.tcl`) swaps flavours on the routed database with no routing
-  (run r26: -84.8 to -65.0 ps on its own timing; run r24: -123.3 to -99.4 ps; run r23: -81.2 to -56.3 ps). The timer's summary figures (worst_slack,
+  (run r29: -77.6 to -57.5 ps on its own timing; run r26: -84.8 to -65.0 ps; run r24: -123.3 to -99.4 ps; run r23: -81.2 to -56.3 ps). The timer's summary figures (worst_slack,
   total_negative_slack) drift during its swaps while its paths do not (after one pass on run r19's database
   worst_slack read -855.0 ps where the worst path read -120.08 ps, as a fresh timing of the written
   database did); the stage reports its paths' figures, and the cause in the timer is not found. The
@@ -256,18 +263,20 @@ only.
 | global routing, routability-driven placement | no overflow | 0 overflow after 11 extra iterations (run r17's placement: 46); 5 nets with guides more than 50 um beyond their pins' span (run r17's: 233) | 6fb6804 RTL, flow 03e37da, r23 |
 | core clock, clocks, electrical, `make signoff ECO_ROUNDS=1` from synthesis | 909 ps at SS, hold at every corner, sign-off limits | before the round (its log, sign-off's parasitics): setup -263.1 ps, hold -57.1 ps; after the round (the threshold-voltage stage's timing on sign-off's parasitics): -81.2 ps, hold +3.6 ps; sign-off: setup -56.3 ps at SS in the functional mode (107 endpoints, -2.02 ns) and -99.2 ps in the shift mode (67 endpoints, `scan_en`), TT and FF met; hold -0.9 ps at FF (1 endpoint) and -1.9 ps in the shift mode (5), TT and SS met; output budget -13.6 ps at `m_axis_out_tvalid`; port skew 71.0 ps on 4 of 683 port registers; clock slew met; data slew on 25 pins at SS; no pin over its capacitance limit; no routing marker (est.: fakeram views typical only) | 6fb6804 RTL, flow f69c9ee, r23 |
 | core clock, clocks, electrical, run r23's routed database through the round of f36fd49 | 909 ps at SS, hold at every corner, sign-off limits | before the round (its log, sign-off's parasitics): setup -263.1 ps, hold -57.1 ps; after the round (the threshold-voltage stage's timing on sign-off's parasitics): -123.3 ps, hold -6.0 ps; sign-off: setup -99.4 ps at SS in the functional mode (145 endpoints, -4.67 ns), the shift mode met (+1.95 ns from `scan_en`), TT and FF met; hold -8.5 ps at FF (2 endpoints in each mode), TT and SS met; output budget -2.3 ps at `s_axis_kv_tready`; port skew 50.3 ps at SS on 4 of 683 port registers, TT and FF met; clock slew met; data slew on 33 pins at SS; no pin over its capacitance limit; no routing marker (est.: fakeram views typical only) | 6fb6804 RTL, run r23's routed database (flow f69c9ee) through the routed-database stage of f36fd49, r24 |
-| core clock, clocks, electrical, run r24's first round through a second round at a82d017 (current layout) | 909 ps at SS, hold at every corner, sign-off limits | before the round (sign-off's parasitics): setup -123.3 ps, hold -6.0 ps; after its repair (est.): -0.001 ps, hold met at a 10 ps margin; after the round (the threshold-voltage stage's timing on sign-off's parasitics): -84.8 ps, hold +6.65 ps; sign-off: setup -65.0 ps at SS in the functional mode (45 endpoints, -1.46 ns), the shift mode met (+1.95 ns), TT and FF met; hold met at every corner in both modes (+1.9 ps at FF); output budget -0.4 ps at `s_axis_kv_tready`; port skew 49.1 ps at SS on 4 of 683 port registers, TT and FF met; clock slew met; data slew on 34 pins at SS; no pin over its capacitance limit; no routing marker (est.: fakeram views typical only) | 6fb6804 RTL, run r24's first round through a second round of a82d017, r26 |
+| core clock, clocks, electrical, run r24's first round through a second round at a82d017 | 909 ps at SS, hold at every corner, sign-off limits | before the round (sign-off's parasitics): setup -123.3 ps, hold -6.0 ps; after its repair (est.): -0.001 ps, hold met at a 10 ps margin; after the round (the threshold-voltage stage's timing on sign-off's parasitics): -84.8 ps, hold +6.65 ps; sign-off: setup -65.0 ps at SS in the functional mode (45 endpoints, -1.46 ns), the shift mode met (+1.95 ns), TT and FF met; hold met at every corner in both modes (+1.9 ps at FF); output budget -0.4 ps at `s_axis_kv_tready`; port skew 49.1 ps at SS on 4 of 683 port registers, TT and FF met; clock slew met; data slew on 34 pins at SS; no pin over its capacitance limit; no routing marker (est.: fakeram views typical only) | 6fb6804 RTL, run r24's first round through a second round of a82d017, r26 |
+| core clock, clocks, electrical, run r26's second round through a third round (current layout) | 909 ps at SS, hold at every corner, sign-off limits | before the round (sign-off's parasitics): setup -84.8 ps, hold +6.65 ps; after its repair (est.): +0.009 ps, hold met at a 10 ps margin; after the round (the threshold-voltage stage's timing on sign-off's parasitics): -77.6 ps, hold +8.35 ps; sign-off: setup -57.5 ps at SS in the functional mode (49 endpoints, -1.22 ns), the shift mode met (+1.95 ns), TT and FF met; hold met at every corner in both modes (+5.8 ps at FF); output budget -7.8 ps at `s_axis_kv_tready`; port skew 48.2 ps at SS on 4 of 683 port registers, TT and FF met; clock slew met; data slew on 19 pins at SS; no pin over its capacitance limit; no routing marker (est.: fakeram views typical only) | 6fb6804 RTL, run r26's second round through a third round of c2ab536 (stage as at a82d017), r29 |
 | stage balance at SS, `make signoff ECO_ROUNDS=1` from synthesis | 0 to 136 ps each stage | every stage within +0.4 to +109.7 ps (propagated clock) | 6fb6804 RTL, flow f69c9ee, r23 |
 | stage balance at SS, run r24 | 0 to 136 ps each stage | every stage within +1.8 to +109.0 ps (propagated clock) | 6fb6804 RTL, run r23's routed database through the routed-database stage of f36fd49, r24 |
-| stage balance at SS, run r26 (current layout) | 0 to 136 ps each stage | every stage within +3.3 to +108.6 ps (propagated clock) | 6fb6804 RTL, run r24's first round through a second round of a82d017, r26 |
+| stage balance at SS, run r26 | 0 to 136 ps each stage | every stage within +3.3 to +108.6 ps (propagated clock) | 6fb6804 RTL, run r24's first round through a second round of a82d017, r26 |
+| stage balance at SS, run r29 (current layout) | 0 to 136 ps each stage | every stage within +3.8 to +109.7 ps (propagated clock) | 6fb6804 RTL, run r26's second round through a third round of c2ab536, r29 |
 | score latency | 12 cycles | 12 register stages (final netlist) | 6fb6804 RTL, r9 and r14 |
 | fanout of lane-wide registers | at most 24 | worst 23 on 2,217 registers and clones, lane selects included (final database) | 6fb6804 RTL, r9 and r14 |
-| SLVT share | at most 28% | r26: 20.20%; r24: 20.45%; r23: 20.41%; r21: 20.19%; r20: 19.92%; r19: 19.99%; r17: 20.19%; r14: 20.09% (final database; r9: 20.00%) | r26 (a82d017); r24 (f36fd49); r23 (flow f69c9ee); r21, r20 and r19 (flows 91e39e9, ecf0314 and a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| SLVT share | at most 28% | r29: 20.15%; r26: 20.20%; r24: 20.45%; r23: 20.41%; r21: 20.19%; r20: 19.92%; r19: 19.99%; r17: 20.19%; r14: 20.09% (final database; r9: 20.00%) | r29 (c2ab536); r26 (a82d017); r24 (f36fd49); r23 (flow f69c9ee); r21, r20 and r19 (flows 91e39e9, ecf0314 and a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 | clock gates | every unit | 8 of 8 units, 113 gates (final database) | 6fb6804 RTL, r9 and r14 |
 | global routing | no overflow | 0 overflow | b40c077, r3; 5211170, r4; 6fb6804 RTL, flow b066583, r6; flow 5f978be, r8; 6fb6804 RTL, flow 56d67ee, r9 |
-| static IR drop | within 3% per rail | r26: VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34% at `u_scale_mem.u_macro` (sign-off, est.); r24: VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34% at `u_scale_mem.u_macro` (sign-off, est.); r23: VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34% (sign-off, est.); r21: VDD 3.14% at `hold6417`, VSS 3.08% at `load_slew2019` (sign-off, est.); r20: VDD 3.14% at `hold6417`, VSS within 3%; r19: both within 3% (sign-off, est.); r17: VDD 3.08%, VSS within 3% (sign-off, est.: memory power from stated figures); r14: VDD 3.12%, VSS 2.67% (sign-off, est.: memory power from stated figures); r9: VDD within 3%, VSS 3.85%; r6: 3.30% VDD, 3.51% VSS | r26 (a82d017); r24 (f36fd49); r23 (flow f69c9ee); r21, r20, r19 (flows 91e39e9, ecf0314, a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14; flow 56d67ee, r9; flow b066583, r6 |
-| detailed routing, GDS | clean | r26: 0 router violations after the second round's detailed route (1 h 51 min), sign-off routing, lvs and drc clean; r24: 0 router violations after the round's detailed route (1 h 58 min), sign-off routing, lvs and drc clean; r23: 0 router violations after the first detailed route (1 h 35 min) and after the round's (1 h 47 min), sign-off routing, lvs and drc clean; r21 (no routing after run r20's), r20 and r19: 0 router violations at the end of the stage's route, sign-off routing, lvs and drc clean; r17: 0 router violations after eight iterations, and after the routed-database stage's eight, but sign-off's fresh check finds one M3 corner-spacing marker; lvs and drc clean; r9: 0 router violations after nine iterations; r14: 3,079 router violations after the stage's thirtieth iteration; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean in both | r26 (a82d017); r24 (f36fd49); r23 (flow f69c9ee); r21, r20, r19 (flows 91e39e9, ecf0314, a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, flow 56d67ee, r9; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
-| sign-off | SIGNOFF PASS | r26: SIGNOFF FAIL, 25 checks passed (failed: slack, only on run r24's hold row, hold being met, and record, on run r24's slack figure; both renewed; open: slack, clocks, electrical, every miss under a pending row). r24: SIGNOFF OPEN, 26 checks passed (open: slack, clocks, electrical, every miss under a pending row). r23: SIGNOFF FAIL, 25 checks passed (failed: ir, only on run r21's two pending rows, both drops being met; open: slack, clocks, electrical). r21: SIGNOFF FAIL, 24 checks passed (failed: ir on both rails, record on run r19's slack figures; open: slack, clocks, electrical). r20: SIGNOFF FAIL, 24 checks passed (failed: ir on the VDD drop, record on the hold figure, which run r20 betters; open: slack, clocks, electrical). r19: SIGNOFF FAIL, 23 checks passed (failed: routing, ir and clocks only on run r17's pending rows, record; open: slack, electrical). r18: SIGNOFF FAIL, 23 checks passed (failed: routing, on run r17's pending row, electrical, record; open: ir, slack, clocks). r17: SIGNOFF FAIL, 23 checks passed; failed: routing (one marker), electrical (run r14's capacitance row matched nothing; removed since), record (run r14's slack figures; renewed from run r17); open: ir, slack, clocks. r14: SIGNOFF FAIL: 24 checks passed; ir failed on the pending row that named VSS (now moved to VDD); slack, clocks and electrical open (r9: 21 passed) | 6fb6804 RTL, run r24's first round through a second round of a82d017, r26; 6fb6804 RTL, run r23's routed database through the routed-database stage of f36fd49, r24; 6fb6804 RTL, flow f69c9ee, r23; 6fb6804 RTL, flow 91e39e9, r21; 6fb6804 RTL, r19's first round and a second round of flow ecf0314, r20; 6fb6804 RTL, flow a1e4e7e, r19; 6fb6804 RTL, r17's first round and a second round of flow 64ce27d, r18; 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| static IR drop | within 3% per rail | r29: VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34% at `u_scale_mem.u_macro` (sign-off, est.); r26: VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34% at `u_scale_mem.u_macro` (sign-off, est.); r24: VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34% at `u_scale_mem.u_macro` (sign-off, est.); r23: VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34% (sign-off, est.); r21: VDD 3.14% at `hold6417`, VSS 3.08% at `load_slew2019` (sign-off, est.); r20: VDD 3.14% at `hold6417`, VSS within 3%; r19: both within 3% (sign-off, est.); r17: VDD 3.08%, VSS within 3% (sign-off, est.: memory power from stated figures); r14: VDD 3.12%, VSS 2.67% (sign-off, est.: memory power from stated figures); r9: VDD within 3%, VSS 3.85%; r6: 3.30% VDD, 3.51% VSS | r29 (c2ab536); r26 (a82d017); r24 (f36fd49); r23 (flow f69c9ee); r21, r20, r19 (flows 91e39e9, ecf0314, a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14; flow 56d67ee, r9; flow b066583, r6 |
+| detailed routing, GDS | clean | r29: 0 router violations after the third round's detailed route (1 h 32 min), sign-off routing, lvs and drc clean; r26: 0 router violations after the second round's detailed route (1 h 51 min), sign-off routing, lvs and drc clean; r24: 0 router violations after the round's detailed route (1 h 58 min), sign-off routing, lvs and drc clean; r23: 0 router violations after the first detailed route (1 h 35 min) and after the round's (1 h 47 min), sign-off routing, lvs and drc clean; r21 (no routing after run r20's), r20 and r19: 0 router violations at the end of the stage's route, sign-off routing, lvs and drc clean; r17: 0 router violations after eight iterations, and after the routed-database stage's eight, but sign-off's fresh check finds one M3 corner-spacing marker; lvs and drc clean; r9: 0 router violations after nine iterations; r14: 3,079 router violations after the stage's thirtieth iteration; GDS streamed; sign-off routing, lvs and drc (98 of 486 windows) clean in both | r29 (c2ab536); r26 (a82d017); r24 (f36fd49); r23 (flow f69c9ee); r21, r20, r19 (flows 91e39e9, ecf0314, a1e4e7e); 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, flow 56d67ee, r9; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
+| sign-off | SIGNOFF PASS | r29: SIGNOFF OPEN, 26 checks passed (open: slack, clocks, electrical, every miss under a pending row). r26: SIGNOFF FAIL, 25 checks passed (failed: slack, only on run r24's hold row, hold being met, and record, on run r24's slack figure; both renewed; open: slack, clocks, electrical, every miss under a pending row). r24: SIGNOFF OPEN, 26 checks passed (open: slack, clocks, electrical, every miss under a pending row). r23: SIGNOFF FAIL, 25 checks passed (failed: ir, only on run r21's two pending rows, both drops being met; open: slack, clocks, electrical). r21: SIGNOFF FAIL, 24 checks passed (failed: ir on both rails, record on run r19's slack figures; open: slack, clocks, electrical). r20: SIGNOFF FAIL, 24 checks passed (failed: ir on the VDD drop, record on the hold figure, which run r20 betters; open: slack, clocks, electrical). r19: SIGNOFF FAIL, 23 checks passed (failed: routing, ir and clocks only on run r17's pending rows, record; open: slack, electrical). r18: SIGNOFF FAIL, 23 checks passed (failed: routing, on run r17's pending row, electrical, record; open: ir, slack, clocks). r17: SIGNOFF FAIL, 23 checks passed; failed: routing (one marker), electrical (run r14's capacitance row matched nothing; removed since), record (run r14's slack figures; renewed from run r17); open: ir, slack, clocks. r14: SIGNOFF FAIL: 24 checks passed; ir failed on the pending row that named VSS (now moved to VDD); slack, clocks and electrical open (r9: 21 passed) | 6fb6804 RTL, run r26's second round through a third round of c2ab536, r29; 6fb6804 RTL, run r24's first round through a second round of a82d017, r26; 6fb6804 RTL, run r23's routed database through the routed-database stage of f36fd49, r24; 6fb6804 RTL, flow f69c9ee, r23; 6fb6804 RTL, flow 91e39e9, r21; 6fb6804 RTL, r19's first round and a second round of flow ecf0314, r20; 6fb6804 RTL, flow a1e4e7e, r19; 6fb6804 RTL, r17's first round and a second round of flow 64ce27d, r18; 6fb6804 RTL, flow 114f599, r17; 6fb6804 RTL, r9's layout through the routed-database stage of d7c5398, r14 |
 
 Runs c06 to c25, c27, c28, c31 to c37 and c39 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
 2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e, 88342c1, ff68371, 1edfe03, 6f42327, 9a7e5bd, 03e37da, f69c9ee, f7c8b5e, f36fd49, c3cff44, a82d017, f5a898e and c2ab536 with an empty
@@ -275,9 +284,9 @@ HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2,
 14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0, 16.4, 18.7, 19.2, 21.3 and 19.0 minutes (c07 to c27, c31 to c37 and c39 beside flow runs; c38, on fe87cce, was stopped when c2ab536 superseded it; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r28 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
-are `runs/signoff.csv`, whose setup and hold slack were renewed from run r26 (`signoff run --only slack
+are `runs/signoff.csv`, whose setup and hold slack were renewed from run r29 (`signoff run --only slack
 --record`); run r17's sign-off lines and checks are `runs/r17_signoff.txt` and `runs/r17_checks.txt`, its score stages with
-the propagated clock `runs/r17_stages_propagated.txt`, run r18's sign-off lines `runs/r18_signoff.txt`, run r19's `runs/r19_signoff.txt` and `runs/r19_checks.txt`, run r20's `runs/r20_signoff.txt` and `runs/r20_checks.txt`, run r21's `runs/r21_signoff.txt` and `runs/r21_checks.txt`, run r23's `runs/r23_signoff.txt` and `runs/r23_checks.txt`, run r24's `runs/r24_signoff.txt` and `runs/r24_checks.txt`, and run r26's `runs/r26_signoff.txt` and `runs/r26_checks.txt`.
+the propagated clock `runs/r17_stages_propagated.txt`, run r18's sign-off lines `runs/r18_signoff.txt`, run r19's `runs/r19_signoff.txt` and `runs/r19_checks.txt`, run r20's `runs/r20_signoff.txt` and `runs/r20_checks.txt`, run r21's `runs/r21_signoff.txt` and `runs/r21_checks.txt`, run r23's `runs/r23_signoff.txt` and `runs/r23_checks.txt`, run r24's `runs/r24_signoff.txt` and `runs/r24_checks.txt`, run r26's `runs/r26_signoff.txt` and `runs/r26_checks.txt`, and run r29's `runs/r29_signoff.txt` and `runs/r29_checks.txt`.
 
 The planned 52,000 cells was an estimate. The value lanes (128 sums of 34 bits with 32 lanes of multiply,
 saturating shift and add), the normalizer (eight BF16 divisions a cycle by reciprocal) and the weight folder
