@@ -281,7 +281,7 @@ only.
 Runs c06 to c25, c27, c28, c31 to c37 and c39 are the CI script (`.ci/run`) on clean clones of commits 7a9796e, fa384a8, f216717, 8df3755,
 2ff780d, 4579296, c2922a1, fb7fdd5, 97d63f7, 211a360, d7c5398, 39bbd06, e57c716, 2ccc540, 114f599, 64ce27d, a1e4e7e, 88342c1, ff68371, 1edfe03, 6f42327, 9a7e5bd, 03e37da, f69c9ee, f7c8b5e, f36fd49, c3cff44, a82d017, f5a898e and c2ab536 with an empty
 HOME; they passed in 26.8, 28.7, 25.9, 29.8, 29.4, 21.7, 24.8, 18.4, 16.0, 12.2, 14.4, 12.3, 12.1, 13.2, 12.1, 11.5, 12.8,
-14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0, 16.4, 18.7, 19.2, 21.3 and 19.0 minutes (c07 to c27, c31 to c37 and c39 beside flow runs; c38, on fe87cce, was stopped when c2ab536 superseded it; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r28 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
+14.1, 15.5, 13.7, 12.2, 11.5, 14.7, 16.9, 17.0, 16.4, 18.7, 19.2, 21.3 and 19.0 minutes (c07 to c27, c31 to c37 and c39 beside flow runs; c38, on fe87cce, was stopped when c2ab536 superseded it; c26, on d51df53, was stopped when 6f42327 superseded it; c29 on 22e05f9 was stopped when b2770e5 superseded it; c30 on b2770e5 failed, `runs/README.rst`). Later commits change records only. Runs r1 to r29 are recorded in `runs/`; the sign-off lines of runs r6, r9 and r14 are in `runs/r6_signoff.txt`,
 `runs/r9_signoff.txt` and `runs/r14_signoff.txt`, their project checks in `runs/r6_checks.txt`,
 `runs/r9_checks.txt` and `runs/r14_checks.txt`, and the figures that `signoff run --record` wrote in run r14
 are `runs/signoff.csv`, whose setup and hold slack were renewed from run r29 (`signoff run --only slack
