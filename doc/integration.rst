@@ -24,8 +24,8 @@ both clocks and both resets are on the north edge, on M5 and M7. No signal of th
 Power
 -----
 
-The supply pins are the M9 straps, VDD and VSS alternating every 15 um, and the M8/M9 ring in the core
-margin. The chip grid should meet the straps on M9 (or above) along their length. The limit for the static
+The supply pins are the M9 straps, 1.6 um wide, alternating between VDD and VSS every 7.5 um. The block has
+no ring. The chip grid should meet the straps on M9 (or above) along their length. The limit for the static
 drop inside the block alone is 3% per rail, with the supplies ideal at the M9 pins.
 
 Clocks and resets

@@ -3,7 +3,8 @@ Rabato-ATTN interface
 
 ``attn_engine`` has a cache stream input on its west edge, a result stream output on its east edge, and a
 register port and the test ports on its north edge. Both streams and the core run on ``clk``. The register
-port runs on ``clk_reg``, which is asynchronous to ``clk``.
+port runs on ``clk_reg``, which is asynchronous to ``clk``. ``clk`` must run more than twice as fast as
+``clk_reg``. ``clk_reg`` may stop between register transfers, but runs during a reset.
 
 Ports
 -----
@@ -50,7 +51,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - registered, low throughout a core reset
+     - registered, low throughout a core reset, and with ``ENABLE`` at 1 does not wait for ``s_axis_kv_tvalid``
    * - ``s_axis_kv_tlast``
      - in
      - 1
@@ -148,8 +149,10 @@ Both streams follow AXI4-Stream. A beat moves in a cycle where ``tvalid`` and ``
 Cache stream
 ------------
 
-A sequence is one query segment, then any number of quantized groups, then at most sixteen recent groups,
-with ``tlast`` on the final beat of its final segment. Quantized groups of 4-bit and 2-bit codes may be mixed.
+A sequence is one query segment, then quantized groups, then at most sixteen recent groups, with ``tlast`` on
+the final beat of its final segment. Quantized groups of 4-bit and 2-bit codes may be mixed. A sequence must
+hold no more than 2^20 tokens, the length up to which the running sum and the value sums keep their stated
+accuracy (Rabato-ATTN specification, Value sums and the shared exponent).
 
 .. list-table:: ``s_axis_kv_tuser``
    :header-rows: 1
@@ -209,8 +212,8 @@ both slots of the memories are still in use.
 Errors
 ~~~~~~
 
-Each of the following is an error. Every error sets the sequence's error flag and the sticky error bit of
-``STATUS``, and the stream is always accepted at its normal rate.
+Each of the following is an error. Every error sets the sequence's error flag and a sticky bit of ``STATUS``:
+bit 1 for a saturated score, bit 0 for every other error. The stream is always accepted at its normal rate.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +239,9 @@ Each of the following is an error. Every error sets the sequence's error flag an
 A dropped query segment leaves the sequence without a valid query, and a later query segment does not
 replace it. Groups accepted before a second query segment are dropped as well, so such a sequence gives the
 error result. Beats without a start bit at the beginning of a sequence are discarded like those after a
-complete segment, and a complete segment followed by discarded beats is kept. Every recent segment that starts
-counts toward the sixteen and ends the quantized groups, also one that is dropped.
+complete segment, and a query segment after them is the first segment. A complete segment followed by
+discarded beats is kept. Every recent segment that starts counts toward the sixteen and ends the quantized
+groups, also one that is dropped.
 
 ``tlast`` ends the sequence in every case, also on a beat that is being discarded. A sequence always gives
 exactly one result, which is the error result when it has no valid token. A sequence without a valid token
@@ -250,7 +254,7 @@ Result stream
 Each sequence gives 17 beats. Beat ``b`` (0 to 15) holds outputs ``8b`` to ``8b + 7`` as BF16, output
 ``8b + i`` in bits ``16i + 15 : 16i``. Beat 16 holds the base-2 log-sum-exp as FP32 in bits 31:0, zero
 elsewhere, and has ``tlast``. ``tuser`` is the sequence's error flag on all 17 beats. Results leave in the
-order of their sequences. The error result has 128 zero outputs and a log-sum-exp of 0xFF800000.
+order of their sequences. The error result has 128 outputs of +0 (0x0000) and a log-sum-exp of 0xFF800000.
 
 Register port
 -------------
@@ -258,9 +262,9 @@ Register port
 A transfer is a four-phase handshake on ``clk_reg``. The requester raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable, and holds them until it has seen ``reg_ack``. The block raises
 ``reg_ack`` with ``reg_rdata`` and ``reg_err`` valid, and holds them until ``reg_req`` falls. It then drops
-``reg_ack``, and a new request may start in the cycle after ``reg_ack`` is seen low. Requests to registers of
-the register domain are acknowledged in two ``clk_reg`` cycles. Requests that reach core state take a round
-trip through two synchronizers each way.
+``reg_ack``, and a new request may start in the cycle after ``reg_ack`` is seen low. For registers of the
+register domain, ``reg_ack`` rises at the first ``clk_reg`` edge that finds ``reg_req`` high. Requests that
+reach core state take a round trip through two synchronizers each way.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -279,12 +283,12 @@ trip through two synchronizers each way.
      - ``CTRL``
      - RW
      - core
-     - bit 0 ``ENABLE`` (reset 1): the cache stream is accepted; bit 1 ``CLEAR`` (write 1): clears the sticky bits of ``STATUS``, reads 0
+     - bit 0 ``ENABLE`` (reset 1): the cache stream is accepted; bit 1 ``CLEAR`` (write 1): clears the sticky bits of ``STATUS``, reads 0; other bits read 0 and are ignored on write
    * - 0x08
      - ``STATUS``
      - R
      - core
-     - bit 0 sticky stream error, bit 1 sticky score saturation, bit 2 busy, bits 31:16 results sent (wraps)
+     - bit 0 sticky stream error, bit 1 sticky score saturation, bit 2 busy, from the first beat of a sequence until its result is counted in bits 31:16; bits 31:16 results whose last beat has been taken (wraps); other bits read 0
    * - 0x0C
      - ``SCRATCH``
      - RW
@@ -299,6 +303,7 @@ Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A ``CLEAR`` and a new error in the same core cycle: the new error wins, and its bit stays set.
+- A sticky bit is set before the first beat of its sequence's result.
 - A ``STATUS`` read returns a snapshot taken in one core cycle while the request is in the core.
 - Only one register transfer is in flight at a time, so register requests never meet each other.
 
@@ -317,10 +322,14 @@ handshakes between them.
      - Effect
    * - ``rst_n`` alone
      - ``s_axis_kv_tready`` and ``m_axis_out_tvalid`` are low from the moment of assertion. The core's control
-       state is cleared, sequences in flight are lost, and ``CTRL`` returns to its reset value. The register port keeps
-       answering: reads of core registers return 0 with ``reg_err``, and writes to core registers complete
-       with ``reg_err`` and no effect, as does a core write whose crossing is cut off by the reset. Data
-       registers have no reset, so ``m_axis_out_tdata`` is undefined while ``m_axis_out_tvalid`` is low.
+       state and ``STATUS`` are cleared, sequences in flight are lost, and ``CTRL`` returns to its reset
+       value. The register port keeps answering: reads of core registers return 0 with ``reg_err``, and
+       writes to core registers complete with ``reg_err`` and no effect, as does a core write whose crossing
+       is cut off by the reset. A core read that the core has taken when ``rst_n`` is asserted returns its
+       value from before the reset or the reset value without ``reg_err``, or 0 with ``reg_err``. For up to
+       three ``clk_reg`` cycles after ``rst_n`` rises, core register requests can still be answered as
+       during the reset. Data registers have no reset, so ``m_axis_out_tdata`` is undefined while
+       ``m_axis_out_tvalid`` is low.
    * - ``rst_reg_n`` alone
      - ``reg_ack`` is low from the moment of assertion, ``SCRATCH`` clears, and a transfer in flight is
        abandoned. The core keeps running. A core register write in flight is either taken whole or not at
