@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 SIGNOFF_CONFIG = signoff/attn_engine.toml
 
 # FLOW
@@ -106,8 +106,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 # raising ECO_ROUNDS runs only the new rounds. Round 1 reads back the global routes of the global-route
 # stage (flow/grt_segments.tcl); a later round reads the guides that its input keeps from the previous
 # round's incremental global route. ECO_ROUNDS=0 keeps the routed database as it is.
-# Two rounds and the threshold-voltage stage made the current layout (runs r20 and r21).
-ECO_ROUNDS ?= 2
+# The current layout is `make signoff` with these defaults: one round, then the threshold-voltage stage.
+ECO_ROUNDS ?= 1
 ECO_DIR = build/signoff/eco
 
 # eco_round: round, previous round, global routes to read back (none: the input's guides).

@@ -58,8 +58,8 @@ named as in design.json.
      - high
      - Thousands of tokens with equal scores overflow the sums, a value scale of 2^40 after 1.0 lands above
        the sums' top bit, and a large jump of the maximum needs the sums cleared.
-     - The shared exponent rises with the largest token exponent and with the running sum's guard bit, and
-       the shift saturates so that a jump past the width clears the sums.
+     - The shared exponent rises with the largest term that a token adds and with the guard of a bound kept
+       beside the sums, and the shift saturates so that a jump past the width clears the sums.
      - bench ``test=extremes``
    * - R8
      - high

@@ -151,7 +151,7 @@ Cache stream
 
 A sequence is one query segment, then quantized groups, then at most sixteen recent groups, with ``tlast`` on
 the final beat of its final segment. Quantized groups of 4-bit and 2-bit codes may be mixed. A sequence must
-hold no more than 2^20 tokens, the length up to which the running sum and the value sums keep their stated
+hold no more than 2^17 tokens (4,096 quantized groups), the length up to which the running sum and the value sums keep their stated
 accuracy (Rabato-ATTN specification, Value sums and the shared exponent).
 
 .. list-table:: ``s_axis_kv_tuser``

@@ -108,63 +108,84 @@ by ``d = candidate - M`` (otherwise ``d = 0``). Then ``a = 256 * M - x`` is at l
 ``TABLE[0] = 65536`` is met only with ``k >= 1``, so ``p`` is an unsigned 16-bit fraction, and the largest
 token of a sequence gets ``p >= 32768`` (one half).
 
-The running sum ``L`` is unsigned 20 bits, with value ``L * 2^(G - 16)``. ``G`` is the guard count. For each
-token, ``L = sat_shift(L, d) + (p >> G)``. When the result has bit 19 set, it carries into the guard bit:
-``L`` is shifted right by one, ``G`` rises by one, and the token's guard step is ``g = 1`` (else 0). The first
-token of a sequence sets ``L = p``, ``G = 0``.
+The running sum ``L`` is unsigned 32 bits, with value ``L * 2^(G - 28)``. ``G`` is its guard count. The first
+token of a sequence sets ``L = 4096 * p`` and ``G = 0``. Every later token first takes the rise ``d`` into the
+guard count: ``G = G - d`` when ``d <= G``, and otherwise ``L = sat_shift(L, d - G)`` and ``G = 0``. Then
+
+    ``L = L + floor(p * 2^(12 - G))`` (zero for ``G >= 28``),
+
+and when the result has bit 31 set, ``L`` is shifted right by one and ``G`` rises by one. A rise of the
+maximum therefore costs ``L`` no bits while ``G`` is positive.
 
 Value sums and the shared exponent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 128 value sums ``A[c]`` and the zero sum ``Z`` are signed 34-bit integers that share one exponent,
-``X = XB + G``, so that ``A[c]`` stands for ``A[c] * 2^X``. ``XB`` is the largest token exponent seen in the
-sequence less 12, where a token's exponent is
+The 128 value sums ``A[c]`` and the zero sum ``Z`` are signed 34-bit integers that share one exponent ``X``
+(13 bits, signed), so that ``A[c]`` stands for ``A[c] * 2^X``. An unsigned 34-bit bound ``V`` is kept beside
+them, and every ``|A[c]|`` and ``|Z|`` is at most ``V``.
 
-- quantized: the larger of ``ev - 138`` (value scale non-zero) and ``ezv - 142`` (value zero non-zero);
-- recent: ``E - 142`` of its value row, when the row is not all zero;
-- -160 when all of these are zero, which is below every other token exponent.
+A token's terms are formed from its probability normalized to 16 bits, ``pn = p << lz``, where ``lz`` is the
+number of leading zeros of ``p``. A token with ``p > 0`` has the exponent
 
-For each token, the rise is ``r = max(0, token exponent - 12 - XB)`` (zero for the first
-token), ``XB`` takes the new maximum, and every sum is shifted by the broadcast amount
-``h = d + g + r`` before the token is added:
+- quantized: the larger of ``ev - 153`` (value scale non-zero) and ``ezv - 157`` (value zero non-zero), less
+  ``lz``;
+- recent: ``E - 157`` of its value row less ``lz``, when the row is not all zero.
 
-    ``A[c] = sat_shift(A[c], h) + term[c]``  and  ``Z = sat_shift(Z, h) + z``.
+A token with ``p = 0``, or with a zero scale and zero (or an all-zero row), has no exponent, so the exponent
+follows what a token adds to the sums and never its scale alone.
 
-The first token of a sequence clears the sums in place of the shift. The terms use ``X`` after the update:
+The first token of a sequence sets ``X`` to its exponent (to -176, below every exponent, when it has none)
+and clears the sums and ``V`` in place of a shift. Every later token takes the rise of the maximum into the
+exponent, ``X = X - d``, so the sums keep their bits and stand for their share after the rise. Then the rise
+of the exponent is ``r = max(0, e - X)`` for a token of exponent ``e`` (zero without one), the guard is
+``g = 1`` when ``V >= 2^32`` before the token (else 0), and every sum is shifted by ``h = r + g`` before the
+token is added, ``X`` rising by ``h``:
 
-- quantized: ``u = floor(p * mv * 2^(ev - 150 - X))`` (at most 24 bits), ``term[c] = (-1)^sv * u * code[t][c]``,
-  and ``z = (-1)^szv * floor(p * mzv * 2^(ezv - 150 - X))``;
-- recent: ``u = floor(p * 2^(E - 153 - X))`` and ``term[c] = u * r[t][c]``, added slice by slice as
-  ``(u * r2) << 8``, ``(u * r1) << 4`` and ``u * r0``; ``z = 0``.
+    ``A[c] = sat_shift(A[c], h) + term[c]``,  ``Z = sat_shift(Z, h) + z``  and  ``V = sat_shift(V, h) + b + 1``.
 
-A zero scale or zero gives ``u = 0`` or ``z = 0``. Because ``X`` follows the largest token exponent and ``G``
-follows the running sum, every term is at most ``2^12 * (p >> G)`` plus one, so ``|A[c]| < 2^33`` for any
-sequence that a caller can send in practice (the carry into ``L``'s guard bit keeps ``L`` below 2^19). A sum
-that overflows wraps in two's complement, in the model as in the RTL.
+The terms use ``X`` after the update:
+
+- quantized: ``u = floor(pn * mv * 2^(ev - 150 - lz - X))`` (at most 27 bits),
+  ``term[c] = (-1)^sv * u * code[t][c]``, ``z = (-1)^szv * floor(pn * mzv * 2^(ezv - 150 - lz - X))`` (at most
+  31 bits) and ``b = 16 * u + |z|``;
+- recent: ``u = floor(pn * 2^(E - 153 - lz - X))`` (at most 20 bits) and ``term[c] = u * r[t][c]``, added
+  slice by slice as ``(u * r2) << 8``, ``(u * r1) << 4`` and ``u * r0``; ``z = 0`` and ``b = 2048 * u``.
+
+A zero scale or zero gives ``u = 0`` or ``z = 0``, and an all-zero recent row gives ``u = 0``. ``b + 1``
+covers the token's terms and the rounding of the shifts, so ``V`` stays above every ``|A[c]|`` and ``|Z|``,
+and the guard keeps ``V`` below 2^33. No sum can overflow.
+
+Both ``L`` and the sums weight each token by ``p``. The truncations cost ``L`` at most two units a token,
+against at least 2^30 once its guard has acted (before that ``L`` is exact). They cost a sum at most 16 units a
+quantized token (the truncation of ``u`` times a code, and the shift) and 2041 a recent one, against a ``V``
+of at least 2^29 from the first token that adds anything. A sequence holds at most 2^17 tokens (4,096
+quantized groups), so ``L`` stays within 2^-12 of the sum of the probabilities and every sum within 2^-7.8 of
+``V`` for every sequence that a caller can send. A token loses at most one unit of its ``u``, so a sum whose
+terms are of one size keeps about ``27 - log2(N)`` bits over ``N`` tokens.
 
 Normalizer and log-sum-exp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the end of a sequence each output is ``o[c] = (A[c] + Z) * 2^X / (L * 2^(G - 16))``. The normalizer forms
+At the end of a sequence each output is ``o[c] = (A[c] + Z) * 2^X / (L * 2^(G - 28))``. The normalizer forms
 it with a reciprocal of ``L`` that is computed once per sequence:
 
-1. ``lL`` is the position of ``L``'s leading one, ``Ln = L << (18 - lL)`` (19 bits), and
-   ``R = floor(2^37 / Ln)`` (20 bits).
+1. ``lL`` is the position of ``L``'s leading one, ``Ln`` is ``L`` taken to 19 bits from its leading one
+   (``L << (18 - lL)``, truncated when it is shifted right), and ``R = floor(2^37 / Ln)`` (20 bits).
 2. For each channel, ``N = A[c] + Z`` (35 bits signed). ``N = 0`` gives +0. Otherwise ``lN`` is the position
    of the leading one of ``|N|``, and ``Nn`` is ``|N|`` taken to 16 bits, truncated when it is shifted right.
 3. ``Q = Nn * R``. Its top 8 bits give the BF16 significand, rounded RNE over all lower bits of ``Q``; a carry
    out of the rounding raises the exponent.
-4. The biased exponent is ``lQ + lN - lL - 34 + XB + 16 + 127``, with ``lQ`` the leading-one position of
+4. The biased exponent is ``lQ + lN - lL - 34 + X - G + 28 + 127``, with ``lQ`` the leading-one position of
    ``Q``, plus the carry of step 3. At 255 or above the result is infinity, and at 0 or below it is zero, both
    with the sign of ``N``.
 
-The log-sum-exp is base 2: ``lse = M + G - 16 + log2(L)``. With ``j`` the 8 fraction bits below the leading
+The log-sum-exp is base 2: ``lse = M + G - 28 + log2(L)``. With ``j`` the 8 fraction bits below the leading
 one of ``Ln`` and ``LOG_TABLE[j] = floor(2^16 * log2(1 + j / 256) + 1/2)``, the fixed-point value
-``(M + G - 16 + lL) * 2^16 + LOG_TABLE[j]`` is converted to FP32 with RNE. A caller that wants the natural
+``(M + G - 28 + lL) * 2^16 + LOG_TABLE[j]`` is converted to FP32 with RNE. A caller that wants the natural
 log-sum-exp multiplies by ln 2.
 
 A sequence with no valid token (an empty one, one whose query was rejected, or one whose groups were all
-dropped) gives 128 zero outputs, a log-sum-exp of minus infinity (0xFF800000) and the error flag.
+dropped) gives 128 outputs of +0 (0x0000), a log-sum-exp of minus infinity (0xFF800000) and the error flag.
 
 Units
 -----
@@ -248,7 +269,7 @@ A lane cycle multiplies ``LANES`` weights by ``LANES`` operands. A quantized tok
 lane cycles and a recent token ``384 / LANES``, so a group takes ``4096 / LANES`` lane cycles (quantized) or
 ``3072 / LANES`` (a full recent group). At 32 lanes a 4-bit group is bound by the port at 148 cycles, a 2-bit
 group by compute at 128, and a recent group by the port at 128. Group changes inside a sequence leave no gap
-in the lanes. A group's compute starts only after its last beat has arrived and passed its checks, and after
+in the lanes when the next group has already arrived. A group's compute starts only after its last beat has arrived and passed its checks, and after
 the weight folder has filled its bank.
 
 On the key side of a recent token, the 32 lanes form two halves of 16. One 256-bit word holds 16 channels,
@@ -324,10 +345,10 @@ elaboration stops on it.
 Sequence changes
 ~~~~~~~~~~~~~~~~
 
-At the end of a sequence the running sum, the maximum, ``G`` and ``XB`` are copied at the last probability,
+At the end of a sequence the running sum, the maximum, ``G`` and ``X`` are copied at the last probability,
 so the next sequence's first token can clear its sums instead of shifting them. The next sequence's first key
 read is held until the normalizer has read the sums that its first value updates overwrite. Without output
-stall this costs 56 cycles a sequence at 32 lanes (68 at 16), plus any stall of the result stream.
+stall this costs 58 cycles a sequence at 32 lanes (70 at 16), plus any stall of the result stream.
 
 The normalizer reads eight sums a beat through the value lanes' own group select, which is idle while the
 sums are read, since no value update of the next sequence can come before the read has ended. Its pipeline

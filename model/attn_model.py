@@ -20,10 +20,12 @@ SEGMENT_BEATS = {
 }
 
 SUM_WIDTH = 34
-RUNNING_SUM_WIDTH = 20
+BOUND_GUARD = 1 << 32
+EXPONENT_WIDTH = 13
+FLOOR_EXPONENT = -176
+RUNNING_SUM_WIDTH = 32
 FIXED_MIN = -(1 << 17)
 FIXED_MAX = (1 << 17) - 1
-EMPTY_TOKEN_EXPONENT = -160
 LSE_ERROR = 0xFF800000
 
 
@@ -50,13 +52,12 @@ def sat_shift(x, n, width):
     return x >> n if n < width else 0
 
 
-def wrap(x, width):
-    x &= (1 << width) - 1
-    return x - (1 << width) if x >> (width - 1) else x
-
-
 def leading_one(n):
     return n.bit_length() - 1
+
+
+def leading_zeros(p):
+    return 16 - p.bit_length()
 
 
 # TABLES
@@ -244,7 +245,6 @@ def to_fixed(s):
 class SoftmaxStep:
     d: int
     p: int
-    g: int
     a: int
 
 
@@ -274,19 +274,21 @@ class OnlineSoftmax:
         assert p < (1 << 16)
 
         if not self.started:
-            self.L = p
+            self.L = 4096 * p
             self.G = 0
-            g = 0
             self.started = True
         else:
-            self.L = sat_shift(self.L, d, RUNNING_SUM_WIDTH) + (p >> self.G)
-            g = 0
-            if self.L >> 19:
+            if d <= self.G:
+                self.G -= d
+            else:
+                self.L = sat_shift(self.L, d - self.G, RUNNING_SUM_WIDTH)
+                self.G = 0
+            self.L += floor_shift(p, 12 - self.G) if self.G < 28 else 0
+            if self.L >> 31:
                 self.L >>= 1
                 self.G += 1
-                g = 1
-        assert self.L < (1 << RUNNING_SUM_WIDTH)
-        return SoftmaxStep(d, p, g, a)
+        assert self.L < (1 << 31)
+        return SoftmaxStep(d, p, a)
 
 
 # VALUE SUMS
@@ -300,22 +302,25 @@ class ValueToken:
     row: list = None
     E: int = 0
 
-    def exponent(self):
+    def exponent(self, lz):
+        """Exponent of the largest term that the token adds at a probability with lz leading zeros, or None."""
         if self.row is not None:
-            return self.E - 142 if self.E else EMPTY_TOKEN_EXPONENT
+            return self.E - 157 - lz if self.E else None
         _, ev, mv = bf16_fields(self.scale)
         _, ezv, mzv = bf16_fields(self.zero)
         candidates = []
         if mv:
-            candidates.append(ev - 138)
+            candidates.append(ev - 153)
         if mzv:
-            candidates.append(ezv - 142)
-        return max(candidates) if candidates else EMPTY_TOKEN_EXPONENT
+            candidates.append(ezv - 157)
+        return max(candidates) - lz if candidates else None
 
 
 @dataclass
 class ValueStep:
+    e: int
     r: int
+    g: int
     h: int
     u: int
     z: int
@@ -325,47 +330,66 @@ class ValueSums:
     def __init__(self):
         self.A = [0] * CHANNELS
         self.Z = 0
-        self.XB = 0
+        self.X = 0
+        self.V = 0
         self.started = False
 
-    def step(self, p, d, g, G, token):
-        token_exponent = token.exponent()
-        if not self.started:
-            rise = 0
-            self.XB = token_exponent - 12
-        else:
-            rise = max(0, token_exponent - 12 - self.XB)
-            self.XB = max(self.XB, token_exponent - 12)
-        h = d + g + rise
-        X = self.XB + G
+    def step(self, p, d, token):
+        lz = leading_zeros(p)
+        pn = p << lz
+        e = token.exponent(lz) if p else None
 
+        # shared exponent and shift
+        if not self.started:
+            self.X = FLOOR_EXPONENT if e is None else e
+            self.A = [0] * CHANNELS
+            self.Z = 0
+            self.V = 0
+            r = g = h = 0
+            self.started = True
+        else:
+            self.X -= d
+            r = max(0, e - self.X) if e is not None else 0
+            g = int(self.V >= BOUND_GUARD)
+            h = r + g
+            self.X += h
+            self.A = [sat_shift(a, h, SUM_WIDTH) for a in self.A]
+            self.Z = sat_shift(self.Z, h, SUM_WIDTH)
+            self.V = sat_shift(self.V, h, SUM_WIDTH)
+        assert -(1 << (EXPONENT_WIDTH - 1)) <= self.X < (1 << (EXPONENT_WIDTH - 1))
+
+        # terms
         if token.row is not None:
-            u = floor_shift(p, token.E - 153 - X)
+            # An all-zero row has no exponent and adds nothing, so its u is zero rather than the formula's value
+            # against an E of zero.
+            u = floor_shift(pn, token.E - 153 - lz - self.X) if token.E else 0
             terms = [u * r for r in token.row]
             z = 0
+            b = 2048 * u
+            assert u < (1 << 20)
         else:
             sv, ev, mv = bf16_fields(token.scale)
             szv, ezv, mzv = bf16_fields(token.zero)
-            u = floor_shift(p * mv, ev - 150 - X) if mv else 0
+            u = floor_shift(pn * mv, ev - 150 - lz - self.X) if mv else 0
             signed_u = -u if sv else u
             terms = [signed_u * c for c in token.codes]
-            z = floor_shift(p * mzv, ezv - 150 - X) if mzv else 0
+            z = floor_shift(pn * mzv, ezv - 150 - lz - self.X) if mzv else 0
+            b = 16 * u + z
             z = -z if szv else z
-        assert u < (1 << 24)
+            assert u < (1 << 27) and abs(z) < (1 << 31)
 
-        if not self.started:
-            self.A = [wrap(t, SUM_WIDTH) for t in terms]
-            self.Z = wrap(z, SUM_WIDTH)
-            self.started = True
-        else:
-            self.A = [wrap(sat_shift(a, h, SUM_WIDTH) + t, SUM_WIDTH) for a, t in zip(self.A, terms)]
-            self.Z = wrap(sat_shift(self.Z, h, SUM_WIDTH) + z, SUM_WIDTH)
-        return ValueStep(rise, h, u, z)
+        # accumulate
+        self.A = [a + t for a, t in zip(self.A, terms)]
+        self.Z += z
+        self.V += b + 1
+        assert self.V < (1 << 33)
+        assert max(map(abs, self.A)) <= self.V and abs(self.Z) <= self.V
+        return ValueStep(e, r, g, h, u, z)
 
 
 # NORMALIZER
 
-def bf16_output(N, R, lL, XB):
+def bf16_output(N, R, lL, X, G):
     if N == 0:
         return 0x0000
     sign = 0x8000 if N < 0 else 0
@@ -375,7 +399,7 @@ def bf16_output(N, R, lL, XB):
     Q = Nn * R
     lQ = leading_one(Q)
     significand = rne_shift(Q, 7 - lQ)
-    exponent = lQ + lN - lL - 34 + XB + 16 + 127
+    exponent = lQ + lN - lL - 34 + X - G + 28 + 127
     if significand == 256:
         significand = 128
         exponent += 1
@@ -386,27 +410,27 @@ def bf16_output(N, R, lL, XB):
     return sign | (exponent << 7) | (significand - 128)
 
 
-def fp32_from_fixed(V, fraction_bits):
-    if V == 0:
+def fp32_from_fixed(value, fraction_bits):
+    if value == 0:
         return 0
-    sign = 0x80000000 if V < 0 else 0
-    score = to_fp(abs(V), -fraction_bits)
+    sign = 0x80000000 if value < 0 else 0
+    score = to_fp(abs(value), -fraction_bits)
     significand = score.significand
     exponent = score.exponent + 23 + 127
     assert 0 < exponent < 255
     return sign | (exponent << 23) | (significand - (1 << 23))
 
 
-def normalizer(A, Z, L, G, M, XB):
+def normalizer(A, Z, L, G, M, X):
     assert L > 0
     lL = leading_one(L)
-    Ln = L << (18 - lL)
+    Ln = floor_shift(L, 18 - lL)
     R = (1 << 37) // Ln
     assert (1 << 18) < R <= (1 << 19)
-    outputs = [bf16_output(a + Z, R, lL, XB) for a in A]
+    outputs = [bf16_output(a + Z, R, lL, X, G) for a in A]
     j = (Ln >> 10) & 0xFF
-    V = (M + G - 16 + lL) * 65536 + LOG_TABLE[j]
-    return outputs, fp32_from_fixed(V, 16)
+    fixed = (M + G - 28 + lL) * 65536 + LOG_TABLE[j]
+    return outputs, fp32_from_fixed(fixed, 16)
 
 
 # STREAM PARSING
@@ -708,19 +732,19 @@ def compute_sequence(sequence, trace=None):
         if clipped:
             saturated = True
         step = softmax.step(x)
-        vstep = sums.step(step.p, step.d, step.g, softmax.G, value)
+        vstep = sums.step(step.p, step.d, value)
         if trace:
             print(f"t={tokens} S={S} s={score_fields(s)} x={x} M={softmax.M} d={step.d} p={step.p} "
-                  f"L={softmax.L} G={softmax.G} XB={sums.XB} h={vstep.h} u={vstep.u} z={vstep.z}",
-                  file=trace)
+                  f"L={softmax.L} G={softmax.G} e={vstep.e} r={vstep.r} g={vstep.g} h={vstep.h} X={sums.X} "
+                  f"V={sums.V} u={vstep.u} z={vstep.z}", file=trace)
         tokens += 1
     if saturated:
         sequence.errors.append("score saturated")
 
-    outputs, lse = normalizer(sums.A, sums.Z, softmax.L, softmax.G, softmax.M, sums.XB)
+    outputs, lse = normalizer(sums.A, sums.Z, softmax.L, softmax.G, softmax.M, sums.X)
     if trace:
-        print(f"end L={softmax.L} G={softmax.G} M={softmax.M} XB={sums.XB} lse={lse:08x}", file=trace)
-    state = dict(M=softmax.M, L=softmax.L, G=softmax.G, XB=sums.XB, A=list(sums.A), Z=sums.Z)
+        print(f"end L={softmax.L} G={softmax.G} M={softmax.M} X={sums.X} V={sums.V} lse={lse:08x}", file=trace)
+    state = dict(M=softmax.M, L=softmax.L, G=softmax.G, X=sums.X, V=sums.V, A=list(sums.A), Z=sums.Z)
     return Result(outputs, lse, int(bool(sequence.errors)), tokens, sequence.errors, state)
 
 

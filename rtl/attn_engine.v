@@ -173,11 +173,10 @@ module attn_engine #(
   wire          prob_valid;
   wire          prob_first;
   wire [15:0]   prob_value;
+  wire [3:0]    prob_zeros;
   wire [9:0]    prob_rise;
-  wire          prob_guard;
-  wire [5:0]    prob_guard_count;
   wire          softmax_done;
-  wire [19:0]   softmax_sum;
+  wire [31:0]   softmax_sum;
   wire [10:0]   softmax_max;
   wire [5:0]    softmax_guard_count;
   wire          softmax_error;
@@ -186,7 +185,7 @@ module attn_engine #(
   wire [3:0]    sum_read_beat;
   wire [271:0]  sum_read_data;
   wire          value_done;
-  wire [9:0]    value_exp_base;
+  wire [12:0]   value_exponent;
   wire [33:0]   value_zero_sum;
   wire          norm_sums_free;
 
@@ -479,8 +478,7 @@ module attn_engine #(
     .prob_first          (prob_first),
     .prob_value          (prob_value),
     .prob_rise           (prob_rise),
-    .prob_guard          (prob_guard),
-    .prob_guard_count    (prob_guard_count),
+    .prob_zeros          (prob_zeros),
     .softmax_done        (softmax_done),
     .softmax_sum         (softmax_sum),
     .softmax_max         (softmax_max),
@@ -500,8 +498,7 @@ module attn_engine #(
     .prob_first       (prob_first),
     .prob_value       (prob_value),
     .prob_rise        (prob_rise),
-    .prob_guard       (prob_guard),
-    .prob_guard_count (prob_guard_count),
+    .prob_zeros       (prob_zeros),
     .value_sz_capture (value_sz_capture),
     .value_sz_recent  (value_sz_recent),
     .value_sz_token   (value_sz_token),
@@ -522,7 +519,7 @@ module attn_engine #(
     .sum_read_beat    (sum_read_beat),
     .sum_read_data    (sum_read_data),
     .value_done       (value_done),
-    .value_exp_base   (value_exp_base),
+    .value_exponent   (value_exponent),
     .value_zero_sum   (value_zero_sum)
   );
 
@@ -537,7 +534,7 @@ module attn_engine #(
     .softmax_error       (softmax_error),
     .softmax_void        (softmax_void),
     .value_done          (value_done),
-    .value_exp_base      (value_exp_base),
+    .value_exponent      (value_exponent),
     .value_zero_sum      (value_zero_sum),
     .sum_read_active     (sum_read_active),
     .sum_read_beat       (sum_read_beat),
@@ -573,7 +570,7 @@ module attn_engine #(
     .stream_error     (stream_error),
     .saturation_error (saturation_error),
     .results_sent     (results_sent),
-    .busy             (front_busy | engine_busy)
+    .busy             (front_busy | engine_busy | results_sent)
   );
 
 endmodule

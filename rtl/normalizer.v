@@ -8,7 +8,7 @@ module normalizer (
 
   // sequence state from the online softmax
   input  wire          softmax_done,
-  input  wire [19:0]   softmax_sum,
+  input  wire [31:0]   softmax_sum,
   input  wire [10:0]   softmax_max,
   input  wire [5:0]    softmax_guard_count,
   input  wire          softmax_error,
@@ -16,7 +16,7 @@ module normalizer (
 
   // sequence state from the value lanes
   input  wire          value_done,
-  input  wire [9:0]    value_exp_base,
+  input  wire [12:0]   value_exponent,
   input  wire [33:0]   value_zero_sum,
   output wire          sum_read_active,
   output wire [3:0]    sum_read_beat,
@@ -46,7 +46,7 @@ module normalizer (
     .gated_clk   (clk_sequence)
   );
 
-  reg  [19:0] running_sum;
+  reg  [31:0] running_sum;
   reg  [10:0] running_max;
   reg  [5:0]  guard_count;
   reg         sequence_flag;
@@ -95,14 +95,14 @@ module normalizer (
     end
   end
 
-  function [4:0] lead20;
-    input [19:0] value;
+  function [4:0] lead32;
+    input [31:0] value;
     integer i;
     begin
-      lead20 = 5'd0;
-      for (i = 0; i < 20; i = i + 1) begin
+      lead32 = 5'd0;
+      for (i = 0; i < 32; i = i + 1) begin
         if (value[i]) begin
-          lead20 = i[4:0];
+          lead32 = i[4:0];
         end
       end
     end
@@ -183,11 +183,11 @@ module normalizer (
     end
   end
 
-  // The log-sum-exp V = (M + G - 16 + lL) * 2^16 + LOG_TABLE[j] has |V| below 2^27. It is built over five
+  // The log-sum-exp (M + G - 28 + lL) * 2^16 + LOG_TABLE[j] is below 2^27 in magnitude. It is built over five
   // steps: the table value, the sum, its magnitude, the normalized magnitude, and the FP32 fields read at
   // the last beat. The table value has a register and a clock gate of its own, so the table output meets
   // no select.
-  wire [11:0] lse_integer = {running_max[10], running_max} + {6'd0, guard_count} + {7'd0, sum_lead} - 12'd16;
+  wire [11:0] lse_integer = {running_max[10], running_max} + {6'd0, guard_count} + {7'd0, sum_lead} - 12'd28;
   wire [26:0] lse_magnitude = (lse_fixed[26:0] ^ {27{lse_fixed[27]}}) + {26'd0, lse_fixed[27]};
   wire [5:0]  lse_zeros = leading_zeros({lse_fixed[26:0], 37'd0});
 
@@ -225,11 +225,14 @@ module normalizer (
     end
   end
 
+  // Ln is L from its leading one, 19 bits, truncated below
+  wire [49:0] sum_aligned = {18'd0, running_sum} << (6'd49 - {1'b0, lead32(running_sum)});
+
   always @(posedge clk_reciprocal) begin
     case (step)
       4'd0: begin
-        sum_lead   <= lead20(running_sum);
-        sum_normal <= running_sum[18:0] << (5'd18 - lead20(running_sum));
+        sum_lead   <= lead32(running_sum);
+        sum_normal <= sum_aligned[49:31];
       end
       4'd1: begin
         remainder  <= 20'h20000;
@@ -262,7 +265,7 @@ module normalizer (
 
   reg  [21:0] reciprocal_thrice;
   reg  [5:0]  reciprocal_zeros;
-  reg  [11:0] exponent_offset;
+  reg  [13:0] exponent_offset;
   reg  [63:0] reciprocal_reversed;
   integer     reverse_index;
 
@@ -276,7 +279,7 @@ module normalizer (
   always @(posedge clk_start) begin
     reciprocal_thrice <= {2'd0, reciprocal} + {1'b0, reciprocal, 1'b0};
     reciprocal_zeros  <= leading_zeros(reciprocal_reversed);
-    exponent_offset   <= {{2{value_exp_base[9]}}, value_exp_base} - {7'd0, sum_lead} + 12'd141;
+    exponent_offset   <= {value_exponent[12], value_exponent} - {8'd0, guard_count} - {9'd0, sum_lead} + 14'd153;
   end
 
   // VALUE STATE
@@ -482,7 +485,7 @@ module normalizer (
   reg          round_bit [0:7];
   reg          sticky [0:7];
   reg  [8:0]   rounded [0:7];
-  reg  [11:0]  exponent [0:7];
+  reg  [13:0]  exponent [0:7];
   reg  [14:0]  body [0:7];
   reg  [127:0] beat_data;
   integer      o6;
@@ -500,13 +503,13 @@ module normalizer (
       end
       rounded[o6] = {1'b0, significand[o6]} + {8'd0, round_bit[o6] && (sticky[o6] || significand[o6][0])};
       // biased exponent less one; the hidden bit of the significand adds the one back
-      exponent[o6] = {11'd0, pipe_product[o6][9]} + {6'd0, pipe_lead5[o6]} + exponent_offset;
+      exponent[o6] = {13'd0, pipe_product[o6][9]} + {8'd0, pipe_lead5[o6]} + exponent_offset;
       body[o6]     = {exponent[o6][7:0], 7'd0} + {6'd0, rounded[o6]};
       if (pipe_zero5[o6] || sequence_void) begin
         beat_data[16*o6 +: 16] = 16'd0;
-      end else if ($signed(exponent[o6]) + $signed({11'd0, rounded[o6][8]}) >= 12'sd254) begin
+      end else if ($signed(exponent[o6]) + $signed({13'd0, rounded[o6][8]}) >= 14'sd254) begin
         beat_data[16*o6 +: 16] = {pipe_sign5[o6], 15'h7F80};
-      end else if ($signed(exponent[o6]) + $signed({11'd0, rounded[o6][8]}) <= -12'sd1) begin
+      end else if ($signed(exponent[o6]) + $signed({13'd0, rounded[o6][8]}) <= -14'sd1) begin
         beat_data[16*o6 +: 16] = {pipe_sign5[o6], 15'd0};
       end else begin
         beat_data[16*o6 +: 16] = {pipe_sign5[o6], body[o6]};

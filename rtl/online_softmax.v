@@ -20,14 +20,13 @@ module online_softmax (
   // token probability to the value lanes
   output reg           prob_valid,
   output reg           prob_first,
-  output reg  [15:0]   prob_value,
+  output reg  [15:0]   prob_value,    // normalized to bit 15
+  output reg  [3:0]    prob_zeros,
   output reg  [9:0]    prob_rise,
-  output reg           prob_guard,
-  output reg  [5:0]    prob_guard_count,
 
   // sequence state at its end
   output reg           softmax_done,
-  output reg  [19:0]   softmax_sum,
+  output reg  [31:0]   softmax_sum,
   output wire [10:0]   softmax_max,
   output reg  [5:0]    softmax_guard_count,
   output reg           softmax_error,
@@ -421,12 +420,29 @@ module online_softmax (
 
   // RUNNING SUM AND GUARD COUNT
 
+  // A rise of the maximum lowers the guard count first, so the sum is shifted only by what G cannot take.
   wire        sum_first = score_s12_info[0];
-  wire [19:0] sum_shifted = (score_s12_rise >= 10'd20) ? 20'd0 : softmax_sum >> score_s12_rise;
-  wire [15:0] prob_scaled = (softmax_guard_count >= 6'd16) ? 16'd0 : score_s12_prob >> softmax_guard_count;
-  wire [19:0] sum_next = sum_shifted + {4'd0, prob_scaled};
-  wire        carry = !sum_first && sum_next[19];
-  wire [5:0]  guard_next = sum_first ? 6'd0 : softmax_guard_count + {5'd0, carry};
+  wire        rise_covered = score_s12_rise <= {4'd0, softmax_guard_count};
+  wire [9:0]  rise_left = score_s12_rise - {4'd0, softmax_guard_count};
+  wire [5:0]  guard_lowered = rise_covered ? softmax_guard_count - score_s12_rise[5:0] : 6'd0;
+  wire [31:0] sum_shifted = rise_covered ? softmax_sum : ((rise_left >= 10'd32) ? 32'd0 : softmax_sum >> rise_left);
+  wire [27:0] prob_scaled = (guard_lowered >= 6'd28) ? 28'd0 : {score_s12_prob, 12'd0} >> guard_lowered;
+  wire [31:0] sum_next = sum_shifted + {4'd0, prob_scaled};
+  wire        carry = !sum_first && sum_next[31];
+  wire [5:0]  guard_next = sum_first ? 6'd0 : guard_lowered + {5'd0, carry};
+
+  // probability normalized for the value lanes, which put its leading zeros into the term exponents
+  reg  [3:0]  prob_lead_zeros;
+  integer     zero_index;
+
+  always @* begin
+    prob_lead_zeros = 4'd0;
+    for (zero_index = 0; zero_index < 16; zero_index = zero_index + 1) begin
+      if (score_s12_prob[zero_index]) begin
+        prob_lead_zeros = 4'd15 - zero_index[3:0];
+      end
+    end
+  end
 
   reg         sequence_saturated;
 
@@ -453,15 +469,14 @@ module online_softmax (
 
   always @(posedge clk_sum) begin
     if (score_s12_valid) begin
-      softmax_sum         <= sum_first ? {4'd0, score_s12_prob} : (carry ? sum_next >> 1 : sum_next);
+      softmax_sum         <= sum_first ? {4'd0, score_s12_prob, 12'd0} : (carry ? sum_next >> 1 : sum_next);
       softmax_guard_count <= guard_next;
       sequence_saturated  <= score_s12_saturated | (sequence_saturated & ~sum_first);
     end
     prob_first       <= sum_first;
-    prob_value       <= score_s12_prob;
+    prob_value       <= score_s12_prob << prob_lead_zeros;
+    prob_zeros       <= prob_lead_zeros;
     prob_rise        <= score_s12_rise;
-    prob_guard       <= carry;
-    prob_guard_count <= guard_next;
     softmax_error    <= score_s12_info[1] | sequence_saturated;
     softmax_void     <= score_s12_info[2];
   end

@@ -12,9 +12,8 @@ module value_lanes #(
   input  wire          prob_valid,
   input  wire          prob_first,
   input  wire [15:0]   prob_value,
+  input  wire [3:0]    prob_zeros,
   input  wire [9:0]    prob_rise,
-  input  wire          prob_guard,
-  input  wire [5:0]    prob_guard_count,
 
   // value scale, zero or row exponent of the next token
   input  wire          value_sz_capture,
@@ -41,7 +40,7 @@ module value_lanes #(
   input  wire [3:0]    sum_read_beat,
   output wire [271:0]  sum_read_data,
   output reg           value_done,
-  output reg  [9:0]    value_exp_base,
+  output reg  [12:0]   value_exponent,
   output reg  [33:0]   value_zero_sum
 );
 
@@ -57,7 +56,7 @@ module value_lanes #(
 
   // TOKEN QUEUE
 
-  reg  [33:0] queue_entry [0:3];
+  reg  [30:0] queue_entry [0:3];
   reg  [2:0]  queue_write;
   reg  [3:0]  queue_read;  // one-hot
   wire        queue_pop;
@@ -73,7 +72,7 @@ module value_lanes #(
 
   always @(posedge clk_queue) begin
     if (prob_valid) begin
-      queue_entry[queue_write[1:0]] <= {prob_first, prob_guard_count, prob_guard, prob_rise, prob_value};
+      queue_entry[queue_write[1:0]] <= {prob_first, prob_rise, prob_zeros, prob_value};
     end
   end
 
@@ -91,20 +90,19 @@ module value_lanes #(
     end
   end
 
-  reg  [33:0] head;
+  reg  [30:0] head;
   integer     head_index;
 
   always @* begin
-    head = 34'd0;
+    head = 31'd0;
     for (head_index = 0; head_index < 4; head_index = head_index + 1) begin
-      head = head | ({34{queue_read[head_index]}} & queue_entry[head_index]);
+      head = head | ({31{queue_read[head_index]}} & queue_entry[head_index]);
     end
   end
   wire [15:0] head_prob = head[15:0];
-  wire [9:0]  head_rise = head[25:16];
-  wire        head_guard = head[26];
-  wire [5:0]  head_guard_count = head[32:27];
-  wire        head_first = head[33];
+  wire [3:0]  head_zeros = head[19:16];
+  wire [9:0]  head_rise = head[29:20];
+  wire        head_first = head[30];
 
   // SCALE AND ZERO OF THE NEXT TOKEN
 
@@ -162,23 +160,25 @@ module value_lanes #(
   wire [7:0]  zero_exp = token_zero[14:7];
   wire [7:0]  zero_significand = (zero_exp == 8'd0) ? 8'd0 : {1'b1, token_zero[6:0]};
 
-  // token exponents less 12, empty tokens at -172
-  wire [9:0]  scale_term_exp = {2'b00, scale_exp} - 10'd150;
-  wire [9:0]  zero_term_exp = {2'b00, zero_exp} - 10'd154;
-  wire [9:0]  row_term_exp = {2'b00, token_scale[7:0]} - 10'd154;
+  // token exponents before the probability's leading zeros, empty tokens flagged
+  wire [9:0]  scale_term_exp = {2'b00, scale_exp} - 10'd153;
+  wire [9:0]  zero_term_exp = {2'b00, zero_exp} - 10'd157;
+  wire [9:0]  row_term_exp = {2'b00, token_scale[7:0]} - 10'd157;
   reg  [9:0]  term_exp;
+  reg         term_empty;
 
   always @* begin
+    term_empty = 1'b0;
     if (value_lane_recent) begin
-      term_exp = (token_scale[7:0] == 8'd0) ? -10'd172 : row_term_exp;
+      term_exp   = row_term_exp;
+      term_empty = (token_scale[7:0] == 8'd0);
     end else if (scale_exp != 8'd0 && zero_exp != 8'd0) begin
       term_exp = ($signed(scale_term_exp) > $signed(zero_term_exp)) ? scale_term_exp : zero_term_exp;
     end else if (scale_exp != 8'd0) begin
       term_exp = scale_term_exp;
-    end else if (zero_exp != 8'd0) begin
-      term_exp = zero_term_exp;
     end else begin
-      term_exp = -10'd172;
+      term_exp   = zero_term_exp;
+      term_empty = (zero_exp == 8'd0);
     end
   end
 
@@ -200,6 +200,7 @@ module value_lanes #(
   reg  [1:0] lane2_step;
   reg        lane2_first;
   reg  [9:0] lane2_exp;
+  reg        lane2_empty;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -220,7 +221,8 @@ module value_lanes #(
     lane2_first  <= value_lane_first;
     if (value_lane_valid && value_lane_first) begin
       row_exp   <= token_scale[7:0];
-      lane2_exp <= term_exp;
+      lane2_exp   <= term_exp;
+      lane2_empty <= term_empty;
     end
   end
 
@@ -353,23 +355,32 @@ module value_lanes #(
 
   // TOKEN STAGE 1: EXPONENTS, SHIFTS AND PRODUCTS
 
+  reg  [33:0] value_bound;
+
   // the token stage starts with the first lane cycle of a token, or with the end of a sequence
   wire token_start = (lane2_valid && lane2_first) || lane2_end;
   assign queue_pop = token_start;
 
-  wire [10:0] exp_difference = {lane2_exp[9], lane2_exp} - {value_exp_base[9], value_exp_base};
-  wire        exp_rises = head_first || (!exp_difference[10] && exp_difference != 11'd0);
-  wire [9:0]  exp_rise = (exp_rises && !head_first) ? exp_difference[9:0] : 10'd0;
-  wire [9:0]  exp_base_next = exp_rises ? lane2_exp : value_exp_base;
-  wire [10:0] shift_total = {1'b0, head_rise} + {10'd0, head_guard} + {1'b0, exp_rise};
+  // The sums keep their bits through a rise of the maximum, which lowers X instead. X then rises to the
+  // token's exponent, and by one more when the bound V has reached 2^32.
+  wire        token_empty = lane2_empty || !head_prob[15];
+  wire [12:0] token_exp = {{3{lane2_exp[9]}}, lane2_exp} - {9'd0, head_zeros};
+  wire [12:0] exp_lowered = value_exponent - {3'd0, head_rise};
+  wire [13:0] exp_difference = {token_exp[12], token_exp} - {exp_lowered[12], exp_lowered};
+  wire        exp_rises = !token_empty && !exp_difference[13] && exp_difference != 14'd0;
+  wire        bound_guard = value_bound[33] | value_bound[32];
+  wire [12:0] exp_raised = exp_rises ? token_exp : exp_lowered;
+  wire [12:0] exp_next = head_first ? (token_empty ? -13'd176 : token_exp) : exp_raised + {12'd0, bound_guard};
+  wire [13:0] shift_total = (exp_rises ? exp_difference : 14'd0) + {13'd0, bound_guard};
 
-  // u = floor(p * m * 2^-s) with s = X + 150 - ev for a quantized token and, as p * 2 for a recent row,
-  // s = X + 154 - E. The zero term is (p * mzv * 16) >> (X + 154 - ezv), since it can lie four places up.
-  wire [10:0] shared_exp = {exp_base_next[9], exp_base_next} + {5'd0, head_guard_count};
-  wire [10:0] scale_offset = lane2_recent ? 11'd154 - {3'd0, row_exp} : 11'd150 - {3'd0, scale_exp};
-  wire [10:0] zero_offset = 11'd154 - {3'd0, zero_exp};
-  wire [10:0] scale_shift = shared_exp + scale_offset;
-  wire [10:0] zero_shift = shared_exp + zero_offset;
+  // u = floor(pn * m * 8 * 2^-s) with s = X + lz + 153 - ev for a quantized token and, as pn * 2 for a
+  // recent row, s = X + lz + 157 - E. The zero term is (pn * mzv * 128) >> (X + lz + 157 - ezv), since it can
+  // lie four places up.
+  wire [13:0] shared_exp = {exp_next[12], exp_next} + {10'd0, head_zeros};
+  wire [13:0] scale_offset = lane2_recent ? 14'd157 - {6'd0, row_exp} : 14'd153 - {6'd0, scale_exp};
+  wire [13:0] zero_offset = 14'd157 - {6'd0, zero_exp};
+  wire [13:0] scale_shift = shared_exp + scale_offset;
+  wire [13:0] zero_shift = shared_exp + zero_offset;
   wire [7:0]  scale_multiplicand = lane2_recent ? {6'd0, row_exp != 8'd0, 1'b0} : scale_significand;
   wire [7:0]  zero_multiplicand = lane2_recent ? 8'd0 : zero_significand;
 
@@ -384,6 +395,7 @@ module value_lanes #(
 
   reg         token_valid;
   reg         token_first;
+  reg         token_recent;
   reg  [5:0]  token_shift;
   reg  [23:0] token_product;
   reg  [4:0]  token_scale_shift;
@@ -403,15 +415,16 @@ module value_lanes #(
   // shifts saturate at 31, which clears either product
   always @(posedge clk_token) begin
     if (!lane2_end) begin
-      value_exp_base <= exp_base_next;
+      value_exponent <= exp_next;
     end
     token_first         <= head_first;
-    token_shift         <= (shift_total > 11'd63) ? 6'd63 : shift_total[5:0];
+    token_recent        <= lane2_recent;
+    token_shift         <= (shift_total > 14'd63) ? 6'd63 : shift_total[5:0];
     token_product       <= head_prob * scale_multiplicand;
-    token_scale_shift   <= scale_shift[10] ? 5'd0 : ((scale_shift > 11'd31) ? 5'd31 : scale_shift[4:0]);
+    token_scale_shift   <= scale_shift[13] ? 5'd0 : ((scale_shift > 14'd31) ? 5'd31 : scale_shift[4:0]);
     token_negative      <= !lane2_recent && scale_sign;
     token_zero_product  <= head_prob * zero_multiplicand;
-    token_zero_shift    <= zero_shift[10] ? 5'd0 : ((zero_shift > 11'd31) ? 5'd31 : zero_shift[4:0]);
+    token_zero_shift    <= zero_shift[13] ? 5'd0 : ((zero_shift > 14'd31) ? 5'd31 : zero_shift[4:0]);
     token_zero_negative <= zero_sign;
   end
 
@@ -427,17 +440,26 @@ module value_lanes #(
   );
 
   // The shift, the drop and z are used with a token's first sum reads, the scale one cycle later.
-  reg  [23:0] broadcast_scale;
+  reg  [26:0] broadcast_scale;
   reg         broadcast_negative;
-  reg  [27:0] broadcast_zero;
+  reg  [30:0] broadcast_zero;
   reg         broadcast_zero_negative;
   reg  [5:0]  broadcast_shift;
   reg         broadcast_drop;
 
+  // V bounds every sum: sixteen times the scale term (codes are at most 15) and the zero term, or 2048 times
+  // it for a recent row, plus one for the rounding of the shift.
+  wire [26:0] scale_term = {token_product, 3'd0} >> token_scale_shift;
+  wire [30:0] zero_magnitude = {token_zero_product, 7'd0} >> token_zero_shift;
+  wire [33:0] bound_shifted = (token_first || token_shift > 6'd33) ? 34'd0 : value_bound >> token_shift;
+  wire [33:0] bound_term = token_recent ? {scale_term[22:0], 11'd0}
+                                        : {3'd0, scale_term, 4'd0} + {3'd0, zero_magnitude};
+
   always @(posedge clk_broadcast) begin
-    broadcast_scale         <= token_product >> token_scale_shift;
+    value_bound             <= bound_shifted + bound_term + 34'd1;
+    broadcast_scale         <= scale_term;
     broadcast_negative      <= token_negative;
-    broadcast_zero          <= {token_zero_product, 4'd0} >> token_zero_shift;
+    broadcast_zero          <= zero_magnitude;
     broadcast_zero_negative <= token_zero_negative;
     broadcast_shift         <= token_shift;
     broadcast_drop          <= token_first || token_shift > 6'd33;
@@ -596,9 +618,10 @@ module value_lanes #(
   // The lanes multiply by selecting multiples of the signed scale, which carries the slice weight of a
   // recent lane cycle. Four multiples are broadcast instead of the scale, so each bit drives two selects a
   // lane. The sign of a quantized scale swaps the positive and negative multiples.
-  wire [33:0] scale_once = ({34{scale_slice[2]}} & {2'd0, broadcast_scale, 8'd0})
-                         | ({34{scale_slice[1]}} & {6'd0, broadcast_scale, 4'd0})
-                         | ({34{scale_slice[0]}} & {10'd0, broadcast_scale});
+  // a recent u is below 2^20, so its top bits are zero at slice weight 256
+  wire [33:0] scale_once = ({34{scale_slice[2]}} & {broadcast_scale[25:0], 8'd0})
+                         | ({34{scale_slice[1]}} & {3'd0, broadcast_scale, 4'd0})
+                         | ({34{scale_slice[0]}} & {7'd0, broadcast_scale});
   wire [33:0] scale_twice = {scale_once[32:0], 1'b0};
   wire [33:0] scale_thrice = scale_once + scale_twice;
   wire [33:0] scale_minus_once = ~scale_once + 34'd1;
@@ -618,7 +641,7 @@ module value_lanes #(
   wire        zero_update = lane4_valid && lane4_first;
   wire [33:0] zero_shifted = $signed(value_zero_sum) >>> broadcast_shift;
   wire [33:0] zero_base = broadcast_drop ? 34'd0 : zero_shifted;
-  wire [33:0] zero_term = broadcast_zero_negative ? -{6'd0, broadcast_zero} : {6'd0, broadcast_zero};
+  wire [33:0] zero_term = broadcast_zero_negative ? -{3'd0, broadcast_zero} : {3'd0, broadcast_zero};
 
   wire clk_zero;
 

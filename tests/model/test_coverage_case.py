@@ -50,7 +50,7 @@ def test_probe_sees_the_entries_a_sequence_reads():
     group["key_codes"][0, 0] = 1
     exp_indices, log_indices = gen_cases.table_entries(query, group)
 
-    # one token at score 1 (a = 256), 31 at score -2 (a = 1024), so L = 32768 + 31 * 4096
+    # one token at score 1 (a = 256), 31 at score -2 (a = 1024), so L = 4096 * (32768 + 31 * 4096)
     assert exp_indices == {0}
     assert log_indices == {56}
 

@@ -27,7 +27,7 @@ def test_equal_scores_raise_guard_count():
 
     assert result.flag == 0 and result.tokens == 72 * 32
     assert state["G"] >= 8
-    assert state["L"] < 1 << 19
+    assert 1 << 30 <= state["L"] < 1 << 31
     assert max(abs(a) for a in state["A"]) < 1 << 33 and abs(state["Z"]) < 1 << 33
     assert abs(fp32_value(result.lse) - (3 + np.log2(72 * 32))) < 0.006
 
@@ -40,9 +40,9 @@ def test_running_sum_never_reaches_guard_bit():
     for _ in range(20000):
         step = softmax.step(768)
         assert step.p == 32768
-        assert softmax.L < 1 << 19
+        assert softmax.L < 1 << 31
     assert softmax.G == 11
-    assert abs(softmax.L * 2.0 ** (softmax.G - 16) - 10000) < 1
+    assert softmax.L * 2.0 ** (softmax.G - 28) == 10000
 
 
 # VALUE SCALE JUMP
@@ -57,7 +57,8 @@ def test_value_scale_jump():
     result = run_one(query, groups)
 
     assert result.flag == 0
-    assert result.state["XB"] >= 40 - 138 + 127 - 12
+    # tokens of scale 1.0 alone would leave X at -26 or below, plus any guard steps
+    assert result.state["X"] >= 0
     outputs, _ = float_attention(query, groups, folded=True)
     assert np.abs(outputs).max() > 2.0 ** 36
     assert np.abs(model_outputs(result) - outputs).max() <= 1e-2 * np.abs(outputs).max()
@@ -78,11 +79,14 @@ def test_value_scale_jump_trace():
     attn_model.compute_sequence(sequence, trace=Collector())
     tokens = [line for line in "".join(lines).splitlines() if line.startswith("t=")]
     assert len(tokens) == 32
+    before = dict(item.split("=") for item in tokens[3].split())
     fields = dict(item.split("=") for item in tokens[4].split())
-    assert int(fields["h"]) >= 40 and int(fields["XB"]) == 40 + 127 - 138 - 12
+    exponent = 40 + 127 - 153 - (16 - int(fields["p"]).bit_length())
+    assert int(fields["e"]) == exponent and int(fields["X"]) == exponent
+    assert int(fields["h"]) == exponent - (int(before["X"]) - int(fields["d"])) >= 30
     for line in tokens:
-        assert all(f" {name}=" in f" {line}" for name in ("S", "s", "x", "M", "d", "p", "L", "G", "XB", "h",
-                                                           "u", "z"))
+        assert all(f" {name}=" in f" {line}" for name in ("S", "s", "x", "M", "d", "p", "L", "G", "e", "r", "g",
+                                                           "h", "X", "V", "u", "z"))
 
 
 # MAXIMUM JUMPS
