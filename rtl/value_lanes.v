@@ -362,21 +362,27 @@ module value_lanes #(
   assign queue_pop = token_start;
 
   // The sums keep their bits through a rise of the maximum, which lowers X instead. X then rises to the
-  // token's exponent, and by one more when the bound V has reached 2^32.
+  // token's exponent e = lane2_exp - lz, and by one more when the bound V has reached 2^32. The shifts below
+  // need X + lz, in which the leading zeros cancel when X rises to e, so X - d + lz is formed first.
   wire        token_empty = lane2_empty || !head_prob[15];
-  wire [12:0] token_exp = {{3{lane2_exp[9]}}, lane2_exp} - {9'd0, head_zeros};
-  wire [12:0] exp_lowered = value_exponent - {3'd0, head_rise};
-  wire [13:0] exp_difference = {token_exp[12], token_exp} - {exp_lowered[12], exp_lowered};
+  wire [12:0] token_base = {{3{lane2_exp[9]}}, lane2_exp};
+  wire [12:0] lowered_zeros = value_exponent - {3'd0, head_rise} + {9'd0, head_zeros};
+  wire [13:0] exp_difference = {token_base[12], token_base} - {lowered_zeros[12], lowered_zeros};
   wire        exp_rises = !token_empty && !exp_difference[13] && exp_difference != 14'd0;
   wire        bound_guard = value_bound[33] | value_bound[32];
-  wire [12:0] exp_raised = exp_rises ? token_exp : exp_lowered;
-  wire [12:0] exp_next = head_first ? (token_empty ? -13'd176 : token_exp) : exp_raised + {12'd0, bound_guard};
+  wire [12:0] first_exp = token_empty ? -13'd176 : token_base - {9'd0, head_zeros};
+  wire [12:0] exp_next = head_first ? first_exp
+                                    : (exp_rises ? token_base : lowered_zeros) - {9'd0, head_zeros}
+                                      + {12'd0, bound_guard};
   wire [13:0] shift_total = (exp_rises ? exp_difference : 14'd0) + {13'd0, bound_guard};
 
   // u = floor(pn * m * 8 * 2^-s) with s = X + lz + 153 - ev for a quantized token and, as pn * 2 for a
   // recent row, s = X + lz + 157 - E. The zero term is (pn * mzv * 128) >> (X + lz + 157 - ezv), since it can
   // lie four places up.
-  wire [13:0] shared_exp = {exp_next[12], exp_next} + {10'd0, head_zeros};
+  wire [12:0] first_shared = token_empty ? -13'd176 + {9'd0, head_zeros} : token_base;
+  wire [13:0] shared_exp = head_first ? {first_shared[12], first_shared}
+                                      : {{1{exp_rises ? token_base[12] : lowered_zeros[12]}},
+                                         exp_rises ? token_base : lowered_zeros} + {13'd0, bound_guard};
   wire [13:0] scale_offset = lane2_recent ? 14'd157 - {6'd0, row_exp} : 14'd153 - {6'd0, scale_exp};
   wire [13:0] zero_offset = 14'd157 - {6'd0, zero_exp};
   wire [13:0] scale_shift = shared_exp + scale_offset;
