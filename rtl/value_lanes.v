@@ -362,31 +362,58 @@ module value_lanes #(
   assign queue_pop = token_start;
 
   // The sums keep their bits through a rise of the maximum, which lowers X instead. X then rises to the
-  // token's exponent e = lane2_exp - lz, and by one more when the bound V has reached 2^32. The shifts below
-  // need X + lz, in which the leading zeros cancel when X rises to e, so X - d + lz is formed first.
+  // token's exponent e = lane2_exp - lz, and by one more when the bound V has reached 2^32. The shifts need
+  // X + lz + offset, in which lz cancels where X rises to e. Every term that does not depend on the
+  // probability is formed in the cycle before the token stage, from X and V as the previous token left them
+  // (tokens are at least four cycles apart), so the token stage adds only d and lz.
+  wire [13:0] early_scale_offset = value_lane_recent ? 14'd157 - {6'd0, token_scale[7:0]}
+                                                     : 14'd153 - {6'd0, scale_exp};
+  wire [13:0] early_zero_offset = 14'd157 - {6'd0, zero_exp};
+  wire [13:0] early_exp = {{4{term_exp[9]}}, term_exp};
+  wire [13:0] early_x = {value_exponent[12], value_exponent};
+  wire        early_guard = value_bound[33] | value_bound[32];
+
+  reg         token_guard;
+  reg  [13:0] token_gap;          // e + lz - X
+  reg  [13:0] token_scale_first;  // e + lz + offset
+  reg  [13:0] token_scale_rise;   // the same plus the guard
+  reg  [13:0] token_scale_stay;   // X + offset plus the guard
+  reg  [13:0] token_zero_first;
+  reg  [13:0] token_zero_rise;
+  reg  [13:0] token_zero_stay;
+
+  always @(posedge clk_lane2) begin
+    if (value_lane_valid && value_lane_first) begin
+      token_guard       <= early_guard;
+      token_gap         <= early_exp - early_x;
+      token_scale_first <= early_exp + early_scale_offset;
+      token_scale_rise  <= early_exp + early_scale_offset + {13'd0, early_guard};
+      token_scale_stay  <= early_x + early_scale_offset + {13'd0, early_guard};
+      token_zero_first  <= early_exp + early_zero_offset;
+      token_zero_rise   <= early_exp + early_zero_offset + {13'd0, early_guard};
+      token_zero_stay   <= early_x + early_zero_offset + {13'd0, early_guard};
+    end
+  end
+
   wire        token_empty = lane2_empty || !head_prob[15];
-  wire [12:0] token_base = {{3{lane2_exp[9]}}, lane2_exp};
-  wire [12:0] lowered_zeros = value_exponent - {3'd0, head_rise} + {9'd0, head_zeros};
-  wire [13:0] exp_difference = {token_base[12], token_base} - {lowered_zeros[12], lowered_zeros};
+  wire [13:0] probability_shift = {4'd0, head_rise} - {10'd0, head_zeros};  // d - lz
+  wire [13:0] exp_difference = token_gap + probability_shift;
   wire        exp_rises = !token_empty && !exp_difference[13] && exp_difference != 14'd0;
-  wire        bound_guard = value_bound[33] | value_bound[32];
-  wire [12:0] first_exp = token_empty ? -13'd176 : token_base - {9'd0, head_zeros};
-  wire [12:0] exp_next = head_first ? first_exp
-                                    : (exp_rises ? token_base : lowered_zeros) - {9'd0, head_zeros}
-                                      + {12'd0, bound_guard};
-  wire [13:0] shift_total = (exp_rises ? exp_difference : 14'd0) + {13'd0, bound_guard};
+  wire [13:0] shift_total = (exp_rises ? exp_difference : 14'd0) + {13'd0, token_guard};
+  wire [13:0] scale_shift = head_first ? token_scale_first
+                                       : (exp_rises ? token_scale_rise : token_scale_stay - probability_shift);
+  wire [13:0] zero_shift = head_first ? token_zero_first
+                                      : (exp_rises ? token_zero_rise : token_zero_stay - probability_shift);
+
+  // X after the token, which only the next token reads
+  wire [12:0] token_base = {{3{lane2_exp[9]}}, lane2_exp};
+  wire [12:0] exp_next = head_first ? (token_empty ? -13'd176 : token_base - {9'd0, head_zeros})
+                                    : (exp_rises ? token_base - {9'd0, head_zeros} : value_exponent - {3'd0, head_rise})
+                                      + {12'd0, token_guard};
 
   // u = floor(pn * m * 8 * 2^-s) with s = X + lz + 153 - ev for a quantized token and, as pn * 2 for a
   // recent row, s = X + lz + 157 - E. The zero term is (pn * mzv * 128) >> (X + lz + 157 - ezv), since it can
   // lie four places up.
-  wire [12:0] first_shared = token_empty ? -13'd176 + {9'd0, head_zeros} : token_base;
-  wire [13:0] shared_exp = head_first ? {first_shared[12], first_shared}
-                                      : {{1{exp_rises ? token_base[12] : lowered_zeros[12]}},
-                                         exp_rises ? token_base : lowered_zeros} + {13'd0, bound_guard};
-  wire [13:0] scale_offset = lane2_recent ? 14'd157 - {6'd0, row_exp} : 14'd153 - {6'd0, scale_exp};
-  wire [13:0] zero_offset = 14'd157 - {6'd0, zero_exp};
-  wire [13:0] scale_shift = shared_exp + scale_offset;
-  wire [13:0] zero_shift = shared_exp + zero_offset;
   wire [7:0]  scale_multiplicand = lane2_recent ? {6'd0, row_exp != 8'd0, 1'b0} : scale_significand;
   wire [7:0]  zero_multiplicand = lane2_recent ? 8'd0 : zero_significand;
 
@@ -453,22 +480,50 @@ module value_lanes #(
   reg  [5:0]  broadcast_shift;
   reg         broadcast_drop;
 
-  // V bounds every sum: sixteen times the scale term (codes are at most 15) and the zero term, or 2048 times
-  // it for a recent row, plus one for the rounding of the shift.
   wire [26:0] scale_term = {token_product, 3'd0} >> token_scale_shift;
   wire [30:0] zero_magnitude = {token_zero_product, 7'd0} >> token_zero_shift;
-  wire [33:0] bound_shifted = (token_first || token_shift > 6'd33) ? 34'd0 : value_bound >> token_shift;
-  wire [33:0] bound_term = token_recent ? {scale_term[22:0], 11'd0}
-                                        : {3'd0, scale_term, 4'd0} + {3'd0, zero_magnitude};
+  reg         broadcast_recent;
 
   always @(posedge clk_broadcast) begin
-    value_bound             <= bound_shifted + bound_term + 34'd1;
     broadcast_scale         <= scale_term;
     broadcast_negative      <= token_negative;
     broadcast_zero          <= zero_magnitude;
     broadcast_zero_negative <= token_zero_negative;
     broadcast_shift         <= token_shift;
     broadcast_drop          <= token_first || token_shift > 6'd33;
+    broadcast_recent        <= token_recent;
+  end
+
+  // TOKEN STAGE 3: BOUND
+
+  // V bounds every sum: sixteen times the scale term (codes are at most 15) and the zero term, or 2048 times
+  // it for a recent row, plus one for the rounding of the shift. It is taken from the broadcast registers a
+  // cycle later, still ahead of the next token's first lane cycle, which reads it.
+  reg         bound_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bound_valid <= 1'b0;
+    end else begin
+      bound_valid <= token_valid;
+    end
+  end
+
+  wire clk_bound;
+
+  clock_gate u_gate_bound (
+    .clk         (clk),
+    .enable      (bound_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_bound)
+  );
+
+  wire [33:0] bound_shifted = broadcast_drop ? 34'd0 : value_bound >> broadcast_shift;
+  wire [33:0] bound_term = broadcast_recent ? {broadcast_scale[22:0], 11'd0}
+                                            : {3'd0, broadcast_scale, 4'd0} + {3'd0, broadcast_zero};
+
+  always @(posedge clk_bound) begin
+    value_bound <= bound_shifted + bound_term + 34'd1;
   end
 
   // The normalizer reads eight sums a beat through the lanes' own group select, which is free then, since
