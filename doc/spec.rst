@@ -297,10 +297,13 @@ Value reads trail key reads by a fixed distance ``D``, counted from a token's fi
 longest first-to-last read span at the chosen ``LANES``, plus the score latency, the value-scale multiply and
 the broadcast registers. A four-entry queue between the softmax and the value-scale multiply holds the
 probability, the shift terms and the sequence flags of quantized tokens, whose probabilities are ready early.
-The per-token scale word, the shift ``h`` and the lane phase reach every lane and all 128 sums, and the
-sequencer's key and value slot selects, the key lane's recent select and the folder's job slot and entry
-index pick a word in every lane. Their registers are cloned after placement so that none drives more than 24
-loads.
+The per-token scale word, the shift ``h`` and the lane phase reach every lane and all 128 sums. The
+sequencer's key and value slot selects and its one-hot weight block and half selects, the one-hot code,
+slice and shift selects of both lane units, and the folder's job slot, entry index and bank write pick or
+carry a word in every lane. A select that needs a decode is decoded one stage ahead into one-hot
+registers, so that the register itself drives the lane gates and no decode is shared by the lanes. These
+registers are cloned after placement so that none drives more than 24 loads, counted through buffers,
+inverters and any decode of selects.
 
 The stages are allocated as follows.
 

@@ -1,20 +1,22 @@
 # REGISTERS
 # The lane-wide registers, as scripts/fanout_check.tcl lists them. A clone is named after its register with
 # a _clone suffix, so the same patterns find it. CLONE_REGISTERS replaces the list for a netlist whose
-# registers differ. The sequencer's and the folder's slot selects reach every lane too (1,027 and 516 loads
-# at synthesis for the key and value lane slot, 2,051 for the folder's job slot, 1,025 to 129 for the folder's
-# index bits, 138 for the key lane's recent select); run r6's worst setup path at SS ran from the uncloned
-# key_lane_recent register through about 20 buffers.
+# registers differ. Cloning splits only the loads that a register reaches through buffers and inverters, so
+# the lane selects are decoded one stage ahead into one-hot registers that drive the lane gates themselves.
 set patterns {
   u_value.broadcast_scale* u_value.broadcast_negative* u_value.broadcast_zero*
   u_value.lane5_once* u_value.lane5_thrice* u_value.lane5_minus*
   u_value.broadcast_shift* u_value.broadcast_drop*
-  u_value.lane4_group* u_value.lane4_select* u_value.lane4_step* u_value.lane4_recent*
-  u_value.lane4_hold* u_value.lane4_forward* u_value.lane4_shift* u_value.lane5_group*
-  u_value.lane5_high_select* u_value.lane5_low_select* u_value.read_select*
-  u_score.score_s0_block* u_score.score_s0_source* u_score.score_s0_slice* u_score.score_s0_info*
+  u_value.lane2_code4* u_value.lane2_code2* u_value.lane2_recent* u_value.lane2_index* u_value.lane2_pair*
+  u_value.lane3_recent* u_value.lane4_group* u_value.lane4_select* u_value.lane4_hold* u_value.lane4_forward*
+  u_value.lane4_shift* u_value.lane4_fill* u_value.lane4_sign_kept* u_value.scale_slice* u_value.lane5_group*
+  u_value.lane5_high_select* u_value.lane5_low_select* u_value.read_select* u_value.row_exp*
+  u_score.score_s0_code4* u_score.score_s0_code2* u_score.score_s0_step* u_score.score_s0_signed*
+  u_score.score_s0_hold* u_score.score_s0_info*
+  u_sequencer.key_lane_bank_select* u_sequencer.key_lane_low_odd* u_sequencer.key_lane_high_even*
+  u_sequencer.key_lane_index* u_sequencer.key_lane_step* u_sequencer.key_lane_width*
   u_sequencer.key_lane_recent* u_sequencer.key_lane_slot* u_sequencer.value_lane_slot*
-  u_folder.job_slot* u_folder.m1_index*
+  u_folder.job_slot* u_folder.m1_index* u_folder.write_entry* u_folder.write_data*
 }
 if {[info exists ::env(CLONE_REGISTERS)] && $::env(CLONE_REGISTERS) ne ""} {
   set patterns $::env(CLONE_REGISTERS)

@@ -140,7 +140,6 @@ module attn_engine #(
   wire          key_lane_recent;
   wire          key_lane_width;
   wire [2:0]    key_lane_index;
-  wire [2:0]    key_lane_word;
   wire [1:0]    key_lane_step;
   wire          key_lane_slot;
   wire [2:0]    key_lane_token;
@@ -149,6 +148,9 @@ module attn_engine #(
   wire          key_lane_seq_first;
   wire          key_lane_seq_error;
   wire          key_lane_seq_void;
+  wire [256/LANES-1:0] key_lane_bank_select;
+  wire          key_lane_low_odd;
+  wire          key_lane_high_even;
   wire          value_lane_valid;
   wire          value_lane_end;
   wire          value_lane_recent;
@@ -404,7 +406,6 @@ module attn_engine #(
     .key_lane_recent    (key_lane_recent),
     .key_lane_width     (key_lane_width),
     .key_lane_index     (key_lane_index),
-    .key_lane_word      (key_lane_word),
     .key_lane_step      (key_lane_step),
     .key_lane_slot      (key_lane_slot),
     .key_lane_token     (key_lane_token),
@@ -413,6 +414,9 @@ module attn_engine #(
     .key_lane_seq_first (key_lane_seq_first),
     .key_lane_seq_error (key_lane_seq_error),
     .key_lane_seq_void  (key_lane_seq_void),
+    .key_lane_bank_select (key_lane_bank_select),
+    .key_lane_low_odd   (key_lane_low_odd),
+    .key_lane_high_even (key_lane_high_even),
     .value_lane_valid   (value_lane_valid),
     .value_lane_end     (value_lane_end),
     .value_lane_recent  (value_lane_recent),
@@ -444,7 +448,6 @@ module attn_engine #(
     .key_lane_recent    (key_lane_recent),
     .key_lane_width     (key_lane_width),
     .key_lane_index     (key_lane_index),
-    .key_lane_word      (key_lane_word),
     .key_lane_step      (key_lane_step),
     .key_lane_slot      (key_lane_slot),
     .key_lane_token     (key_lane_token),
@@ -453,6 +456,9 @@ module attn_engine #(
     .key_lane_seq_first (key_lane_seq_first),
     .key_lane_seq_error (key_lane_seq_error),
     .key_lane_seq_void  (key_lane_seq_void),
+    .key_lane_bank_select (key_lane_bank_select),
+    .key_lane_low_odd   (key_lane_low_odd),
+    .key_lane_high_even (key_lane_high_even),
     .key_rd_data0       (key_rd_data0),
     .key_rd_data1       (key_rd_data1),
     .scale_rd_data      (scale_rd_data),

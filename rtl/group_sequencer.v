@@ -44,7 +44,6 @@ module group_sequencer #(
   output reg          key_lane_recent,
   output reg          key_lane_width,
   output reg  [2:0]   key_lane_index,
-  output reg  [2:0]   key_lane_word,
   output reg  [1:0]   key_lane_step,
   output reg          key_lane_slot,
   output reg  [2:0]   key_lane_token,
@@ -53,6 +52,9 @@ module group_sequencer #(
   output reg          key_lane_seq_first,
   output reg          key_lane_seq_error,
   output reg          key_lane_seq_void,
+  output reg  [256/LANES-1:0] key_lane_bank_select,  // one-hot slot and block of the weight bank
+  output reg          key_lane_low_odd,    // half 0 takes the odd block
+  output reg          key_lane_high_even,  // half 1 takes the even block
 
   // value lane cycle, one cycle after its read
   output reg          value_lane_valid,
@@ -282,11 +284,23 @@ module group_sequencer #(
     .gated_clk   (clk_key_lane)
   );
 
+  // The weight selects are decoded here from the item, so that each of their registers drives the lane
+  // multiplexers of the weight bank without a shared decode behind it.
+  localparam integer BLOCK_BITS = (LANES == 32) ? 2 : 3;
+
+  wire [BLOCK_BITS-1:0] key_item_block = key_item_recent ? key_item_word[BLOCK_BITS-1:0]
+                                                         : key_item_index[BLOCK_BITS-1:0];
+  integer               bank_block;
+
   always @(posedge clk_key_lane) begin
+    for (bank_block = 0; bank_block < 256 / LANES; bank_block = bank_block + 1) begin
+      key_lane_bank_select[bank_block] <= {key_item_slot, key_item_block} == bank_block[BLOCK_BITS:0];
+    end
+    key_lane_low_odd   <= key_item_recent && key_item_step[1];
+    key_lane_high_even <= key_item_recent && key_item_step == 2'd0;
     key_lane_recent    <= key_item_recent;
     key_lane_width     <= key_item_width;
     key_lane_index     <= key_item_index;
-    key_lane_word      <= key_item_word;
     key_lane_step      <= key_item_step;
     key_lane_slot      <= key_item_slot;
     key_lane_token     <= key_item_token[2:0];

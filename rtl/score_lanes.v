@@ -14,7 +14,6 @@ module score_lanes #(
   input  wire          key_lane_recent,
   input  wire          key_lane_width,
   input  wire [2:0]    key_lane_index,
-  input  wire [2:0]    key_lane_word,
   input  wire [1:0]    key_lane_step,
   input  wire          key_lane_slot,
   input  wire [2:0]    key_lane_token,
@@ -23,6 +22,9 @@ module score_lanes #(
   input  wire          key_lane_seq_first,
   input  wire          key_lane_seq_error,
   input  wire          key_lane_seq_void,
+  input  wire [256/LANES-1:0] key_lane_bank_select,
+  input  wire          key_lane_low_odd,
+  input  wire          key_lane_high_even,
 
   // memories and weights
   input  wire [255:0]  key_rd_data0,
@@ -50,71 +52,67 @@ module score_lanes #(
   // {seq_void, seq_error, seq_first, recent, slot, row exponent[7:0]}
   localparam integer INFO_BITS = 13;
 
-  // HALF SELECTS
+  // OPERAND SELECTS
 
-  // Each half of 16 lanes takes a block of 16 channels, and either the codes, a slice of the recent
-  // mantissas of the read word, or the lowest slice held from the previous word.
-  localparam [1:0] SOURCE_CODE = 2'd0;
-  localparam [1:0] SOURCE_SLICE = 2'd1;
-  localparam [1:0] SOURCE_HOLD = 2'd2;
+  // A quantized lane cycle takes the codes of one block of the read word, the same block number in both
+  // halves (half h takes the block of parity h at 32 lanes). A recent lane cycle takes a slice of the
+  // mantissas of the read word or, in half 0, the lowest slice held from the previous word. The choice is
+  // decoded into one-hot selects ahead of the key read register, so that each select register drives the
+  // operand gates of its lanes without a shared decode behind it.
+  localparam integer CODE4_BLOCKS = 4 / HALVES;  // 64-bit blocks open to a half
+  localparam integer CODE2_BLOCKS = 8 / HALVES;  // 32-bit blocks
+  localparam integer CODE4_BITS = (HALVES == 1) ? 2 : 1;
 
-  reg [2:0] half_block [0:HALVES-1];
-  reg [1:0] half_source [0:HALVES-1];
-  reg [1:0] half_slice [0:HALVES-1];
-  integer   h;
+  wire recent_step0 = key_lane_recent && key_lane_step == 2'd0;
+  wire recent_step1 = key_lane_recent && key_lane_step == 2'd1;
+  wire recent_step2 = key_lane_recent && key_lane_step[1];
+
+  reg  [CODE4_BLOCKS-1:0] code4_pick;
+  reg  [CODE2_BLOCKS-1:0] code2_pick;
+  wire [HALVES-1:0]       signed_pick;  // a slice of the read word, whose sign negates the weight
+  integer                 pick;
+
+  generate
+    if (HALVES == 1) begin : g_signed_one
+      assign signed_pick = key_lane_recent;
+    end else begin : g_signed_pair
+      assign signed_pick = {key_lane_recent, recent_step0 | recent_step2};
+    end
+  endgenerate
 
   always @* begin
-    for (h = 0; h < HALVES; h = h + 1) begin
-      half_block[h]  = key_lane_index;
-      half_source[h] = SOURCE_CODE;
-      half_slice[h]  = 2'd0;
-      if (HALVES == 1) begin
-        if (key_lane_recent) begin
-          half_block[h]  = key_lane_word;
-          half_source[h] = SOURCE_SLICE;
-          half_slice[h]  = 2'd2 - key_lane_step;
-        end
-      end else if (key_lane_recent) begin
-        half_source[h] = SOURCE_SLICE;
-        case (key_lane_step)
-          2'd0: begin
-            half_block[h] = {key_lane_word[1:0], 1'b0};
-            half_slice[h] = (h == 0) ? 2'd2 : 2'd1;
-          end
-          2'd1: begin
-            half_block[h]  = {key_lane_word[1:0], (h == 0) ? 1'b0 : 1'b1};
-            half_source[h] = (h == 0) ? SOURCE_HOLD : SOURCE_SLICE;
-            half_slice[h]  = (h == 0) ? 2'd0 : 2'd2;
-          end
-          default: begin
-            half_block[h] = {key_lane_word[1:0], 1'b1};
-            half_slice[h] = (h == 0) ? 2'd1 : 2'd0;
-          end
-        endcase
-      end else begin
-        half_block[h] = {key_lane_index[1:0], h[0]};
-      end
+    for (pick = 0; pick < CODE4_BLOCKS; pick = pick + 1) begin
+      code4_pick[pick] = !key_lane_recent && !key_lane_width && key_lane_index[CODE4_BITS-1:0] == pick[CODE4_BITS-1:0];
+    end
+    for (pick = 0; pick < CODE2_BLOCKS; pick = pick + 1) begin
+      code2_pick[pick] = !key_lane_recent && key_lane_width && key_lane_index == pick[2:0];
     end
   end
 
   // SLOT WEIGHTS
 
-  // The weights are selected into the key read register, since the block and slot are known with the
-  // read. At 32 lanes both halves draw from one pair of blocks: half 0 takes the even block and half 1 the
-  // odd one, except in the recent steps where both halves take the same block.
+  // The weights are selected into the key read register by the one-hot slot and block select that the
+  // sequencer registers with the lane cycle. At 32 lanes both halves draw from one pair of blocks: half 0
+  // takes the even block and half 1 the odd one, except in the recent steps where both halves take the
+  // same block.
+  reg  [128*HALVES-1:0] block_weights;
   wire [128*HALVES-1:0] lane_weights;
+  integer               bank_block;
+
+  always @* begin
+    block_weights = {128*HALVES{1'b0}};
+    for (bank_block = 0; bank_block < 256 / LANES; bank_block = bank_block + 1) begin
+      block_weights = block_weights
+                    | ({128*HALVES{key_lane_bank_select[bank_block]}} & weight_bank[128*HALVES*bank_block +: 128*HALVES]);
+    end
+  end
 
   generate
     if (HALVES == 1) begin : g_weights_one
-      assign lane_weights = weight_bank[{key_lane_slot, half_block[0], 7'd0} +: 128];
+      assign lane_weights = block_weights;
     end else begin : g_weights_pair
-      wire [1:0]   pair = key_lane_recent ? key_lane_word[1:0] : key_lane_index[1:0];
-      wire [255:0] pair_weights = weight_bank[{key_lane_slot, pair, 8'd0} +: 256];
-      wire         low_odd = key_lane_recent && key_lane_step[1];
-      wire         high_even = key_lane_recent && key_lane_step == 2'd0;
-
-      assign lane_weights[127:0]   = low_odd ? pair_weights[255:128] : pair_weights[127:0];
-      assign lane_weights[255:128] = high_even ? pair_weights[127:0] : pair_weights[255:128];
+      assign lane_weights[127:0]   = key_lane_low_odd ? block_weights[255:128] : block_weights[127:0];
+      assign lane_weights[255:128] = key_lane_high_even ? block_weights[127:0] : block_weights[255:128];
     end
   endgenerate
 
@@ -134,15 +132,14 @@ module score_lanes #(
   reg                  score_s0_end;
   reg                  score_s0_first;
   reg                  score_s0_last;
-  reg                  score_s0_width;
   reg                  score_s0_hold;
   reg  [255:0]         score_s0_key;
   reg  [LANES*8-1:0]   score_s0_weight;
-  reg  [3*HALVES-1:0]  score_s0_block;
-  reg  [2*HALVES-1:0]  score_s0_source;
-  reg  [2*HALVES-1:0]  score_s0_slice;
+  reg  [CODE4_BLOCKS-1:0] score_s0_code4;
+  reg  [CODE2_BLOCKS-1:0] score_s0_code2;
+  reg  [2:0]           score_s0_step;  // one-hot step of a recent lane cycle
+  reg  [HALVES-1:0]    score_s0_signed;
   reg  [INFO_BITS-1:0] score_s0_info;
-  integer              s0_half;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -157,15 +154,13 @@ module score_lanes #(
   always @(posedge clk_stage0) begin
     score_s0_first  <= key_lane_first;
     score_s0_last   <= key_lane_last;
-    score_s0_width  <= key_lane_width;
     score_s0_hold   <= key_lane_valid && key_lane_recent && key_lane_step == 2'd0;
     score_s0_key    <= key_lane_slot ? key_rd_data1 : key_rd_data0;
     score_s0_weight <= lane_weights;
-    for (s0_half = 0; s0_half < HALVES; s0_half = s0_half + 1) begin
-      score_s0_block[3*s0_half +: 3]  <= half_block[s0_half];
-      score_s0_source[2*s0_half +: 2] <= half_source[s0_half];
-      score_s0_slice[2*s0_half +: 2]  <= half_slice[s0_half];
-    end
+    score_s0_code4  <= code4_pick;
+    score_s0_code2  <= code2_pick;
+    score_s0_step   <= {recent_step2, recent_step1, recent_step0};
+    score_s0_signed <= signed_pick;
     score_s0_info[12:8] <= {key_lane_seq_void, key_lane_seq_error, key_lane_seq_first, key_lane_recent,
                             key_lane_slot};
     // row exponent read with the first word of a recent token
@@ -222,65 +217,58 @@ module score_lanes #(
   reg                score_s1_last;
   reg  [INFO_BITS-1:0] score_s1_info;
 
-  // codes of the block of 16 channels that each half takes from the read word
-  // Only quantized lane cycles use the codes, and there the lowest block bit of half h is h itself, so
-  // at 32 lanes each half chooses among the blocks of its own parity.
-  reg  [63:0]   block_codes [0:HALVES-1];
-  reg  [2:0]    code_block;
-  integer       block_half;
+  // At 32 lanes half 0 takes slice 2, the held slice and slice 1 in steps 0, 1 and 2, and half 1 slices 1,
+  // 2 and 0.
+  wire [HALVES-1:0] slice2_select;
+  wire [HALVES-1:0] slice1_select;
+  wire [HALVES-1:0] slice0_select;
+  wire              held_select;
 
-  always @* begin
-    for (block_half = 0; block_half < HALVES; block_half = block_half + 1) begin
-      if (HALVES == 1) begin
-        code_block = score_s0_block[2:0];
-      end else begin
-        code_block = {score_s0_block[3*block_half+1 +: 2], block_half[0]};
-      end
-      if (score_s0_width) begin
-        block_codes[block_half] = {32'd0, score_s0_key[{code_block, 5'd0} +: 32]};
-      end else begin
-        block_codes[block_half] = score_s0_key[{code_block[1:0], 6'd0} +: 64];
-      end
+  generate
+    if (HALVES == 1) begin : g_slices_one
+      assign slice2_select = score_s0_step[0];
+      assign slice1_select = score_s0_step[1];
+      assign slice0_select = score_s0_step[2];
+      assign held_select   = 1'b0;
+    end else begin : g_slices_pair
+      assign slice2_select = {score_s0_step[1], score_s0_step[0]};
+      assign slice1_select = {score_s0_step[0], score_s0_step[2]};
+      assign slice0_select = {score_s0_step[2], 1'b0};
+      assign held_select   = score_s0_step[1];
     end
-  end
+  endgenerate
+
+  reg  [4:0]    slice_operand;
+  reg  [4:0]    held_operand;
+  reg           held_lane;
+  integer       code_pick;
 
   always @* begin
     for (lane = 0; lane < LANES; lane = lane + 1) begin
       lane_half = lane / 16;
       channel   = lane % 16;
-      if (score_s0_width) begin
-        code = {2'b00, block_codes[lane_half][2*channel +: 2]};
-      end else begin
-        code = block_codes[lane_half][4*channel +: 4];
+      code      = 4'd0;
+      for (code_pick = 0; code_pick < CODE4_BLOCKS; code_pick = code_pick + 1) begin
+        code = code | ({4{score_s0_code4[code_pick]}} & score_s0_key[64*(HALVES*code_pick + lane_half) + 4*channel +: 4]);
       end
-      carry[lane] = 1'b0;
-      case (score_s0_source[2*lane_half +: 2])
-        SOURCE_SLICE: begin
-          negative[lane] = score_s0_key[16*channel + 15];
-          case (score_s0_slice[2*lane_half +: 2])
-            2'd2:    operand[5*lane +: 5] = {2'b00, magnitude[channel][10:8]};
-            2'd1:    operand[5*lane +: 5] = {1'b0, magnitude[channel][7:4]};
-            default: begin
-              operand[5*lane +: 5] = {1'b0, magnitude[channel][3:0]};
-              carry[lane]          = increment[channel];
-            end
-          endcase
-        end
-        SOURCE_HOLD: begin
-          negative[lane]       = score_s1_hold[6*channel + 5];
-          operand[5*lane +: 5] = {1'b0, score_s1_hold[6*channel +: 4]} + {4'd0, score_s1_hold[6*channel + 4]};
-        end
-        default: begin
-          negative[lane]       = 1'b0;
-          operand[5*lane +: 5] = {1'b0, code};
-        end
-      endcase
-      lane_weight         = score_s0_weight[8*lane +: 8];
-      weight[8*lane +: 8] = negative[lane] ? -lane_weight : lane_weight;
+      for (code_pick = 0; code_pick < CODE2_BLOCKS; code_pick = code_pick + 1) begin
+        code = code | {2'b00, {2{score_s0_code2[code_pick]}} & score_s0_key[32*(HALVES*code_pick + lane_half) + 2*channel +: 2]};
+      end
+      slice_operand = ({5{slice2_select[lane_half]}} & {2'b00, magnitude[channel][10:8]})
+                    | ({5{slice1_select[lane_half]}} & {1'b0, magnitude[channel][7:4]})
+                    | ({5{slice0_select[lane_half]}} & {1'b0, magnitude[channel][3:0]});
+      held_lane     = (lane_half == 0) && held_select;
+      held_operand  = {1'b0, score_s1_hold[6*channel +: 4]} + {4'd0, score_s1_hold[6*channel + 4]};
+
+      operand[5*lane +: 5] = {1'b0, code} | slice_operand | ({5{held_lane}} & held_operand);
+      carry[lane]          = slice0_select[lane_half] & increment[channel];
+      negative[lane]       = (score_s0_signed[lane_half] & score_s0_key[16*channel + 15])
+                           | (held_lane & score_s1_hold[6*channel + 5]);
+      lane_weight          = score_s0_weight[8*lane +: 8];
+      weight[8*lane +: 8]  = negative[lane] ? -lane_weight : lane_weight;
     end
     for (lane_half = 0; lane_half < HALVES; lane_half = lane_half + 1) begin
-      slice_shift[2*lane_half +: 2] = (score_s0_source[2*lane_half +: 2] == SOURCE_SLICE) ? score_s0_slice[2*lane_half +: 2]
-                                                                                       : 2'd0;
+      slice_shift[2*lane_half +: 2] = {slice2_select[lane_half], slice1_select[lane_half]};
     end
   end
 

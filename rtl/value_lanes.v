@@ -194,27 +194,48 @@ module value_lanes #(
   reg        lane2_valid;
   reg        lane2_end;
   reg        lane2_recent;
-  reg        lane2_width;
   reg  [2:0] lane2_index;
   reg  [2:0] lane2_word;
   reg  [1:0] lane2_step;
   reg        lane2_first;
   reg  [9:0] lane2_exp;
   reg        lane2_empty;
+  reg        lane2_pair;  // second word of a recent pair
 
   always @(posedge clk) begin
     if (!rst_n) begin
       lane2_valid <= 1'b0;
       lane2_end   <= 1'b0;
+      lane2_pair  <= 1'b0;
     end else begin
       lane2_valid <= value_lane_valid;
       lane2_end   <= value_lane_end;
+      lane2_pair  <= (LANES == 32) && value_lane_valid && value_lane_recent && value_lane_step == 2'd1;
+    end
+  end
+
+  // The code block of a quantized lane cycle is decoded into one-hot selects here, so that each select
+  // register drives the code gates of its lanes without a shared decode behind it.
+  localparam integer CODE4_BLOCKS = 64 / LANES;  // 64-bit blocks open to a half
+  localparam integer CODE2_BLOCKS = 128 / LANES;  // 32-bit blocks
+  localparam integer CODE4_BITS = (LANES == 32) ? 1 : 2;
+
+  reg  [CODE4_BLOCKS-1:0] lane2_code4;
+  reg  [CODE2_BLOCKS-1:0] lane2_code2;
+  integer                 code_pick;
+
+  always @(posedge clk_lane2) begin
+    for (code_pick = 0; code_pick < CODE4_BLOCKS; code_pick = code_pick + 1) begin
+      lane2_code4[code_pick] <= !value_lane_recent && !value_lane_width
+                                && value_lane_index[CODE4_BITS-1:0] == code_pick[CODE4_BITS-1:0];
+    end
+    for (code_pick = 0; code_pick < CODE2_BLOCKS; code_pick = code_pick + 1) begin
+      lane2_code2[code_pick] <= !value_lane_recent && value_lane_width && value_lane_index == code_pick[2:0];
     end
   end
 
   always @(posedge clk_lane2) begin
     lane2_recent <= value_lane_recent;
-    lane2_width  <= value_lane_width;
     lane2_index  <= value_lane_index;
     lane2_word   <= value_lane_word;
     lane2_step   <= value_lane_step;
@@ -237,8 +258,8 @@ module value_lanes #(
   reg  [22:0]  shifted;
   reg          round_up;
   integer      code_lane;
-  reg  [2:0]   block;
-  reg  [63:0]  block_codes;
+  integer      code_half;
+  integer      code_block;
   integer      channel;
 
   always @* begin
@@ -252,22 +273,23 @@ module value_lanes #(
       converted[12*m +: 12] = ({1'b0, shifted[22:12]} ^ {12{value_word[16*m+15]}})
                             + {11'd0, round_up ^ value_word[16*m+15]};
     end
+    // half h of 32 lanes takes the blocks of parity h
     codes = 192'd0;
     for (code_lane = 0; code_lane < LANES; code_lane = code_lane + 1) begin
-      block   = (LANES == 32) ? {lane2_index[1:0], code_lane[4]} : lane2_index;
-      channel = code_lane % 16;
-      if (lane2_width) begin
-        block_codes = {32'd0, value_word[{block, 5'd0} +: 32]};
-        codes[4*code_lane +: 4] = {2'b00, block_codes[2*channel +: 2]};
-      end else begin
-        block_codes = value_word[{block[1:0], 6'd0} +: 64];
-        codes[4*code_lane +: 4] = block_codes[4*channel +: 4];
+      code_half = code_lane / 16;
+      channel   = code_lane % 16;
+      for (code_block = 0; code_block < CODE4_BLOCKS; code_block = code_block + 1) begin
+        codes[4*code_lane +: 4] = codes[4*code_lane +: 4]
+                                | ({4{lane2_code4[code_block]}} & value_word[64*(LANES/16*code_block + code_half) + 4*channel +: 4]);
+      end
+      for (code_block = 0; code_block < CODE2_BLOCKS; code_block = code_block + 1) begin
+        codes[4*code_lane +: 4] = codes[4*code_lane +: 4]
+                                | {2'b00, {2{lane2_code2[code_block]}} & value_word[32*(LANES/16*code_block + code_half) + 2*channel +: 2]};
       end
     end
   end
 
   wire pending_load = lane2_valid && (!lane2_recent || lane2_step == 2'd0);
-  wire pair_load = (LANES == 32) && lane2_valid && lane2_recent && lane2_step == 2'd1;
 
   wire clk_pending;
 
@@ -281,7 +303,7 @@ module value_lanes #(
   reg  [191:0] mantissa_pending;
 
   always @(posedge clk_pending) begin
-    mantissa_pending <= lane2_recent ? converted : codes;
+    mantissa_pending <= ({192{lane2_recent}} & converted) | codes;
   end
 
   wire clk_lane3;
@@ -325,7 +347,7 @@ module value_lanes #(
 
   // LANE CYCLE 3: LANE OPERANDS OF THE NEXT THREE CYCLES
 
-  wire operand_load = pair_load ||
+  wire operand_load = lane2_pair ||
                       (lane3_valid && (!lane3_recent || ((LANES == 16) && lane3_step == 2'd0)));
 
   wire clk_operand;
@@ -340,15 +362,18 @@ module value_lanes #(
   reg  [LANES*12-1:0] lane_mantissa;
   integer             load_lane;
 
-  // the second word of a recent pair fills the upper sixteen lanes
+  // The second word of a recent pair fills the upper sixteen lanes. At 32 lanes every load is either a
+  // pair or a quantized lane cycle, and at 16 lanes either a recent or a quantized one, so one register
+  // selects the source of every lane.
+  wire mantissa_select = (LANES == 32) ? lane2_pair : lane3_recent;
+
   always @(posedge clk_operand) begin
     for (load_lane = 0; load_lane < LANES; load_lane = load_lane + 1) begin
-      if (pair_load) begin
+      if (mantissa_select) begin
         lane_mantissa[12*load_lane +: 12] <= (load_lane < 16) ? mantissa_pending[12*(load_lane % 16) +: 12]
                                                               : converted[12*(load_lane % 16) +: 12];
       end else begin
-        lane_mantissa[12*load_lane +: 12] <= lane3_recent ? mantissa_pending[12*(load_lane % 16) +: 12]
-                                                          : {8'd0, mantissa_pending[4*load_lane +: 4]};
+        lane_mantissa[12*load_lane +: 12] <= {8'd0, mantissa_pending[4*load_lane +: 4]};
       end
     end
   end
@@ -534,6 +559,8 @@ module value_lanes #(
   // the shift is taken on a token's first slice unless the sums are dropped or cleared
   wire       drop_next = token_valid ? (token_first || token_shift > 6'd33) : broadcast_drop;
   wire       touch_next = !lane3_recent || lane3_step == 2'd0;
+  wire       shift_far = token_valid ? token_shift[5] : broadcast_shift[5];
+  wire       shift_odd = token_valid ? token_shift[0] : broadcast_shift[0];
 
   wire clk_lane4;
 
@@ -546,11 +573,13 @@ module value_lanes #(
 
   reg                 lane4_valid;
   reg                 lane4_end;
-  reg                 lane4_recent;
   reg  [2:0]          lane4_group;
-  reg  [1:0]          lane4_step;
   reg                 lane4_first;
   reg                 lane4_shift;
+  reg                 lane4_shift_top;   // shift of 32, the top two bits remain
+  reg                 lane4_shift_sign;  // shift of 33, only the sign remains
+  reg                 lane4_fill;        // shift of 32 or 33, sign in bits 33 to 1
+  reg                 lane4_sign_kept;   // the old sum's sign stays in bit 33
   reg                 lane4_forward;
   reg                 lane4_hold;
   reg  [2:0]          scale_slice;  // one-hot, slice weight 1, 16 or 256
@@ -569,18 +598,21 @@ module value_lanes #(
   end
 
   // A lane shifts the sum on its first slice of a token, and takes the sum being written when the cycle
-  // before updated the same group. The group and read selects are kept one-hot, so that their clones
-  // drive the select gates directly.
+  // before updated the same group. The group, read, shift and slice selects are kept one-hot, so that
+  // their clones drive the select gates directly. Shifts of 34 and more are drops, so a shift of 32 or 33
+  // leaves only sign bits above the top one or two.
   always @(posedge clk_lane4) begin
-    lane4_recent  <= lane3_recent;
-    lane4_group   <= group_next;
-    lane4_step    <= lane3_step;
-    lane4_first   <= lane3_first;
-    lane4_shift   <= touch_next && !drop_next;
-    lane4_forward <= !touch_next && lane4_valid && lane4_group == lane3_group;
-    lane4_hold    <= !touch_next && !(lane4_valid && lane4_group == lane3_group);
-    scale_slice   <= {lane3_recent && lane3_step == 2'd0, lane3_recent && lane3_step == 2'd1,
-                      !lane3_recent || lane3_step[1]};
+    lane4_group      <= group_next;
+    lane4_first      <= lane3_first;
+    lane4_shift      <= touch_next && !drop_next && !shift_far;
+    lane4_shift_top  <= touch_next && !drop_next && shift_far && !shift_odd;
+    lane4_shift_sign <= touch_next && !drop_next && shift_far && shift_odd;
+    lane4_fill       <= touch_next && !drop_next && shift_far;
+    lane4_sign_kept  <= (touch_next && !drop_next) || (!touch_next && !(lane4_valid && lane4_group == lane3_group));
+    lane4_forward    <= !touch_next && lane4_valid && lane4_group == lane3_group;
+    lane4_hold       <= !touch_next && !(lane4_valid && lane4_group == lane3_group);
+    scale_slice      <= {lane3_recent && lane3_step == 2'd0, lane3_recent && lane3_step == 2'd1,
+                         !lane3_recent || lane3_step[1]};
     for (select_index = 0; select_index < GROUPS; select_index = select_index + 1) begin
       lane4_select[select_index] <= sum_read_active ? (read_group == select_index[2:0]) : lane3_select[select_index];
     end
@@ -612,26 +644,25 @@ module value_lanes #(
       for (base_group = 0; base_group < GROUPS; base_group = base_group + 1) begin
         sum_old[base_lane] = sum_old[base_lane] | ({34{lane4_select[base_group]}} & sum_flat[34*(LANES*base_group + base_lane) +: 34]);
       end
-      // shifts of 34 and more are drops, so 32 and 33 leave only sign bits above the top one or two
-      if (broadcast_shift[5]) begin
-        sum_shifted = broadcast_shift[0] ? {{33{sum_old[base_lane][33]}}, sum_old[base_lane][33]}
-                                         : {{32{sum_old[base_lane][33]}}, sum_old[base_lane][33:32]};
-      end else begin
-        sum_shifted = $signed(sum_old[base_lane]) >>> broadcast_shift[4:0];
-      end
-      base[34*base_lane +: 34] = ({34{lane4_shift}} & sum_shifted)
-                               | ({34{lane4_forward}} & sum_next[base_lane])
-                               | ({34{lane4_hold}} & sum_old[base_lane]);
+      // Each bit takes the old sign under one select only, so that synthesis has no select terms to share
+      // between the lanes.
+      sum_shifted = $signed(sum_old[base_lane]) >>> broadcast_shift[4:0];
+      base[34*base_lane + 33] = (lane4_sign_kept & sum_shifted[33])
+                              | (lane4_forward & sum_next[base_lane][33]);
+      base[34*base_lane + 1 +: 32] = ({32{lane4_shift}} & sum_shifted[32:1])
+                                   | ({32{lane4_fill}} & {32{sum_old[base_lane][33]}})
+                                   | ({32{lane4_forward}} & sum_next[base_lane][32:1])
+                                   | ({32{lane4_hold}} & sum_old[base_lane][32:1]);
+      base[34*base_lane] = (lane4_shift & sum_shifted[0])
+                         | (lane4_shift_top & sum_old[base_lane][32])
+                         | (lane4_shift_sign & sum_old[base_lane][33])
+                         | (lane4_forward & sum_next[base_lane][0])
+                         | (lane4_hold & sum_old[base_lane][0]);
+      // slice 2 of a recent mantissa is signed, slices 1 and 0 and the codes are not
       operand_mantissa = lane_mantissa[12*base_lane +: 12];
-      if (lane4_recent) begin
-        case (lane4_step)
-          2'd0:    operand = {operand_mantissa[11], operand_mantissa[11:8]};
-          2'd1:    operand = {1'b0, operand_mantissa[7:4]};
-          default: operand = {1'b0, operand_mantissa[3:0]};
-        endcase
-      end else begin
-        operand = {1'b0, operand_mantissa[3:0]};
-      end
+      operand          = ({5{scale_slice[2]}} & {operand_mantissa[11], operand_mantissa[11:8]})
+                       | ({5{scale_slice[1]}} & {1'b0, operand_mantissa[7:4]})
+                       | ({5{scale_slice[0]}} & {1'b0, operand_mantissa[3:0]});
       // one-hot row selects, operand = 4 * operand[4:2] (signed) + operand[1:0]
       for (select_row = 1; select_row < 4; select_row = select_row + 1) begin
         low_select[3*base_lane + select_row - 1] = operand[1:0] == select_row[1:0];
@@ -700,8 +731,10 @@ module value_lanes #(
 
   // zero sum, once per token
   wire        zero_update = lane4_valid && lane4_first;
-  wire [33:0] zero_shifted = $signed(value_zero_sum) >>> broadcast_shift;
-  wire [33:0] zero_base = broadcast_drop ? 34'd0 : zero_shifted;
+  wire [33:0] zero_shifted = $signed(value_zero_sum) >>> broadcast_shift[4:0];
+  wire [33:0] zero_base = ({34{lane4_shift}} & zero_shifted)
+                        | ({34{lane4_shift_top}} & {{32{value_zero_sum[33]}}, value_zero_sum[33:32]})
+                        | ({34{lane4_shift_sign}} & {34{value_zero_sum[33]}});
   wire [33:0] zero_term = broadcast_zero_negative ? -{3'd0, broadcast_zero} : {3'd0, broadcast_zero};
 
   wire clk_zero;
