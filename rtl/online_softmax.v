@@ -400,9 +400,9 @@ module online_softmax (
   reg  [15:0]         score_s12_prob;
   reg  [9:0]          score_s12_rise;
   reg                 score_s12_saturated;
-  reg                 score_s12_covered;
-  reg  [5:0]          score_s12_guard;
-  reg  [9:0]          score_s12_rise_left;
+  reg                 sum_rise_covered;
+  reg  [5:0]          sum_guard_lowered;
+  reg  [9:0]          sum_rise_left;
 
   // A rise of the maximum lowers the guard count first, so the sum is shifted only by what G cannot take.
   // Tokens reach the sum at least four cycles apart, so G stands still from here to the token's own update.
@@ -423,20 +423,20 @@ module online_softmax (
     score_s12_prob      <= (whole == 5'd17) ? 16'd0 : scaled;
     score_s12_rise      <= score_s11_rise;
     score_s12_saturated <= score_s11_saturated;
-    score_s12_covered   <= rise_covered;
-    score_s12_guard     <= rise_covered ? softmax_guard_count - score_s11_rise[5:0] : 6'd0;
-    score_s12_rise_left <= score_s11_rise - {4'd0, softmax_guard_count};
+    sum_rise_covered    <= rise_covered;
+    sum_guard_lowered   <= rise_covered ? softmax_guard_count - score_s11_rise[5:0] : 6'd0;
+    sum_rise_left       <= score_s11_rise - {4'd0, softmax_guard_count};
   end
 
   // RUNNING SUM AND GUARD COUNT
 
   wire        sum_first = score_s12_info[0];
-  wire [31:0] sum_shifted = score_s12_covered ? softmax_sum
-                                              : ((score_s12_rise_left >= 10'd32) ? 32'd0 : softmax_sum >> score_s12_rise_left);
-  wire [27:0] prob_scaled = (score_s12_guard >= 6'd28) ? 28'd0 : {score_s12_prob, 12'd0} >> score_s12_guard;
+  wire [31:0] sum_shifted = sum_rise_covered ? softmax_sum
+                                             : ((sum_rise_left >= 10'd32) ? 32'd0 : softmax_sum >> sum_rise_left);
+  wire [27:0] prob_scaled = (sum_guard_lowered >= 6'd28) ? 28'd0 : {score_s12_prob, 12'd0} >> sum_guard_lowered;
   wire [31:0] sum_next = sum_shifted + {4'd0, prob_scaled};
   wire        carry = !sum_first && sum_next[31];
-  wire [5:0]  guard_next = sum_first ? 6'd0 : score_s12_guard + {5'd0, carry};
+  wire [5:0]  guard_next = sum_first ? 6'd0 : sum_guard_lowered + {5'd0, carry};
 
   // probability normalized for the value lanes, which put its leading zeros into the term exponents
   reg  [3:0]  prob_lead_zeros;
