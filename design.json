@@ -67,7 +67,8 @@
       "+test=registers +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_register +seed=8",
-      "+test=reset_both +seed=9 +verilator+rand+reset+2"
+      "+test=reset_both +seed=9 +verilator+rand+reset+2",
+      "+test=accuracy +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,6 +12,8 @@ module attn_engine_tb;
   //       score latency itself is internal and is covered by the stage-balance report
   //   R6  recent, extremes: recent rows with extreme mantissas against the model
   //   R7  extremes: long sequence of equal scores and value scale jumps against the model
+  //       accuracy: 8,192 and 32,768 tokens of equal scores, and a value scale of 2^24 on a negligible
+  //       token, against results known from the arithmetic
   //   R8, R9, R10  layout only, covered by the floorplan check and the congestion map
   //   R11 reset_core, reset_register, reset_both: resets at random offsets in mid-traffic,
   //       handshake outputs low from the moment of assertion
@@ -30,6 +32,8 @@ module attn_engine_tb;
   localparam real CYCLES_4BIT_MOST = 148.0;
   localparam real CYCLES_2BIT_MOST = 128.0;
   localparam int STALL_LIMIT = 60000;
+  localparam int LONG_TOKENS [2] = '{8192, 32768};
+  localparam int SWEEP_CYCLES = 24;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -445,6 +449,24 @@ module attn_engine_tb;
     endcase
   endfunction
 
+  // Log-sum-exp beats of generated sequences are checked against a range, keyed by their index in out_beats
+  real lse_least [int];
+  real lse_most [int];
+  logic [31:0] lse_seen = '0;
+
+  // FP32 widened to FP64 by rebiasing its exponent. Infinity and NaN fall outside every range.
+  function automatic real fp32_value(input logic [31:0] bits);
+    if (bits[30:23] == 8'hFF) return bits[31] ? -1.0e300 : 1.0e300;
+    if (bits[30:23] == 8'h00) return 0.0;
+    return $bitstoreal({bits[31], 11'(bits[30:23]) + 11'd896, bits[22:0], 29'b0});
+  endfunction
+
+  function automatic bit beat_matches(input int index, input logic [131:0] actual);
+    if (!lse_least.exists(index)) return actual == out_beats[index];
+    return actual[131:32] == out_beats[index][131:32] && fp32_value(actual[31:0]) >= lse_least[index]
+           && fp32_value(actual[31:0]) <= lse_most[index];
+  endfunction
+
   task automatic report_mismatch(input logic [131:0] expected, input logic [131:0] actual);
     case_range_t range;
     int offset;
@@ -457,6 +479,11 @@ module attn_engine_tb;
         if (expected[16 * i +: 16] != actual[16 * i +: 16])
           fields = {fields, $sformatf(" output %0d expected %04h got %04h;", 8 * (offset % RESULT_BEATS) + i,
                                       expected[16 * i +: 16], actual[16 * i +: 16])};
+    end else if (lse_least.exists(out_next)) begin
+      if (!beat_matches(out_next, {expected[131:128], actual[127:0]}))
+        fields = $sformatf(" log-sum-exp expected %0.6f to %0.6f got %08h (%0.6f), upper bits %024h;",
+                           lse_least[out_next], lse_most[out_next], actual[31:0], fp32_value(actual[31:0]),
+                           actual[127:32]);
     end else if (expected[127:0] != actual[127:0]) begin
       fields = $sformatf(" log-sum-exp expected %08h got %08h, upper bits %024h;", expected[31:0], actual[31:0],
                          actual[127:32]);
@@ -474,8 +501,9 @@ module attn_engine_tb;
       if (out_next >= out_end)
         fail($sformatf("unexpected result beat %032h (tlast %0d, tuser %0d)", m_axis_out_tdata, m_axis_out_tlast,
                        m_axis_out_tuser));
-      else if ({2'b00, m_axis_out_tlast, m_axis_out_tuser, m_axis_out_tdata} != out_beats[out_next])
+      else if (!beat_matches(out_next, {2'b00, m_axis_out_tlast, m_axis_out_tuser, m_axis_out_tdata}))
         report_mismatch(out_beats[out_next], {2'b00, m_axis_out_tlast, m_axis_out_tuser, m_axis_out_tdata});
+      if (m_axis_out_tlast) lse_seen = m_axis_out_tdata[31:0];
       out_next++;
       beats_checked++;
       progress_cycle = cycle;
@@ -1360,6 +1388,392 @@ module attn_engine_tb;
     check_after_resets("recent");
   endtask
 
+  // GENERATED SEQUENCES
+  // Segments built from the stream format, for results that follow from the arithmetic without the model.
+  logic [15:0] query_value [128];
+  logic [15:0] key_scale [128];
+  logic [15:0] key_zero [128];
+  logic [3:0] key_code [32][128];
+  logic [15:0] value_scale [32];
+  logic [15:0] value_zero [32];
+  logic [3:0] value_code [32][128];
+  logic [263:0] group_beats [148];  // tuser and tdata of one 4-bit group
+
+  function automatic real log2(input real x);
+    return $ln(x) / $ln(2.0);
+  endfunction
+
+  // one step of the log2 table
+  function automatic real lse_margin();
+    return log2(1.0 + 1.0 / 256.0);
+  endfunction
+
+  task automatic push_beat(input logic [255:0] data, input logic [7:0] user, input bit last);
+    in_beats.push_back({3'b000, last, user, data});
+  endtask
+
+  task automatic push_query(input bit last);
+    logic [255:0] data;
+    for (int beat = 0; beat < 8; beat++) begin
+      for (int i = 0; i < 16; i++) data[16 * i +: 16] = query_value[16 * beat + i];
+      push_beat(data, beat == 0 ? 8'b0000_1000 : 8'b0000_0000, last && beat == 7);
+    end
+  endtask
+
+  task automatic build_group();
+    logic [255:0] data;
+    int beat;
+    beat = 0;
+
+    // key scale/zero beats alternate with the first 16 key code beats
+    for (int n = 0; n < 64; n++) begin
+      if (n < 16) begin
+        for (int i = 0; i < 8; i++) data[32 * i +: 32] = {key_zero[8 * n + i], key_scale[8 * n + i]};
+        group_beats[beat] = {beat == 0 ? 8'b0000_1001 : 8'b0000_0000, data};
+        beat++;
+      end
+      for (int c = 0; c < 64; c++) data[4 * c +: 4] = key_code[n / 2][64 * (n % 2) + c];
+      group_beats[beat] = {8'b0000_0000, data};
+      beat++;
+    end
+
+    // value scale/zero beats alternate with the first 4 value code beats
+    for (int n = 0; n < 64; n++) begin
+      if (n < 4) begin
+        for (int i = 0; i < 8; i++) data[32 * i +: 32] = {value_zero[8 * n + i], value_scale[8 * n + i]};
+        group_beats[beat] = {8'b0000_0000, data};
+        beat++;
+      end
+      for (int c = 0; c < 64; c++) data[4 * c +: 4] = value_code[n / 2][64 * (n % 2) + c];
+      group_beats[beat] = {8'b0000_0000, data};
+      beat++;
+    end
+  endtask
+
+  task automatic push_group(input bit last);
+    for (int beat = 0; beat < 148; beat++)
+      push_beat(group_beats[beat][255:0], group_beats[beat][263:256], last && beat == 147);
+  endtask
+
+  // every output equal, and a log-sum-exp within margin of the expected value
+  task automatic push_result(input logic [15:0] output_value, input real lse_expected, input real margin);
+    for (int beat = 0; beat < RESULT_BEATS - 1; beat++) begin
+      out_beats.push_back({2'b00, 1'b0, 1'b0, {8{output_value}}});
+      out_case.push_back(cases.size());
+    end
+    lse_least[out_beats.size()] = lse_expected - margin;
+    lse_most[out_beats.size()] = lse_expected + margin;
+    out_beats.push_back({2'b00, 1'b1, 1'b0, 128'b0});
+    out_case.push_back(cases.size());
+  endtask
+
+  task automatic push_error_result();
+    for (int beat = 0; beat < RESULT_BEATS; beat++) begin
+      out_beats.push_back(beat == RESULT_BEATS - 1 ? {2'b00, 1'b1, 1'b1, 96'b0, 32'hFF80_0000}
+                                                   : {2'b00, 1'b0, 1'b1, 128'b0});
+      out_case.push_back(cases.size());
+    end
+  endtask
+
+  task automatic add_case(input string name, input int first_in, input int first_out, input bit has_error,
+                          output int index);
+    case_range_t range;
+    range.name = name;
+    range.first_in = first_in;
+    range.beats_in = in_beats.size() - first_in;
+    range.first_out = first_out;
+    range.beats_out = out_beats.size() - first_out;
+    range.sequences = range.beats_out / RESULT_BEATS;
+    range.has_error = has_error;
+    range.sets_sticky = 2'b00;
+    index = cases.size();
+    cases.push_back(range);
+  endtask
+
+  // Query 1.0 and key scale 0.75/128 on every channel with key code 1 give every token the score 0.75, and
+  // value scale 1.0 with value code 1 gives every value 1.0.
+  task automatic set_uniform_group();
+    for (int c = 0; c < 128; c++) begin
+      query_value[c] = 16'h3F80;
+      key_scale[c] = 16'h3BC0;
+      key_zero[c] = 16'h0000;
+    end
+    for (int t = 0; t < 32; t++) begin
+      value_scale[t] = 16'h3F80;
+      value_zero[t] = 16'h0000;
+      for (int c = 0; c < 128; c++) begin
+        key_code[t][c] = 4'd1;
+        value_code[t][c] = 4'd1;
+      end
+    end
+    build_group();
+  endtask
+
+  task automatic append_uniform_sequence(input int tokens, output int index);
+    int first_in;
+    int first_out;
+    first_in = in_beats.size();
+    first_out = out_beats.size();
+    push_query(1'b0);
+    for (int group = 0; group < tokens / 32; group++) push_group(group == tokens / 32 - 1);
+    push_result(16'h3F80, 0.75 + log2(real'(tokens)), lse_margin());
+    add_case($sformatf("%0d-token sequence", tokens), first_in, first_out, 1'b0, index);
+  endtask
+
+  // A query followed by tlast has no valid token and no stream error.
+  task automatic append_query_only(output int index);
+    int first_in;
+    int first_out;
+    first_in = in_beats.size();
+    first_out = out_beats.size();
+    push_query(1'b1);
+    push_error_result();
+    add_case("query-only sequence", first_in, first_out, 1'b1, index);
+  endtask
+
+  // ACCURACY RUN
+  task automatic run_long_sequences();
+    int index;
+    set_traffic(GAPS_NONE, 0, READY_ALWAYS, 0);
+    set_uniform_group();
+    foreach (LONG_TOKENS[i]) begin
+      append_uniform_sequence(LONG_TOKENS[i], index);
+      run_case(index);
+      $display("%0d tokens of score 0.75: log-sum-exp %08h (%0.6f), expected %0.6f", LONG_TOKENS[i], lse_seen,
+               fp32_value(lse_seen), 0.75 + log2(real'(LONG_TOKENS[i])));
+      check_status_idle();
+    end
+  endtask
+
+  // The token at each position scores 0 against 32 for the others. Its weight of 2^-32 leaves its value scale
+  // of 2^24 far below half a BF16 step at 1.0, so every output must stay 1.0.
+  task automatic run_negligible_token();
+    int index;
+    int first_in;
+    int first_out;
+    int positions [3] = '{15, 5, 0};
+    set_traffic(GAPS_NONE, 0, READY_ALWAYS, 0);
+    foreach (positions[k]) begin
+      for (int c = 0; c < 128; c++) begin
+        query_value[c] = c == 0 ? 16'h3F80 : 16'h0000;
+        key_scale[c] = c == 0 ? 16'h4200 : 16'h0000;
+        key_zero[c] = 16'h0000;
+      end
+      for (int t = 0; t < 32; t++) begin
+        value_scale[t] = t == positions[k] ? 16'h4B80 : 16'h3F80;
+        value_zero[t] = 16'h0000;
+        for (int c = 0; c < 128; c++) begin
+          key_code[t][c] = c == 0 && t == positions[k] ? 4'd0 : 4'd1;
+          value_code[t][c] = 4'd1;
+        end
+      end
+      build_group();
+      first_in = in_beats.size();
+      first_out = out_beats.size();
+      push_query(1'b0);
+      push_group(1'b1);
+      push_result(16'h3F80, 32.0 + log2(31.0), lse_margin());
+      add_case($sformatf("negligible token %0d", positions[k]), first_in, first_out, 1'b0, index);
+      run_case(index);
+      $display("negligible token at %0d: log-sum-exp %08h (%0.6f), expected %0.6f", positions[k], lse_seen,
+               fp32_value(lse_seen), 32.0 + log2(31.0));
+    end
+    check_status_idle();
+  endtask
+
+  // STATUS SNAPSHOTS
+  // Sequences begun and results sent as seen at the ports, sampled again when each register request rises.
+  int sequences_begun = 0;
+  int results_taken = 0;
+  bit sequence_open = 1'b0;
+  real result_end_time = 0.0;
+  real request_time = 0.0;
+  int begun_at_request = 0;
+  int taken_at_request = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sequences_begun = 0;
+      results_taken = 0;
+      sequence_open = 1'b0;
+    end else begin
+      if (s_axis_kv_tvalid && s_axis_kv_tready) begin
+        if (!sequence_open) sequences_begun++;
+        sequence_open = !s_axis_kv_tlast;
+      end
+      if (m_axis_out_tvalid && m_axis_out_tready && m_axis_out_tlast) begin
+        results_taken++;
+        result_end_time = $realtime;
+      end
+    end
+  end
+
+  always @(reg_request_raised) begin
+    request_time = $realtime;
+    begun_at_request = sequences_begun;
+    taken_at_request = results_taken;
+  end
+
+  // The snapshot falls somewhere between the request and the acknowledge, so the count is held to what
+  // the ports showed at those two moments.
+  task automatic read_status_snapshot(output real requested);
+    logic [31:0] status;
+    logic error;
+    bit done;
+    logic [15:0] count;
+    logic [15:0] begun_before;
+    logic [15:0] taken_before;
+    logic [15:0] begun_after;
+    logic [15:0] taken_after;
+    reg_transfer(1'b0, ADDRESS_STATUS, '0, status, error, done);
+    requested = request_time;
+    begun_before = 16'(begun_at_request);
+    taken_before = 16'(taken_at_request);
+    begun_after = 16'(sequences_begun);
+    taken_after = 16'(results_taken);
+    count = status[31:16];
+    if (!done || error) fail($sformatf("STATUS read gave %08h, reg_err %0d, done %0d", status, error, done));
+    if (status[15:0] != {13'b0, status[2], sticky})
+      fail($sformatf("STATUS read gave %08h with sticky bits %02b expected", status, sticky));
+    if (16'(count - taken_before) > 16'(taken_after - taken_before))
+      fail($sformatf("STATUS %08h counts %0d results while %0d to %0d were sent during the read", status, count,
+                     taken_before, taken_after));
+    if (!status[2] && 16'(count - begun_before) > 16'(begun_after - begun_before))
+      fail({$sformatf("STATUS %08h is not busy and counts %0d results, but %0d sequences had begun", status,
+                      count, begun_before),
+            $sformatf(" and %0d results had been sent when it was requested", taken_before)});
+    if (status[2] && count == begun_after)
+      fail($sformatf("STATUS %08h is busy, and counts the results of all %0d sequences begun", status, count));
+  endtask
+
+  // A burst is two short sequences back to back. Shape 0 ends on a one-group sequence, shape 1 on a
+  // query-only one. Its first read is requested read_edge clk_reg edges after an aligning clk_reg edge, and
+  // the burst starts shift core cycles after the core edge that follows. The calibrating burst (shift 0,
+  // read_edge 1) gives the time from that core edge to the last result beat.
+  real burst_length [2];
+  int read_edge [2];
+  real request_offsets [2][$];  // ns from each request to the last result beat of its burst
+  int snapshot_reads = 0;
+
+  task automatic status_burst(input int shape, input bit calibrate, input real target);
+    int first;
+    int second;
+    int shift;
+    int edges;
+    real aligned;
+    real phase;
+    real exact;
+    real requested [$];
+    bit reading;
+    if (shape == 0) begin
+      append_query_only(first);
+      append_uniform_sequence(32, second);
+    end else begin
+      append_uniform_sequence(32, first);
+      append_query_only(second);
+    end
+
+    // Each clk_reg edge meets the core clock at another phase, so within a few edges one brings the first
+    // request to within a fifth of a core period of the target.
+    edges = calibrate ? 1 : read_edge[shape];
+    shift = 0;
+    for (int tries = 0; tries < 8; tries++) begin
+      @(posedge clk_reg);
+      aligned = $realtime;
+      @(posedge clk);
+      phase = $realtime - aligned;
+      if (calibrate) break;
+      exact = (target - burst_length[shape] + real'(edges) * reg_period_ns - phase) / period_ns;
+      shift = $rtoi(exact + 0.5);
+      if (exact - real'(shift) <= 0.2 && real'(shift) - exact <= 0.2) break;
+    end
+
+    reading = 1'b1;
+    fork
+      begin
+        real request;
+        repeat (edges - 1) @(posedge clk_reg);
+        while (reading) begin
+          read_status_snapshot(request);
+          requested.push_back(request);
+        end
+      end
+      begin
+        repeat (shift) @(posedge clk);
+        start_case(first);
+        start_case(second);
+        wait_case(first);
+        wait_case(second);
+        repeat (40) @(posedge clk);
+        reading = 1'b0;
+      end
+    join
+
+    if (calibrate) begin
+      burst_length[shape] = result_end_time - aligned - phase;
+      read_edge[shape] = $rtoi((burst_length[shape] + period_ns) / reg_period_ns) + 1;
+    end
+    snapshot_reads += requested.size();
+    foreach (requested[i]) request_offsets[shape].push_back(result_end_time - requested[i]);
+  endtask
+
+  // widest span of the swept range without a request, and where it starts
+  function automatic real widest_gap(input int shape, output real gap_start);
+    real sorted [$];
+    real range_end;
+    real last;
+    real widest;
+    range_end = real'(SWEEP_CYCLES) * period_ns;
+    sorted = request_offsets[shape];
+    sorted.sort();
+    last = 0.0;
+    widest = 0.0;
+    gap_start = 0.0;
+    foreach (sorted[i]) begin
+      if (sorted[i] >= 0.0 && sorted[i] <= range_end) begin
+        if (sorted[i] - last > widest) begin
+          widest = sorted[i] - last;
+          gap_start = last;
+        end
+        last = sorted[i];
+      end
+    end
+    if (range_end - last > widest) begin
+      widest = range_end - last;
+      gap_start = last;
+    end
+    return widest;
+  endfunction
+
+  // The window is one core cycle after a result's last beat, so requests are swept over the cycles before
+  // that beat until no core period of the range is left without one.
+  task automatic run_status_snapshot();
+    real gap;
+    real gap_start;
+    set_traffic(GAPS_NONE, 0, READY_ALWAYS, 0);
+    set_uniform_group();
+    for (int shape = 0; shape < 2; shape++) begin
+      status_burst(shape, 1'b1, 0.0);
+
+      // targets 0.4 core periods apart, then the middle of any gap of a period or more
+      for (int step = 0; step <= SWEEP_CYCLES * 5 / 2; step++)
+        status_burst(shape, 1'b0, real'(step) * 0.4 * period_ns);
+      gap = widest_gap(shape, gap_start);
+      for (int retry = 0; retry < 20 && gap >= period_ns; retry++) begin
+        status_burst(shape, 1'b0, gap_start + gap / 2.0);
+        gap = widest_gap(shape, gap_start);
+      end
+      if (gap >= period_ns)
+        fail($sformatf("no STATUS read was requested between %0.3f and %0.3f ns before the end of a shape %0d burst",
+                       gap_start, gap_start + gap, shape));
+      $display("burst shape %0d: %0.3f ns from the first core edge to the last result beat, widest gap %0.3f ns",
+               shape, burst_length[shape], gap);
+    end
+    $display("%0d STATUS reads, one in every core period of the %0d cycles before the end of each burst",
+             snapshot_reads, SWEEP_CYCLES);
+    check_status_idle();
+  endtask
+
   // FINISH
   task automatic finish_run();
     set_traffic(GAPS_NONE, 0, READY_ALWAYS, 0);
@@ -1465,6 +1879,14 @@ module attn_engine_tb;
         set_traffic(GAPS_RANDOM, 10, READY_RANDOM, 20);
         play_and_check("coverage", 2'b00);
       end
+      "accuracy": begin
+        run_negligible_token();
+        run_status_snapshot();
+        run_long_sequences();
+      end
+      "long_sequences": run_long_sequences();
+      "negligible_token": run_negligible_token();
+      "status_snapshot": run_status_snapshot();
       "registers": run_registers();
       "reset_core": run_reset_core();
       "reset_register": run_reset_register();
