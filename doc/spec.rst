@@ -361,11 +361,11 @@ product ``Q`` (kept as its top ten bits and a sticky bit), and the BF16 result.
 Floorplan
 ---------
 
-The RTL is frozen at commit 6fb6804, and the outline with it. The die is 260.928 by 175.500 um and the core
-256.608 by 171.180 um, inside a margin of 2.16 um (``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``).
-The core has an aspect of 1.5 and was sized so that standard cells and macros fill 56% of it at the
-floorplan, counted with the scan flops (SDFH) that replace every flop right after the floorplan is made. The
-netlist of run r3 filled 55.95%, and ``flow/outline.tcl`` reports the figure in every run.
+The die is 260.928 by 175.500 um and the core 256.608 by 171.180 um, inside a margin of 2.16 um
+(``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``). The core has an aspect of 1.5 and was sized so that
+standard cells and macros fill 56% of it at the floorplan, counted with the scan flops (SDFH) that replace
+every flop right after the floorplan is made. The netlist of commit 1134580 fills 55.78%, and
+``flow/outline.tcl`` reports the figure in every run.
 
 Data flows west to east. The four code macros stand flush in the core corners with their pin edges facing
 the lanes: ``u_key_mem0`` (MY) and ``u_key_mem1`` (R180) in the west, ``u_value_mem0`` (R0) and

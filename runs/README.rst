@@ -793,3 +793,44 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - p02
+     - 0570680
+     - placement from synthesis (6 threads), the new running sum and value sums
+     - +0.016 after placement repair (estimates; -346.2 before)
+     - -
+     - -
+     - -
+     - -
+     - 144,738 cells at synthesis
+     - p02_p03_mended_rtl_placement.rst
+   * - p03
+     - fdd868f (check of 1134580)
+     - placement from synthesis (4 threads), lane-wide selects decoded into one-hot registers
+     - +0.250 after placement repair (estimates; -326.9 before)
+     - -
+     - -
+     - -
+     - -
+     - 141,260 cells at synthesis; fanout worst 22 loads counted through decodes
+     - p02_p03_mended_rtl_placement.rst
+   * - c40
+     - 0570680
+     - global placement (CI), passed in 18.7 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r30
+     - 1134580
+     - `make signoff` with the Makefile's defaults in a clean clone, from synthesis; in detailed routing at
+       the time of this row
+     - -21.0 after the tree's repair (estimates)
+     - -0.17 after the tree's repair (estimates)
+     - met at the 10 ps margin after the tree's repair (2,543 hold buffers)
+     - 0 after 12 extra iterations
+     - -
+     - 141,260 cells at synthesis
+     - r30_mended_rtl.rst

@@ -1,0 +1,45 @@
+Run r30: the mended RTL from synthesis with the Makefile's defaults
+===================================================================
+
+Run r30 is `make signoff` in a clean clone of commit 1134580, started on 2026-12-28 at 02:51 with the
+Makefile's defaults: 12 threads, one round of the routed-database stage, the threshold-voltage stage. Its RTL
+carries the new running sum and value sums, the `STATUS` busy fix and the lane-wide selects decoded into
+one-hot registers (commits ce1cb4e to 1134580). A first start at fdd868f was stopped during synthesis when
+the latency check was found to fail on the running sum's new registers, which then carried stage-12 names.
+After synthesis had started, the clone took in commit b78c751 (the testbench's accuracy run), so that the
+sign-off's bench reads it; no input of a flow stage changed.
+
+Stages seen so far
+------------------
+
++----------------------------------------------+------------------------------+---------------------------+
+| stage                                        | run r23 (6fb6804 RTL)        | run r30                   |
++==============================================+==============================+===========================+
+| cells at synthesis                           | 143,407                      | 141,260                   |
++----------------------------------------------+------------------------------+---------------------------+
+| utilization at the floorplan                 | 55.95% (run r3's netlist)    | 55.78%                    |
++----------------------------------------------+------------------------------+---------------------------+
+| register cloning after placement             | -                            | 2,692 registers, worst 22 |
+|                                              |                              | with the scan load        |
++----------------------------------------------+------------------------------+---------------------------+
+| setup after placement repair (estimates)     | +0.115 ps                    | -36.2 ps, 1 endpoint      |
+|                                              |                              | (`s_axis_kv_tready`)      |
++----------------------------------------------+------------------------------+---------------------------+
+| setup after the tree's repair (estimates)    | +0.035 ps                    | -21.0 ps, TNS -0.17 ns    |
++----------------------------------------------+------------------------------+---------------------------+
+| hold buffers of the tree's repair            | 1,334                        | 2,543                     |
++----------------------------------------------+------------------------------+---------------------------+
+| global routing: extra iterations, overflow   | 11, 0                        | 12, 0                     |
++----------------------------------------------+------------------------------+---------------------------+
+| global routing wire length                   | 1,392,612 um                 | 1,375,554 um              |
++----------------------------------------------+------------------------------+---------------------------+
+
+The score latency check passes on the synthesized netlist (12 register stages from `score_s0` to
+`score_s12_prob`). Detailed routing started at 03:50.
+
+Not yet run
+-----------
+
+Detailed routing, the routed-database round, the threshold-voltage stage, fill, GDS, the hand-off views,
+`signoff run` and the project's checks on the final layout. The run's results stay in its own work area, and
+this record, `signoff/pending` and the README are renewed from them when it ends.
