@@ -5,8 +5,8 @@ import sys
 import numpy as np
 
 import attn_model
-from attn_model import (CHANNELS, GROUP_TOKENS, OnlineSoftmax, QuantizedGroup, fp_add, normalizer, run_stream,
-                        score_quantized, to_fixed, to_fp, token_stream, weight_folder)
+from attn_model import (CHANNELS, GROUP_TOKENS, OnlineSoftmax, QuantizedGroup, ValueSums, fp_add, leading_zeros,
+                        normalizer, run_stream, score_quantized, to_fixed, to_fp, token_stream, weight_folder)
 from cache_stream import (CacheSource, bf16_bits, quantize_values, quantized_segment, query_segment,
                           recent_segment, sequence, tuser_of)
 
@@ -305,7 +305,97 @@ def case_extremes():
         rows["value_rows"][t] = bf16_bits(rng.normal(0, 1e-2, CHANNELS))
         rows["value_rows"][t][127 - t] = 0xC37F
     beats += sequence(query_segment(bf16_bits(np.full(CHANNELS, 0.25))), recent(rows))
+
+    # old sums shifted by exactly 32 and 33 places, their remainders left in the outputs
+    query = one_hot_query(ONE, 3)
+    for shift, large, negative in SHIFT_SEQUENCES:
+        beats += sequence(query_segment(query), quantized(shift_group(rng, query, shift, large, negative)))
     return beats
+
+
+# SHIFTS OF 32 AND 33
+
+# A shift of 32 keeps the top two bits of a sum and a shift of 33 its sign, so the two differ only on sums of
+# magnitude 2^32 or more. Such a sum holds V at 2^32 or more, so the shift includes the guard. Each group builds
+# one such sum of its main sign, in the channels of SHIFT_SAME_CHANNELS (code 15 from every token of that sign)
+# or in the zero sum, and a small sum of the other sign in SHIFT_OPPOSITE_CHANNELS from one token. Every token
+# has the same score, and the last one adds nothing to either set of channels, so their outputs are the
+# remainders of its shift. A shift of 33 leaves nothing of a positive sum, so it is tested on negative ones.
+SHIFT_SAME_CHANNELS = [c for c in range(CHANNELS) if c % 3 == 0]
+SHIFT_OPPOSITE_CHANNELS = [c for c in range(CHANNELS) if c % 3 == 1]
+SHIFT_SEQUENCES = (
+    (32, "sums", False),
+    (32, "sums", True),
+    (33, "sums", True),
+    (32, "zero", True),
+    (33, "zero", True),
+)
+SHIFT_OPPOSITE_TOKEN = 5
+SHIFT_RAISE_TOKEN = GROUP_TOKENS - 2
+SHIFT_TOKEN = GROUP_TOKENS - 1
+
+
+def value_steps(query, group):
+    """Softmax step, value step and the sums after each token of one sequence of a query and one group."""
+    softmax = OnlineSoftmax()
+    sums = ValueSums()
+    steps = []
+    for _, score, value in token_stream(query, [model_group(group)]):
+        step = softmax.step(to_fixed(score)[0])
+        value_step = sums.step(step.p, step.d, value)
+        steps.append(dict(p=step.p, d=step.d, step=value_step, X=sums.X, V=sums.V, A=list(sums.A), Z=sums.Z))
+    return steps
+
+
+def rising_bits(steps, t, offset, rise, negative):
+    """BF16 value scale (offset 153) or zero (offset 157) of significand 0xFF whose exponent at token t lies
+    rise places above X."""
+    exponent = steps[t - 1]["X"] - steps[t]["d"] + leading_zeros(steps[t]["p"]) + offset + rise
+    assert 0 < exponent < 255
+    return (0x8000 if negative else 0) | (exponent << 7) | 0x7F
+
+
+def shift_group(rng, query, shift, large, negative):
+    """4-bit group whose last token shifts the sums by exactly shift places, with the guard, while the value
+    sums (large = "sums") or the zero sum (large = "zero") of the main sign lie at 2^32 or more."""
+    sign = 0x8000 if negative else 0
+    group = constant_group(4, ONE, bf16_bits([1.0])[0], 2, 0, 0, 0)
+    if large == "sums":
+        main_scale, opposite_scale, main_zero = sign | 0x3FFF, (sign ^ 0x8000) | 0x3CFF, sign | 0x3CFF
+    else:
+        main_scale, opposite_scale, main_zero = sign | 0x3AFF, (sign ^ 0x8000) | 0x3AFF, sign | 0x3FFF
+    group["value_scales"] = [main_scale] * GROUP_TOKENS
+    group["value_scales"][SHIFT_OPPOSITE_TOKEN] = opposite_scale
+    group["value_zeros"] = [main_zero] * (GROUP_TOKENS - 1) + [0]
+
+    codes = rng.integers(1, 16, (GROUP_TOKENS, CHANNELS))
+    codes[:, SHIFT_SAME_CHANNELS] = 15
+    codes[:, SHIFT_OPPOSITE_CHANNELS] = 0
+    codes[SHIFT_OPPOSITE_TOKEN, SHIFT_SAME_CHANNELS] = 0
+    codes[SHIFT_OPPOSITE_TOKEN, SHIFT_OPPOSITE_CHANNELS] = 15
+    codes[SHIFT_TOKEN, SHIFT_SAME_CHANNELS] = 0
+    group["value_codes"] = codes
+
+    # The second last token adds its largest term at X, which lifts the bound above 2^32 without a shift.
+    # The last token rises shift - 1 places and the guard adds one.
+    steps = value_steps(query, group)
+    if large == "sums":
+        group["value_scales"][SHIFT_RAISE_TOKEN] = rising_bits(steps, SHIFT_RAISE_TOKEN, 153, 0, negative)
+    else:
+        group["value_zeros"][SHIFT_RAISE_TOKEN] = rising_bits(steps, SHIFT_RAISE_TOKEN, 157, 0, negative)
+    steps = value_steps(query, group)
+    group["value_scales"][SHIFT_TOKEN] = rising_bits(steps, SHIFT_TOKEN, 153, shift - 1, False)
+
+    steps = value_steps(query, group)
+    before = steps[SHIFT_RAISE_TOKEN]
+    step = steps[SHIFT_TOKEN]["step"]
+    assert step.h == shift and step.g == 1 and before["V"] >= 1 << 32
+    if large == "sums":
+        assert all(abs(before["A"][c]) >= 1 << 32 for c in SHIFT_SAME_CHANNELS)
+    else:
+        assert abs(before["Z"]) >= 1 << 32
+    assert all(before["A"][c] != 0 for c in SHIFT_SAME_CHANNELS + SHIFT_OPPOSITE_CHANNELS) and before["Z"] != 0
+    return group
 
 
 def quantize_values_random(rng, bits):
