@@ -6,8 +6,9 @@ Makefile's defaults: 12 threads, one round of the routed-database stage, the thr
 carries the new running sum and value sums, the `STATUS` busy fix and the lane-wide selects decoded into
 one-hot registers (commits ce1cb4e to 1134580). A first start at fdd868f was stopped during synthesis when
 the latency check was found to fail on the running sum's new registers, which then carried stage-12 names.
-After synthesis had started, the clone took in commit b78c751 (the testbench's accuracy run), so that the
-sign-off's bench reads it; no input of a flow stage changed.
+After synthesis had started, the clone took in commits b78c751 (the testbench's accuracy run) and d3a7a0c
+(bench vectors that shift the sums by 32 and 33), so that the sign-off's bench reads them; no input of a flow
+stage changed.
 
 Stages seen so far
 ------------------

@@ -28,15 +28,15 @@ The RTL at 1134580 differs from the RTL of every layout so far (6fb6804) in four
   registers that drive the lane multiplexers, are cloned after placement and are counted by the fanout check
   through buffers, inverters and any shared decode.
 
-The model's tests, the bench of commit b78c751 (twelve runs, the accuracy run among them), coverage and
-mutants pass on this RTL (CI run c41). Its layout is run r30, `make signoff` with the Makefile's defaults (one
+The model's tests, the bench of commit d3a7a0c (twelve runs, the accuracy run among them), coverage and
+mutants pass on this RTL (CI run c42). Its layout is run r30, `make signoff` with the Makefile's defaults (one
 round of the routed-database stage, the threshold-voltage stage, 12 threads) in a clean clone of commit
 1134580, started on 2026-12-28 at 02:51. At the time of this commit it had passed synthesis (141,260 cells),
 the floorplan (55.78%), placement, the tree and global routing (no overflow after 12 extra iterations,
 1,375,554 um of wire) and was in detailed routing. The round, the threshold-voltage stage, the views,
 `signoff run` and the project's checks on the final layout were still to come (`runs/r30_mended_rtl.rst`).
-The clone took in commit b78c751 after synthesis had started, so that run r30's sign-off reads the accuracy
-run; no file that a stage of the flow reads changed.
+The clone took in commits b78c751 and d3a7a0c (the accuracy run and the extremes vectors) after synthesis
+had started, so that run r30's sign-off reads them; no file that a stage of the flow reads changed.
 
 Until run r30 has signed off, the figures of a layout below are run r29's, of the RTL before these changes,
 and `signoff/pending` holds run r29's misses, one row for each item that failed. Run r29's worst setup path
@@ -45,7 +45,7 @@ started at the key-lane index register that the decoded selects replace.
 ## Closed
 
 - Function on the RTL at 1134580: the model's tests, the bench (twelve runs, the accuracy run included),
-  line and branch coverage and mutants (CI run c41).
+  line and branch coverage and mutants (CI run c42).
 - Run r29 (6fb6804 RTL): sign-off's routing, lvs, drc, clock slew, static drop (1.93% VDD, 1.34% VSS, est.),
   setup at TT and FF and in the shift mode, hold at every corner in both modes, port skew at TT and FF, and 26
   of sign-off's checks in all (`runs/r29_signoff.txt`); every project check (`runs/r29_checks.txt`), the
@@ -63,8 +63,9 @@ started at the key-lane index register that the decoded selects replace.
   figure comes with run r30. The check takes a register bus of at most 8 bits as a select and a gate fed by a
   bus wider than 64 bits as a lane gate, cut-offs chosen for 32 lanes; at 16 lanes the 16-bit bank select
   counts as data, so the check is weaker there.
-- The bench never shifts the sums by 32 or 33 places: swapping the handling of those two shifts in the value
-  lanes still passes every run, so that path rests on reasoning and the model alone.
+- The bench shifts non-zero value sums and zero sums by exactly 32 and 33 places only in quantized lane
+  cycles (the extremes case); the recent path at those shifts, with its three slices and forwarding, is not
+  reached by any vector.
 - The accuracy that the specification states for the value sums is a bound against V (2^-7.8 at the limit
   of 2^17 tokens), not against each output; the model's worst case found so far, tokens of value scales
   2^-22 below the first, lands within 2^-9.7 of V and 0.60 BF16 units of the exact output at 2^17 tokens
@@ -85,11 +86,11 @@ Figures marked (est.) rest on the fakeram abstracts, which have typical timing o
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| cycles per 4-bit group | at most 148 | __C4__ (sign-off bench figure) | b78c751, CI c41 |
-| cycles per 2-bit group | at most 128 | __C2__ (sign-off bench figure) | b78c751, CI c41 |
+| cycles per 4-bit group | at most 148 | __C4__ (sign-off bench figure) | d3a7a0c, CI c42 |
+| cycles per 2-bit group | at most 128 | __C2__ (sign-off bench figure) | d3a7a0c, CI c42 |
 | outputs and log-sum-exp | the attention within BF16 rounding and the score quantization | bench run `test=accuracy`: 8,192 and 32,768 tokens of score 0.75 give 0x3F80 on every output and a log-sum-exp of 13.748199 and 15.748199 (exact 13.75 and 15.75); the token of weight 2^-32 and scale 2^24 at positions 0, 5 and 15 gives 0x3F80; 276 `STATUS` reads, one in every core period of the 24 cycles before the end of each burst, never show busy 0 with a result uncounted; model: 32,768 equal tokens give 0x3F80 on every output and a log-sum-exp 1.8e-3 below 0.75 + log2 N; at 2^17 tokens of value scales 2^-22 below the first, every sum within 2^-9.7 of V and L within 2^-16.3 (0.60 BF16 units of output error) | b78c751 (bench), 1134580 RTL, model tests in CI |
-| bench line / branch coverage | 90% | __COV__ | b78c751, CI c41 |
-| mutants caught (all / control) | 85% / 70% | __MUT__ (survivors as listed under Open) | b78c751, CI c41 |
+| bench line / branch coverage | 90% | __COV__ | d3a7a0c, CI c42 |
+| mutants caught (all / control) | 85% / 70% | __MUT__ (survivors as listed under Open) | d3a7a0c, CI c42 |
 | cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 141,260 | 1134580, r30 |
 | utilization at floorplan | 56% | 55.78% (core 256.608 x 171.180 um, die 260.928 x 175.500 um) | 1134580, r30 |
 | score latency | 12 cycles | 12 register stages (synthesized netlist) | 1134580, r30 |
