@@ -210,7 +210,7 @@ Units
      - score conversion, bias add, integer maximum, exp2 table, running sum, guard count
    * - Value lanes
      - ``value_lanes``
-     - token queue, value-scale multiply, shared exponent, 128 sums and the zero sum
+     - token queue, value-scale multiply, shared exponent and bound, 128 sums and the zero sum
    * - Normalizer
      - ``normalizer``
      - reciprocal, outputs, log-sum-exp, output skid buffer
@@ -291,12 +291,16 @@ the bias add, the conversion to fixed point with saturation, the maximum compare
 exp2 table. Stage registers are named ``score_s<N>_*`` with ``N`` from 1 to 11 and the probability register
 ``score_s12_prob``. Each stage after the read register is balanced to a worst setup slack between 0 and 136 ps
 (15% of the period) at the slow corner. The running maximum is the only loop. Its compare and update close in
-one cycle, and a new token reaches it at most every two cycles (64 lanes).
+one cycle, and a new token reaches it at most every two cycles (64 lanes). At the supported 16 and 32 lanes a
+token reaches the running sum and the value-scale multiply at least four cycles after the one before it, so
+both form the terms that do not depend on the token's probability in the cycle before (the guard count's take
+of the rise, and the value lanes' exponent sums from ``X`` and ``V``).
 
 Value reads trail key reads by a fixed distance ``D``, counted from a token's first key read. ``D`` is the
 longest first-to-last read span at the chosen ``LANES``, plus the score latency, the value-scale multiply and
 the broadcast registers. A four-entry queue between the softmax and the value-scale multiply holds the
-probability, the shift terms and the sequence flags of quantized tokens, whose probabilities are ready early.
+normalized probability, its leading zeros, the rise ``d`` and the first-token flag of quantized tokens, whose
+probabilities are ready early.
 The per-token scale word, the shift ``h`` and the lane phase reach every lane and all 128 sums. The
 sequencer's key and value slot selects and its one-hot weight block and half selects, the one-hot code,
 slice and shift selects of both lane units, and the folder's job slot, entry index and bank write pick or
