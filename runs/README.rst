@@ -834,3 +834,23 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 141,260 cells at synthesis
      - r30_mended_rtl.rst
+   * - c41
+     - 5159e18
+     - CI, stopped after its sign-off checks had passed, when c42 superseded it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c42
+     - 1afa95f
+     - global placement (CI), passed in 23.0 minutes beside run r30's detailed routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -86,11 +86,11 @@ Figures marked (est.) rest on the fakeram abstracts, which have typical timing o
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| cycles per 4-bit group | at most 148 | __C4__ (sign-off bench figure) | d3a7a0c, CI c42 |
-| cycles per 2-bit group | at most 128 | __C2__ (sign-off bench figure) | d3a7a0c, CI c42 |
+| cycles per 4-bit group | at most 148 | 148.00 (sign-off bench figure) | 1afa95f (RTL and tests of d3a7a0c), CI c42 |
+| cycles per 2-bit group | at most 128 | 127.67 (sign-off bench figure) | 1afa95f (RTL and tests of d3a7a0c), CI c42 |
 | outputs and log-sum-exp | the attention within BF16 rounding and the score quantization | bench run `test=accuracy`: 8,192 and 32,768 tokens of score 0.75 give 0x3F80 on every output and a log-sum-exp of 13.748199 and 15.748199 (exact 13.75 and 15.75); the token of weight 2^-32 and scale 2^24 at positions 0, 5 and 15 gives 0x3F80; 276 `STATUS` reads, one in every core period of the 24 cycles before the end of each burst, never show busy 0 with a result uncounted; model: 32,768 equal tokens give 0x3F80 on every output and a log-sum-exp 1.8e-3 below 0.75 + log2 N; at 2^17 tokens of value scales 2^-22 below the first, every sum within 2^-9.7 of V and L within 2^-16.3 (0.60 BF16 units of output error) | b78c751 (bench), 1134580 RTL, model tests in CI |
-| bench line / branch coverage | 90% | __COV__ | d3a7a0c, CI c42 |
-| mutants caught (all / control) | 85% / 70% | __MUT__ (survivors as listed under Open) | d3a7a0c, CI c42 |
+| bench line / branch coverage | 90% | 99.9% / 99.7% (not reached: a running-sum guard count of 28 or more, a negative zero-term shift, which needs a token of p = 0, and two lines of the register port) | 1afa95f (RTL and tests of d3a7a0c), CI c42 |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 (survivors as listed under Open) | 1afa95f (RTL and tests of d3a7a0c), CI c42 |
 | cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 141,260 | 1134580, r30 |
 | utilization at floorplan | 56% | 55.78% (core 256.608 x 171.180 um, die 260.928 x 175.500 um) | 1134580, r30 |
 | score latency | 12 cycles | 12 register stages (synthesized netlist) | 1134580, r30 |
@@ -121,7 +121,7 @@ Python 3.
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `make picture` | the routed GDS drawn into `build/layout.png` |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built. At 12 threads: about 40 minutes from synthesis to placement, 9 for the tree, 20 for global routing, 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks |
+| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23) |
 
 ## Repository
 
