@@ -16,7 +16,7 @@ the RTL of commit 6fb6804, before the changes described under Status.
 
 The block is not signed off.
 
-The RTL at 1134580 differs from the RTL of every layout so far (6fb6804) in four ways:
+The RTL at 1134580 differs from the RTL of every finished layout (6fb6804) in four ways:
 
 - the running sum is 32 bits wide and a rise of the maximum lowers its guard count before it shifts the sum,
   so it weights every token as the value sums do (specification, Online softmax);
@@ -48,8 +48,8 @@ started at the key-lane index register that the decoded selects replace.
   line and branch coverage and mutants (CI run c42).
 - Run r29 (6fb6804 RTL): sign-off's routing, lvs, drc, clock slew, static drop (1.93% VDD, 1.34% VSS, est.),
   setup at TT and FF and in the shift mode, hold at every corner in both modes, port skew at TT and FF, and 26
-  of sign-off's checks in all (`runs/r29_signoff.txt`); every project check (`runs/r29_checks.txt`), the
-  fanout check as it then counted.
+  of sign-off's checks in all (`runs/r29_signoff.txt`); every project check (`runs/r29_checks.txt`), whose
+  fanout check counted through buffers and inverters only.
 
 ## Open
 
@@ -72,7 +72,7 @@ started at the key-lane index register that the decoded selects replace.
   (`tests/model/test_accuracy.py`).
 - The threshold-voltage stage's timer figures drift during its swaps while its paths do not
   (`runs/r21_threshold_voltage.rst`); the stage reports its paths' figures.
-- Two mutants survive the bench, as before: the query memory's chip enable stuck at 1 (`rtl/sram_256x32.v`),
+- Two mutants survive the bench: the query memory's chip enable stuck at 1 (`rtl/sram_256x32.v`),
   equivalent at the ports, and `~rst_n` inverted in the enable of `u_value.u_gate_lane2`, which changes only
   `m_axis_out_tdata` while `m_axis_out_tvalid` is low (`runs/m01_surviving_mutants.rst`).
 - The cell count (143,407 at synthesis of 6fb6804; 141,260 at 1134580) is well above the planned
