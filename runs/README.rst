@@ -825,8 +825,8 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
    * - r30
      - 1134580
-     - `make signoff` with the Makefile's defaults in a clean clone, from synthesis; in detailed routing at
-       the time of this row
+     - `make signoff` with the Makefile's defaults in a clean clone, from synthesis; lost in detailed
+       routing (iteration 3, 4,873 violations after iteration 2) when its machine was shut down
      - -21.0 after the tree's repair (estimates)
      - -0.17 after the tree's repair (estimates)
      - met at the 10 ps margin after the tree's repair (2,543 hold buffers)
@@ -854,3 +854,24 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c43
+     - 51de303
+     - global placement (CI), passed in 31.8 minutes beside run r31's synthesis, placement and tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r31
+     - 1134580 (clone of 51de303)
+     - `make signoff` with the Makefile's defaults in a clean clone, from synthesis; in progress at the time
+       of this row
+     - -36.2 after placement repair (estimates), as in run r30
+     - -
+     - -
+     - -
+     - -
+     - 141,260 cells at synthesis
+     - r31_mended_rtl.rst

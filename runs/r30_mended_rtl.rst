@@ -36,11 +36,13 @@ Stages seen so far
 +----------------------------------------------+------------------------------+---------------------------+
 
 The score latency check passes on the synthesized netlist (12 register stages from `score_s0` to
-`score_s12_prob`). Detailed routing started at 03:50.
+`score_s12_prob`). Detailed routing started at 03:50 and ran with about 45 GB resident and the rest in
+swap. Its iterations 0, 1 and 2 left 42,175, 6,133 and 4,873 violations. Iteration 3 was running at the
+last reading (05:39), and the machine that held the run was shut down before 05:54. Its work area went with it.
 
-Not yet run
------------
+Not run
+-------
 
-Detailed routing, the routed-database round, the threshold-voltage stage, fill, GDS, the hand-off views,
-`signoff run` and the project's checks on the final layout. The run's results stay in its own work area, and
-this record, `signoff/pending` and the README are renewed from them when it ends.
+The rest of detailed routing, the routed-database round, the threshold-voltage stage, fill, GDS, the
+hand-off views, `signoff run` and the project's checks on the final layout. The same commit's layout was
+started again from a clean clone as run r31 (`runs/r31_mended_rtl.rst`).
