@@ -29,16 +29,14 @@ The RTL at 1134580 differs from the RTL of every finished layout (6fb6804) in fo
   through buffers, inverters and any shared decode.
 
 The model's tests, the bench of commit d3a7a0c (twelve runs, the accuracy run among them), coverage and
-mutants pass on this RTL (CI run c42). Its layout is run r30, `make signoff` with the Makefile's defaults (one
-round of the routed-database stage, the threshold-voltage stage, 12 threads) in a clean clone of commit
-1134580, started on 2026-12-28 at 02:51. At the time of this commit it had passed synthesis (141,260 cells),
-the floorplan (55.78%), placement, the tree and global routing (no overflow after 12 extra iterations,
-1,375,554 um of wire) and was in detailed routing. The round, the threshold-voltage stage, the views,
-`signoff run` and the project's checks on the final layout were still to come (`runs/r30_mended_rtl.rst`).
-The clone took in commits b78c751 and d3a7a0c (the accuracy run and the extremes vectors) after synthesis
-had started, so that run r30's sign-off reads them; no file that a stage of the flow reads changed.
+mutants pass on this RTL (CI runs c42 and c43). Its layout is run r31, `make signoff` with the Makefile's
+defaults (one round of the routed-database stage, the threshold-voltage stage, 12 threads) in a clean clone
+of commit 51de303, started on 2026-12-28 at 05:54. Run r30, the same layout started earlier, was lost with
+its machine during detailed routing, and run r31 has so far repeated its figures exactly
+(`runs/r31_mended_rtl.rst`). Detailed routing, the round, the threshold-voltage stage, the views,
+`signoff run` and the project's checks on the final layout are still to come.
 
-Until run r30 has signed off, the figures of a layout below are run r29's, of the RTL before these changes,
+Until run r31 has signed off, the figures of a layout below are run r29's, of the RTL before these changes,
 and `signoff/pending` holds run r29's misses, one row for each item that failed. Run r29's worst setup path
 started at the key-lane index register that the decoded selects replace.
 
@@ -53,14 +51,14 @@ started at the key-lane index register that the decoded selects replace.
 
 ## Open
 
-- Sign-off of a layout of the current RTL (run r30).
+- Sign-off of a layout of the current RTL (run r31).
 - Run r29's misses, each in `signoff/pending`: setup -57.5 ps at SS in the functional mode (49 endpoints,
   -1.22 ns in all), the output budget at `s_axis_kv_tready` (-7.8 ps at SS), port skew at SS (48.2 ps against
   45.45 ps on 4 of 683 port registers) and data slew in both modes at every corner (19, 24 and 29 pins at SS,
   TT and FF).
 - Fanout of the lane-wide registers counted through buffers, inverters and the decodes that serve every
   lane: met on placement (worst 22 loads on 2,692 registers and clones, runs p03 and r30); the final layout's
-  figure comes with run r30. The check takes a register bus of at most 8 bits as a select and a gate fed by a
+  figure comes with run r31. The check takes a register bus of at most 8 bits as a select and a gate fed by a
   bus wider than 64 bits as a lane gate, cut-offs chosen for 32 lanes; at 16 lanes the 16-bit bank select
   counts as data, so the check is weaker there.
 - The bench shifts non-zero value sums and zero sums by exactly 32 and 33 places only in quantized lane
