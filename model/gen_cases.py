@@ -5,8 +5,9 @@ import sys
 import numpy as np
 
 import attn_model
-from attn_model import (CHANNELS, GROUP_TOKENS, OnlineSoftmax, QuantizedGroup, ValueSums, fp_add, leading_zeros,
-                        normalizer, run_stream, score_quantized, to_fixed, to_fp, token_stream, weight_folder)
+from attn_model import (CHANNELS, GROUP_TOKENS, OnlineSoftmax, QuantizedGroup, RecentGroup, ValueSums, fp_add,
+                        leading_zeros, normalizer, run_stream, score_quantized, to_fixed, to_fp, token_stream,
+                        weight_folder)
 from cache_stream import (CacheSource, bf16_bits, quantize_values, quantized_segment, query_segment,
                           recent_segment, sequence, tuser_of)
 
@@ -310,6 +311,11 @@ def case_extremes():
     query = one_hot_query(ONE, 3)
     for shift, large, negative in SHIFT_SEQUENCES:
         beats += sequence(query_segment(query), quantized(shift_group(rng, query, shift, large, negative)))
+
+    # the same shifts in the cycles of a recent token
+    for shift, large, negative in SHIFT_SEQUENCES:
+        group, rows = recent_shift_groups(rng, query, shift, large, negative)
+        beats += sequence(query_segment(query), quantized(group), recent(rows))
     return beats
 
 
@@ -335,12 +341,12 @@ SHIFT_RAISE_TOKEN = GROUP_TOKENS - 2
 SHIFT_TOKEN = GROUP_TOKENS - 1
 
 
-def value_steps(query, group):
-    """Softmax step, value step and the sums after each token of one sequence of a query and one group."""
+def value_steps(query, *groups):
+    """Softmax step, value step and the sums after each token of one sequence of a query and its groups."""
     softmax = OnlineSoftmax()
     sums = ValueSums()
     steps = []
-    for _, score, value in token_stream(query, [model_group(group)]):
+    for _, score, value in token_stream(query, [model_group(group) for group in groups]):
         step = softmax.step(to_fixed(score)[0])
         value_step = sums.step(step.p, step.d, value)
         steps.append(dict(p=step.p, d=step.d, step=value_step, X=sums.X, V=sums.V, A=list(sums.A), Z=sums.Z))
@@ -348,8 +354,8 @@ def value_steps(query, group):
 
 
 def rising_bits(steps, t, offset, rise, negative):
-    """BF16 value scale (offset 153) or zero (offset 157) of significand 0xFF whose exponent at token t lies
-    rise places above X."""
+    """BF16 value scale (offset 153), or zero or recent row element (offset 157), of significand 0xFF whose
+    exponent at token t lies rise places above X."""
     exponent = steps[t - 1]["X"] - steps[t]["d"] + leading_zeros(steps[t]["p"]) + offset + rise
     assert 0 < exponent < 255
     return (0x8000 if negative else 0) | (exponent << 7) | 0x7F
@@ -396,6 +402,87 @@ def shift_group(rng, query, shift, large, negative):
         assert abs(before["Z"]) >= 1 << 32
     assert all(before["A"][c] != 0 for c in SHIFT_SAME_CHANNELS + SHIFT_OPPOSITE_CHANNELS) and before["Z"] != 0
     return group
+
+
+# The same shifts are taken by a recent token, whose three slices pass the sum being written from one lane
+# cycle to the next. A recent token adds nothing to the zero sum and its rows leave the kept channels empty, so
+# the remainders again reach the outputs. For the value sums the bound is lifted by the first recent token,
+# with the largest mantissa of the main sign in SHIFT_SAME_CHANNELS, and the second one shifts. For the zero
+# sum only a quantized token can lift it, so the last token of the group does and the first recent token
+# shifts. The recent tokens after the shift add their largest terms at X, below the guard.
+SHIFT_FREE_CHANNELS = [c for c in range(CHANNELS) if c % 3 == 2]
+RECENT_SHIFT_COUNT = 4
+RECENT_SHIFT_KEY = 0x4040  # 3.0 on the query channel, the score of every quantized token
+
+
+def recent_shift_row(top, signs, drops, fractions, same=0):
+    """Recent value row with one free channel at top and the others up to seven places below it."""
+    exponent = (top >> 7) & 0xFF
+    assert exponent > 7
+    row = [0] * CHANNELS
+    for c, sign, drop, fraction in zip(SHIFT_FREE_CHANNELS, signs, drops, fractions):
+        row[c] = (int(sign) << 15) | ((exponent - int(drop)) << 7) | int(fraction)
+    row[SHIFT_FREE_CHANNELS[0]] = top
+    for c in SHIFT_SAME_CHANNELS:
+        row[c] = same
+    return row
+
+
+def recent_shift_groups(rng, query, shift, large, negative):
+    """4-bit group and recent group in which a recent token shifts the sums by exactly shift places, with the
+    guard, while the value sums (large = "sums") or the zero sum (large = "zero") of the main sign lie at 2^32
+    or more."""
+    sign = 0x8000 if negative else 0
+    group = constant_group(4, ONE, bf16_bits([1.0])[0], 2, 0, 0, 0)
+    if large == "sums":
+        main_scale, opposite_scale, main_zero = sign | 0x3FFF, (sign ^ 0x8000) | 0x3CFF, sign | 0x3CFF
+    else:
+        main_scale, opposite_scale, main_zero = sign | 0x3AFF, (sign ^ 0x8000) | 0x3AFF, sign | 0x3FFF
+    group["value_scales"] = [main_scale] * GROUP_TOKENS
+    group["value_scales"][SHIFT_OPPOSITE_TOKEN] = opposite_scale
+    group["value_zeros"] = [main_zero] * GROUP_TOKENS
+
+    codes = rng.integers(1, 16, (GROUP_TOKENS, CHANNELS))
+    codes[:, SHIFT_SAME_CHANNELS] = 15
+    codes[:, SHIFT_OPPOSITE_CHANNELS] = 0
+    codes[SHIFT_OPPOSITE_TOKEN, SHIFT_SAME_CHANNELS] = 0
+    codes[SHIFT_OPPOSITE_TOKEN, SHIFT_OPPOSITE_CHANNELS] = 15
+    group["value_codes"] = codes
+
+    key_row = [0] * CHANNELS
+    key_row[query.index(ONE)] = RECENT_SHIFT_KEY
+    shape = (RECENT_SHIFT_COUNT, len(SHIFT_FREE_CHANNELS))
+    signs, drops, fractions = rng.integers(0, 2, shape), rng.integers(0, 8, shape), rng.integers(0, 128, shape)
+    rows = dict(count=RECENT_SHIFT_COUNT, key_rows=[key_row] * RECENT_SHIFT_COUNT,
+                value_rows=[[0] * CHANNELS for _ in range(RECENT_SHIFT_COUNT)])
+
+    # lift the bound, then rise shift - 1 places with the guard adding one
+    raise_token = GROUP_TOKENS if large == "sums" else GROUP_TOKENS - 1
+    shift_token = raise_token + 1
+    steps = value_steps(query, group, rows)
+    if large == "sums":
+        top = rising_bits(steps, raise_token, 157, 0, negative)
+        rows["value_rows"][0] = recent_shift_row(top, signs[0], drops[0], fractions[0], top)
+    else:
+        group["value_zeros"][raise_token] = rising_bits(steps, raise_token, 157, 0, negative)
+    for t in range(shift_token, GROUP_TOKENS + RECENT_SHIFT_COUNT):
+        steps = value_steps(query, group, rows)
+        n = t - GROUP_TOKENS
+        top = rising_bits(steps, t, 157, shift - 1 if t == shift_token else 0, bool(signs[n][0]))
+        rows["value_rows"][n] = recent_shift_row(top, signs[n], drops[n], fractions[n])
+
+    steps = value_steps(query, group, rows)
+    before = steps[raise_token]
+    step = steps[shift_token]["step"]
+    assert all(s["d"] == 0 for s in steps)
+    assert step.h == shift and step.g == 1 and before["V"] >= 1 << 32
+    assert all(s["step"].h == 0 for s in steps[shift_token + 1:])
+    if large == "sums":
+        assert all(abs(before["A"][c]) >= 1 << 32 for c in SHIFT_SAME_CHANNELS)
+    else:
+        assert abs(before["Z"]) >= 1 << 32
+    assert all(before["A"][c] != 0 for c in SHIFT_SAME_CHANNELS + SHIFT_OPPOSITE_CHANNELS) and before["Z"] != 0
+    return group, rows
 
 
 def quantize_values_random(rng, bits):
@@ -453,6 +540,8 @@ class TableProbe:
 # COVERAGE
 
 def model_group(group):
+    if "count" in group:
+        return RecentGroup(group["count"], group["key_rows"], group["value_rows"])
     return QuantizedGroup(group["width"], group["key_scales"], group["key_zeros"], group["key_codes"].tolist(),
                           group["value_scales"], group["value_zeros"], group["value_codes"].tolist())
 

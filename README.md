@@ -44,6 +44,10 @@ started at the key-lane index register that the decoded selects replace.
 
 - Function on the RTL at 1134580: the model's tests, the bench (twelve runs, the accuracy run included),
   line and branch coverage and mutants (CI run c42).
+- The bench shifts non-zero value sums and zero sums by exactly 32 and 33 places in quantized and in recent
+  lane cycles (ten sequences at the end of the extremes case), so that swapping or dropping either shift in
+  the value lanes, or letting the forwarded slices of a recent token take the stored sum at those shifts,
+  fails it.
 - Run r29 (6fb6804 RTL): sign-off's routing, lvs, drc, clock slew, static drop (1.93% VDD, 1.34% VSS, est.),
   setup at TT and FF and in the shift mode, hold at every corner in both modes, port skew at TT and FF, and 26
   of sign-off's checks in all (`runs/r29_signoff.txt`); every project check (`runs/r29_checks.txt`), whose
@@ -61,9 +65,6 @@ started at the key-lane index register that the decoded selects replace.
   figure comes with run r31. The check takes a register bus of at most 8 bits as a select and a gate fed by a
   bus wider than 64 bits as a lane gate, cut-offs chosen for 32 lanes; at 16 lanes the 16-bit bank select
   counts as data, so the check is weaker there.
-- The bench shifts non-zero value sums and zero sums by exactly 32 and 33 places only in quantized lane
-  cycles (the extremes case); the recent path at those shifts, with its three slices and forwarding, is not
-  reached by any vector.
 - The accuracy that the specification states for the value sums is a bound against V (2^-7.8 at the limit
   of 2^17 tokens), not against each output; the model's worst case found so far, tokens of value scales
   2^-22 below the first, lands within 2^-9.7 of V and 0.60 BF16 units of the exact output at 2^17 tokens
