@@ -864,6 +864,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c44
+     - b4c4fd8
+     - global placement (CI), passed in 37.8 minutes beside run r31's detailed routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r31
      - 1134580 (clone of 51de303)
      - `make signoff` with the Makefile's defaults in a clean clone, from synthesis; in progress at the time

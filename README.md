@@ -28,8 +28,8 @@ The RTL at 1134580 differs from the RTL of every finished layout (6fb6804) in fo
   registers that drive the lane multiplexers, are cloned after placement and are counted by the fanout check
   through buffers, inverters and any shared decode.
 
-The model's tests, the bench of commit d3a7a0c (twelve runs, the accuracy run among them), coverage and
-mutants pass on this RTL (CI runs c42 and c43). Its layout is run r31, `make signoff` with the Makefile's
+The model's tests, the bench (twelve runs, the accuracy run among them), coverage and
+mutants pass on this RTL (CI runs c42 to c44). Its layout is run r31, `make signoff` with the Makefile's
 defaults (one round of the routed-database stage, the threshold-voltage stage, 12 threads) in a clean clone
 of commit 51de303, started on 2026-12-28 at 05:54. Run r30, the same layout started earlier, was lost with
 its machine during detailed routing, and run r31 has so far repeated its figures exactly
@@ -43,7 +43,7 @@ started at the key-lane index register that the decoded selects replace.
 ## Closed
 
 - Function on the RTL at 1134580: the model's tests, the bench (twelve runs, the accuracy run included),
-  line and branch coverage and mutants (CI run c42).
+  line and branch coverage and mutants (CI run c44 on b4c4fd8).
 - The bench shifts non-zero value sums and zero sums by exactly 32 and 33 places in quantized and in recent
   lane cycles (ten sequences at the end of the extremes case), so that swapping or dropping either shift in
   the value lanes, or letting the forwarded slices of a recent token take the stored sum at those shifts,
@@ -85,11 +85,11 @@ Figures marked (est.) rest on the fakeram abstracts, which have typical timing o
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| cycles per 4-bit group | at most 148 | 148.00 (sign-off bench figure) | 1afa95f (RTL and tests of d3a7a0c), CI c42 |
-| cycles per 2-bit group | at most 128 | 127.67 (sign-off bench figure) | 1afa95f (RTL and tests of d3a7a0c), CI c42 |
+| cycles per 4-bit group | at most 148 | 148.00 (sign-off bench figure) | b4c4fd8 (RTL of 1134580), CI c44 |
+| cycles per 2-bit group | at most 128 | 127.67 (sign-off bench figure) | b4c4fd8 (RTL of 1134580), CI c44 |
 | outputs and log-sum-exp | the attention within BF16 rounding and the score quantization | bench run `test=accuracy`: 8,192 and 32,768 tokens of score 0.75 give 0x3F80 on every output and a log-sum-exp of 13.748199 and 15.748199 (exact 13.75 and 15.75); the token of weight 2^-32 and scale 2^24 at positions 0, 5 and 15 gives 0x3F80; 276 `STATUS` reads, one in every core period of the 24 cycles before the end of each burst, never show busy 0 with a result uncounted; model: 32,768 equal tokens give 0x3F80 on every output and a log-sum-exp 1.8e-3 below 0.75 + log2 N; at 2^17 tokens of value scales 2^-22 below the first, every sum within 2^-9.7 of V and L within 2^-16.3 (0.60 BF16 units of output error) | b78c751 (bench), 1134580 RTL, model tests in CI |
-| bench line / branch coverage | 90% | 99.9% / 99.7% (not reached: a running-sum guard count of 28 or more, a negative zero-term shift, which needs a token of p = 0, and two lines of the register port) | 1afa95f (RTL and tests of d3a7a0c), CI c42 |
-| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 (survivors as listed under Open) | 1afa95f (RTL and tests of d3a7a0c), CI c42 |
+| bench line / branch coverage | 90% | 99.9% / 99.7% (not reached: a running-sum guard count of 28 or more, a negative zero-term shift, which needs a token of p = 0, and two lines of the register port) | b4c4fd8 (RTL of 1134580), CI c44 |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 (survivors as listed under Open) | b4c4fd8 (RTL of 1134580), CI c44 |
 | cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 141,260 | 1134580, r30 |
 | utilization at floorplan | 56% | 55.78% (core 256.608 x 171.180 um, die 260.928 x 175.500 um) | 1134580, r30 |
 | score latency | 12 cycles | 12 register stages (synthesized netlist) | 1134580, r30 |
