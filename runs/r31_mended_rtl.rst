@@ -29,10 +29,26 @@ Stages seen so far
 +----------------------------------------------+---------------------------+---------------------------+
 
 Placement, the tree and global routing gave the same figures in both runs, so the flow repeats at a fixed
-thread count. Detailed routing started at 07:07.
+thread count. The first two iterations of detailed routing repeated them too:
 
-Not yet run
------------
+.. code-block:: text
 
-Detailed routing, the routed-database round, the threshold-voltage stage, fill, GDS,
-the hand-off views, `signoff run` and the project's checks on the final layout.
+   [INFO DRT-0199]   Number of violations = 42175.
+   [INFO DRT-0267] cpu time = 10:14:40, elapsed time = 00:56:05, memory = 41676.84 (MB), peak = 44933.07 (MB)
+   [INFO DRT-0199]   Number of violations = 6133.
+   [INFO DRT-0267] cpu time = 17:43:26, elapsed time = 01:32:18, memory = 43506.61 (MB), peak = 47783.41 (MB)
+
+The machine of run r31 is about 2.3 times slower than run r30's (2.0 GHz cores): global routing took 21
+minutes against 9, the tree 22 against 14 (with a CI run beside it), and detailed routing, started at 07:07,
+had spent 2 h 45 min on its first two iterations, where run r30 had finished three in 1 h 49 min. The
+resident memory stayed at 44 to 47 GB with no swap in use.
+
+The run was stopped in the third iteration of detailed routing, since neither detailed routing nor the
+round after it could finish within the time left. Its work area keeps every stage through global routing,
+and `make signoff` started there again resumes at detailed routing.
+
+Not run
+-------
+
+The rest of detailed routing, the routed-database round, the threshold-voltage stage, fill, GDS, the
+hand-off views, `signoff run` and the project's checks on the final layout.

@@ -28,13 +28,17 @@ The RTL at 1134580 differs from the RTL of every finished layout (6fb6804) in fo
   registers that drive the lane multiplexers, are cloned after placement and are counted by the fanout check
   through buffers, inverters and any shared decode.
 
-The model's tests, the bench (twelve runs, the accuracy run among them), coverage and
-mutants pass on this RTL (CI runs c42 to c44). Its layout is run r31, `make signoff` with the Makefile's
-defaults (one round of the routed-database stage, the threshold-voltage stage, 12 threads) in a clean clone
-of commit 51de303, started on 2026-12-28 at 05:54. Run r30, the same layout started earlier, was lost with
-its machine during detailed routing, and run r31 has so far repeated its figures exactly
-(`runs/r31_mended_rtl.rst`). Detailed routing, the round, the threshold-voltage stage, the views,
-`signoff run` and the project's checks on the final layout are still to come.
+The model's tests, the bench (twelve runs, the accuracy run among them), coverage and mutants pass on this
+RTL (CI runs c42 to c44). Its layout is run r31, `make signoff` with the Makefile's defaults (one round of
+the routed-database stage, the threshold-voltage stage, 12 threads) in a clean clone of commit 51de303,
+started on 2026-12-28 at 05:54. Run r30, the same layout started earlier, was lost with its machine during
+detailed routing. Run r31 repeated run r30's figures exactly through synthesis, placement, the tree, global
+routing and the first two iterations of detailed routing (42,175 and 6,133 violations), on a machine about
+2.3 times slower (global routing 21 minutes against 9, the two iterations 56 and 92 minutes). It was stopped
+in the third iteration of detailed routing. Its work area keeps every stage through global routing, so
+`make signoff` there starts again at detailed routing (`runs/r31_mended_rtl.rst`). The round, the
+threshold-voltage stage, the views, `signoff run` and the project's checks on the final layout have not run
+on this RTL.
 
 Until run r31 has signed off, the figures of a layout below are run r29's, of the RTL before these changes,
 and `signoff/pending` holds run r29's misses, one row for each item that failed. Run r29's worst setup path
@@ -55,7 +59,7 @@ started at the key-lane index register that the decoded selects replace.
 
 ## Open
 
-- Sign-off of a layout of the current RTL (run r31).
+- Sign-off of a layout of the current RTL: run r31 was stopped in detailed routing, and its work area resumes there.
 - Run r29's misses, each in `signoff/pending`: setup -57.5 ps at SS in the functional mode (49 endpoints,
   -1.22 ns in all), the output budget at `s_axis_kv_tready` (-7.8 ps at SS), port skew at SS (48.2 ps against
   45.45 ps on 4 of 683 port registers) and data slew in both modes at every corner (19, 24 and 29 pins at SS,
@@ -120,7 +124,7 @@ Python 3.
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `make picture` | the routed GDS drawn into `build/layout.png` |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23) |
+| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23). On the slower machine of run r31, global routing took 21 minutes and each of the first two iterations of detailed routing 56 and 92 minutes at a peak of 47.8 GB, so that by the same ratio the whole target would take about 13 hours there (estimate) |
 
 ## Repository
 
