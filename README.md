@@ -59,7 +59,9 @@ started at the key-lane index register that the decoded selects replace.
 
 ## Open
 
-- Sign-off of a layout of the current RTL: run r31 was stopped in detailed routing, and its work area resumes there.
+- Sign-off of a layout of the current RTL: run r31 was stopped in detailed routing, and its work area
+  resumes there. A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run
+  r31's (estimate from the stages seen), so the layout is finished by resuming its work area.
 - Run r29's misses, each in `signoff/pending`: setup -57.5 ps at SS in the functional mode (49 endpoints,
   -1.22 ns in all), the output budget at `s_axis_kv_tready` (-7.8 ps at SS), port skew at SS (48.2 ps against
   45.45 ps on 4 of 683 port registers) and data slew in both modes at every corner (19, 24 and 29 pins at SS,
