@@ -885,3 +885,13 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - 141,260 cells at synthesis
      - r31_mended_rtl.rst
+   * - c45
+     - 7cdc0ec
+     - global placement (CI), passed in 32.9 minutes alone on run r31's machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

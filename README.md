@@ -29,7 +29,7 @@ The RTL at 1134580 differs from the RTL of every finished layout (6fb6804) in fo
   through buffers, inverters and any shared decode.
 
 The model's tests, the bench (twelve runs, the accuracy run among them), coverage and mutants pass on this
-RTL (CI runs c42 to c44). Its layout is run r31, `make signoff` with the Makefile's defaults (one round of
+RTL (CI runs c42 to c45). Its layout is run r31, `make signoff` with the Makefile's defaults (one round of
 the routed-database stage, the threshold-voltage stage, 12 threads) in a clean clone of commit 51de303,
 started on 2026-12-28 at 05:54. Run r30, the same layout started earlier, was lost with its machine during
 detailed routing. Run r31 repeated run r30's figures exactly through synthesis, placement, the tree, global
