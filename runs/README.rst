@@ -877,12 +877,14 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - r31
      - 1134580 (clone of 51de303)
      - `make signoff` with the Makefile's defaults in a clean clone, from synthesis; stopped in the third
-       iteration of detailed routing (42,175 and 6,133 violations after the first two, as in run r30)
+       iteration of detailed routing (42,175 and 6,133 violations after the first two, as in run r30);
+       resumed there, detailed routing converged in eight iterations (4 h 42 min); stopped again ahead of
+       the routed-database round
      - -21.0 after the tree's repair (estimates), as in run r30
      - -
      - met at the 10 ps margin after the tree's repair (2,543 hold buffers)
      - 0 after 12 extra iterations
-     - -
+     - 0 (router), 1,091,027 um of wire
      - 141,260 cells at synthesis
      - r31_mended_rtl.rst
    * - c45

@@ -44,11 +44,33 @@ had spent 2 h 45 min on its first two iterations, where run r30 had finished thr
 resident memory stayed at 44 to 47 GB with no swap in use.
 
 The run was stopped in the third iteration of detailed routing, since neither detailed routing nor the
-round after it could finish within the time left. Its work area keeps every stage through global routing,
-and `make signoff` started there again resumes at detailed routing.
+round after it could finish within the time left.
 
-Not run
--------
+Detailed routing, resumed
+-------------------------
 
-The rest of detailed routing, the routed-database round, the threshold-voltage stage, fill, GDS, the
-hand-off views, `signoff run` and the project's checks on the final layout.
+On 2026-12-28 at 11:42 `make signoff` was started again in the work area, after it had taken in the records
+up to cd13d31. The stamps left every stage through global routing in place, and detailed routing began again
+from its first iteration on the same machine. It converged to no violation of the router's own in eight
+iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42175.   (1 h 02 min)
+   [INFO DRT-0199]   Number of violations = 6133.    (1 h 13 min)
+   [INFO DRT-0199]   Number of violations = 4873.    (1 h 13 min)
+   [INFO DRT-0199]   Number of violations = 201.     (39 min)
+   [INFO DRT-0199]   Number of violations = 17.      (14 min)
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.       (7 min)
+   [INFO DRT-0267] cpu time = 49:30:12, elapsed time = 04:29:14, memory = 41253.65 (MB), peak = 47761.23 (MB)
+   Total wire length = 1091027 um.
+   [INFO ANT-0001] Found 0 pin violations.
+   Design area 27700 um^2 63% utilization.
+
+The first two iterations gave run r30's counts again. The stage took 4 h 42 min with a peak of 48.9 GB
+(resident memory and swap). Fill followed, and the routed database became round 0 of the routed-database
+stage (5_4_eco_0.odb). The make was then stopped, before the round's first step, so that the interim
+sign-off below had the machine to itself; `make signoff` in the work area now starts at round 1.
+

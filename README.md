@@ -34,11 +34,11 @@ the routed-database stage, the threshold-voltage stage, 12 threads) in a clean c
 started on 2026-12-28 at 05:54. Run r30, the same layout started earlier, was lost with its machine during
 detailed routing. Run r31 repeated run r30's figures exactly through synthesis, placement, the tree, global
 routing and the first two iterations of detailed routing (42,175 and 6,133 violations), on a machine about
-2.3 times slower (global routing 21 minutes against 9, the two iterations 56 and 92 minutes). It was stopped
-in the third iteration of detailed routing. Its work area keeps every stage through global routing, so
-`make signoff` there starts again at detailed routing (`runs/r31_mended_rtl.rst`). The round, the
-threshold-voltage stage, the views, `signoff run` and the project's checks on the final layout have not run
-on this RTL.
+2.3 times slower. Resumed in its work area, its detailed routing converged to no violation in eight
+iterations and 4 h 42 min (1,091,027 um of wire, 0 antenna violations), and the routed database is round 0
+of the routed-database stage (`runs/r31_mended_rtl.rst`). `make signoff` in the work area now starts at the
+round. The round, the threshold-voltage stage, the views, `signoff run` on the final layout and the
+project's checks on the final layout have not run on this RTL.
 
 Until run r31 has signed off, the figures of a layout below are run r29's, of the RTL before these changes,
 and `signoff/pending` holds run r29's misses, one row for each item that failed. Run r29's worst setup path
@@ -59,8 +59,8 @@ started at the key-lane index register that the decoded selects replace.
 
 ## Open
 
-- Sign-off of a layout of the current RTL: run r31 was stopped in detailed routing, and its work area
-  resumes there. A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run
+- Sign-off of a layout of the current RTL: run r31 is routed, and its work area resumes at the round of
+  the routed-database stage. A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run
   r31's (estimate from the stages seen), so the layout is finished by resuming its work area.
 - Run r29's misses, each in `signoff/pending`: setup -57.5 ps at SS in the functional mode (49 endpoints,
   -1.22 ns in all), the output budget at `s_axis_kv_tready` (-7.8 ps at SS), port skew at SS (48.2 ps against
