@@ -879,10 +879,12 @@ Each run that decided something has a record beside this table. Slack is the wor
      - `make signoff` with the Makefile's defaults in a clean clone, from synthesis; stopped in the third
        iteration of detailed routing (42,175 and 6,133 violations after the first two, as in run r30);
        resumed there, detailed routing converged in eight iterations (4 h 42 min); stopped again ahead of
-       the routed-database round
-     - -21.0 after the tree's repair (estimates), as in run r30
-     - -
-     - met at the 10 ps margin after the tree's repair (2,543 hold buffers)
+       the routed-database round; interim sign-off of the routed database (slack, electrical)
+     - -21.0 after the tree's repair (estimates), as in run r30; -119.9 at SS on the routed database
+       (sign-off, before the round)
+     - -8.45 on the routed database (sign-off, before the round)
+     - met at the 10 ps margin after the tree's repair (2,543 hold buffers); -42.3 at FF on the routed
+       database (sign-off, 550 endpoints, before the round)
      - 0 after 12 extra iterations
      - 0 (router), 1,091,027 um of wire
      - 141,260 cells at synthesis

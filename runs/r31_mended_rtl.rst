@@ -74,3 +74,36 @@ The first two iterations gave run r30's counts again. The stage took 4 h 42 min 
 stage (5_4_eco_0.odb). The make was then stopped, before the round's first step, so that the interim
 sign-off below had the machine to itself; `make signoff` in the work area now starts at round 1.
 
+Interim sign-off of the routed database
+---------------------------------------
+
+`signoff run signoff/attn_engine.toml --only parasitics,slack,clocks,electrical -D layout=5_4_eco_0` read
+the routed database ahead of the round (`runs/r31_eco0_signoff.txt`). These are the figures that the round
+starts from, not those of the layout to be signed:
+
++----------------------------------------------+------------------------------------------------------------+
+| item                                         | routed database, before the round                          |
++==============================================+============================================================+
+| setup, functional mode, SS                   | -119.9 ps, 539 of 37,318 endpoints, -8.45 ns in all;       |
+|                                              | worst from `u_folder.m2_sign_fraction[15]_reg`, whose QN   |
+|                                              | (SDFHx1) drives 23.2 fF at 0.30 ns slew into an INVx1 that |
+|                                              | drives 17.0 fF                                             |
++----------------------------------------------+------------------------------------------------------------+
+| setup at TT and FF, shift, output budget     | met (the output budget at `s_axis_kv_tready` too)          |
++----------------------------------------------+------------------------------------------------------------+
+| hold, both modes                             | -29.5, -37.4 and -42.3 ps at SS, TT and FF (32, 120 and    |
+|                                              | 550 endpoints), worst into the weight folder's banks       |
++----------------------------------------------+------------------------------------------------------------+
+| data slew over 0.32 ns, both modes           | 464, 5 and 5 pins at SS, TT and FF (worst 0.463 ns at SS)  |
++----------------------------------------------+------------------------------------------------------------+
+| capacitance                                  | 1 pin over, 25.2 fF at SS against 23.04 fF                 |
++----------------------------------------------+------------------------------------------------------------+
+
+Each of these is what the round repairs, on parasitics extracted in the same way. Paths that touch the
+memories are estimates (their timing views are typical only).
+
+Not run
+-------
+
+The routed-database round, the threshold-voltage stage, fill, GDS, the hand-off views, `signoff run` on the
+final layout and the project's checks on the final layout.
