@@ -78,7 +78,8 @@ Interim sign-off of the routed database
 ---------------------------------------
 
 `signoff run signoff/attn_engine.toml --only parasitics,slack,clocks,electrical -D layout=5_4_eco_0` read
-the routed database ahead of the round (`runs/r31_eco0_signoff.txt`). These are the figures that the round
+the routed database ahead of the round (`runs/r31_eco0_signoff.txt`; 39 minutes, the clocks item the
+longest). These are the figures that the round
 starts from, not those of the layout to be signed:
 
 +----------------------------------------------+------------------------------------------------------------+
@@ -97,6 +98,10 @@ starts from, not those of the layout to be signed:
 | data slew over 0.32 ns, both modes           | 464, 5 and 5 pins at SS, TT and FF (worst 0.463 ns at SS)  |
 +----------------------------------------------+------------------------------------------------------------+
 | capacitance                                  | 1 pin over, 25.2 fF at SS against 23.04 fF                 |
++----------------------------------------------+------------------------------------------------------------+
+| clock slew, port skew                        | clock slew 76.7 ps at TT against 60 ps on one register     |
+|                                              | pin (`u_folder.m2_zero[51]_reg/CLK`), met at SS and FF;    |
+|                                              | port skew met at every corner                              |
 +----------------------------------------------+------------------------------------------------------------+
 
 Each of these is what the round repairs, on parasitics extracted in the same way. Paths that touch the

@@ -36,10 +36,11 @@ detailed routing. Run r31 repeated run r30's figures exactly through synthesis, 
 routing and the first two iterations of detailed routing (42,175 and 6,133 violations), on a machine about
 2.3 times slower. Resumed in its work area, its detailed routing converged to no violation in eight
 iterations and 4 h 42 min (1,091,027 um of wire, 0 antenna violations), and the routed database is round 0
-of the routed-database stage (`runs/r31_mended_rtl.rst`). An interim `signoff run` of its parasitics, slack
-and electrical items on that database, which the round starts from, read setup -119.9 ps at SS (539
+of the routed-database stage (`runs/r31_mended_rtl.rst`). An interim `signoff run` of its parasitics, slack,
+clocks and electrical items on that database, which the round starts from, read setup -119.9 ps at SS (539
 endpoints), setup met at TT and FF, in the shift mode and at the output budget, hold -42.3 ps at FF (550
-endpoints), data slew over its limit on 464 pins at SS, and one pin over its capacitance limit
+endpoints), data slew over its limit on 464 pins at SS, one pin over its capacitance limit, clock slew 76.7 ps
+at TT on one register pin, and port skew met
 (`runs/r31_eco0_signoff.txt`; est.: memory views typical only). `make signoff` in the work area now starts
 at the round. The round, the threshold-voltage stage, the views, `signoff run` on the final layout and the
 project's checks on the final layout have not run on this RTL.
