@@ -2,8 +2,8 @@ Surviving mutants
 =================
 
 Sign-off's mutants check passes at 29 of 30 and 19 of 20 on the frozen RTL, and the same two mutants survive
-in every run since run r6. We planted each one by hand in a scratch copy of the repository and ran the
-bench there and on the unmodified RTL, then logged every port at every edge of ``clk`` and ``clk_reg`` for
+in every run since run r6. Each was planted by hand in a scratch copy of the repository and the
+bench run there and on the unmodified RTL, with a log of every port at every edge of ``clk`` and ``clk_reg`` for
 the eleven bench runs and for eighteen more runs with other seeds. Neither mutant can be caught at the
 ports by a check that the RTL itself passes, so no test was added. Both stay listed in the README.
 

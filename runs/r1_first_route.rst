@@ -15,7 +15,7 @@ short of its congestion target::
     [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
 
 Setup repair on the legal placement (ORFS step 3_6) took 264 s and brought the flow's own estimate from
--106.5 ps over 1,168 endpoints to +0.05 ps. Our placed timing script then read the database at SS alone,
+-106.5 ps over 1,168 endpoints to +0.05 ps. The project's placed timing script then read the database at SS alone,
 with ``func.sdc``:
 
 .. list-table::
