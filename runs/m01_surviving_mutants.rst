@@ -1,11 +1,12 @@
 Surviving mutants
 =================
 
-Sign-off's mutants check passes at 29 of 30 and 19 of 20 on the frozen RTL, and the same two mutants survive
+Sign-off's mutants check passed at 29 of 30 and 19 of 20 on the frozen RTL, and the same two mutants survived
 in every run since run r6. Each was planted by hand in a scratch copy of the repository and the
 bench run there and on the unmodified RTL, with a log of every port at every edge of ``clk`` and ``clk_reg`` for
 the eleven bench runs and for eighteen more runs with other seeds. Neither mutant can be caught at the
-ports by a check that the RTL itself passes, so no test was added. Both stay listed in the README.
+ports by a check that the RTL itself passes. The second breaks a rule inside the design, so a second
+testbench now checks that rule and catches it. The first still survives.
 
 Query memory chip enable stuck at 1
 -----------------------------------
@@ -40,3 +41,53 @@ interface now states that ``m_axis_out_tdata`` is undefined while ``m_axis_out_t
 the mutant breaks (every clock gate open during a reset) is visible only inside the design.
 
 Bench on the mutant: 15 of 15 runs pass. Port logs of the eleven bench runs are identical to the RTL's.
+
+Clock gates during a reset
+--------------------------
+
+``tb/reset_gate_tb.sv`` is a second testbench of ``attn_engine``, listed as ``[[extra_bench]]`` in
+``signoff/attn_engine.toml`` with seeds 1 and 2. Sign-off runs it only in the coverage and mutants checks, on
+the RTL, and does not count it at a release. It binds a checker to every instance of the kit's gate cell
+``ICGx1_ASAP7_75t_R``, which sits once inside each ``clock_gate`` (114 in all). The cell is used rather than
+``clock_gate`` because the mutants check simulates a flattened copy of the RTL, in which only the cells keep
+their module. While ``rst_n`` and ``rst_reg_n`` are both asserted, every checker requires ``ENA`` at 1 at each
+rising edge of its clock.
+
+Both resets are asserted together ten times, for 18.2 to 38.2 ns each: at power-up, once while idle, and
+eight times in mid-traffic, with sequences of one to three quantized groups on the cache stream, STATUS reads
+crossing into the core and random stalls on the result stream. One more sequence must then return its result.
+The bench also fails when no cell carries a checker, when a gate sees no edge during a reset, or when fewer
+than four of the eight traffic resets fall inside a sequence. A run takes under 0.1 s.
+
+The mutant was planted by hand and the bench built as sign-off builds it. Every one of 90 runs (seeds 1 to 30,
+three start states) fails at the first ``clk`` edge of the power-up reset::
+
+  0.455 ns: error: reset_gate_tb.dut.u_value.u_gate_lane2.u_icg.u_reset_check: enable is 0 at a clock edge while rst_n and rst_reg_n are asserted
+  BENCH FAIL clock gate closed during a reset
+
+With the power-up and idle resets left unchecked, all 30 seeds still fail in a traffic reset. On the
+unmodified RTL the same 90 runs pass, with 5 to 8 of the traffic resets inside a sequence. Sign-off
+(``--only design,bench,coverage,mutants -j 3``, run folder kept outside the repository and not committed)
+now reports::
+
+  pass all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+  pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+  94,control,caught,reset_gate_tb.seed=1,"rtl/value_lanes.v:189: '~rst_n' inverted, in the logic of u_value.u_gate_lane2.enable"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants caught
+     - Design's bench alone
+     - Both benches
+   * - all
+     - 29 of 30
+     - 29 of 30
+   * - control
+     - 19 of 20
+     - 20 of 20
+
+The query memory mutant passes both runs of the new bench. The checkers look only while the reset ports are
+low, so the two edges after release, while the synchronizers still hold each domain's reset, are not
+checked. ``scan_en`` and ``test_mode`` stay at 0. At a release only the design's bench counts, and there the
+control figure is still 19 of 20.

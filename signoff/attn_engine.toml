@@ -68,3 +68,11 @@ reason = "each domain's released reset is synchronized into the other domain, wh
 scheme = "qualified"
 from = ["u_reg_port.cross_we_reg", "u_reg_port.cross_status_reg", "u_reg_port.cross_wdata[*]_reg", "u_reg_port.cross_rdata[*]_reg"]
 reason = "payload held stable from the request until the acknowledge returns and read only after the synchronized handshake"
+
+# CLOCK GATES IN RESET
+# Coverage and mutants run this bench on the RTL only, so its checkers can bind to the kit's gate cell.
+[[extra_bench]]
+top = "reset_gate_tb"
+files = ["tb/reset_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
