@@ -899,3 +899,15 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c46
+     - 89c90e1
+     - global placement (CI) with the second testbench in coverage and mutants, passed in 66.4 minutes at
+       nice 10 beside run r31's round (mutants 29 of 30 and 20 of 20, by the design's bench alone 29 of 30
+       and 19 of 20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -29,7 +29,7 @@ The RTL at 1134580 differs from the RTL of every finished layout (6fb6804) in fo
   through buffers, inverters and any shared decode.
 
 The model's tests, the bench (twelve runs, the accuracy run among them), coverage and mutants pass on this
-RTL (CI runs c42 to c45). Its layout is run r31, `make signoff` with the Makefile's defaults (one round of
+RTL (CI runs c42 to c46). Its layout is run r31, `make signoff` with the Makefile's defaults (one round of
 the routed-database stage, the threshold-voltage stage, 12 threads) in a clean clone of commit 51de303,
 started on 2026-12-28 at 05:54. Run r30, the same layout started earlier, was lost with its machine during
 detailed routing. Run r31 repeated run r30's figures exactly through synthesis, placement, the tree, global
@@ -53,6 +53,11 @@ started at the key-lane index register that the decoded selects replace.
 
 - Function on the RTL at 1134580: the model's tests, the bench (twelve runs, the accuracy run included),
   line and branch coverage and mutants (CI run c44 on b4c4fd8).
+- A second testbench (`tb/reset_gate_tb.sv`, run by sign-off's coverage and mutants checks only) asserts
+  both resets ten times, at power-up, while idle and in mid-traffic, and checks that every one of the 114
+  clock gates is enabled at each edge of its clock while they are held (specification, Resets). It catches
+  the mutant that inverts the reset term of `u_value.u_gate_lane2`, which no port shows
+  (`runs/m01_surviving_mutants.rst`).
 - The bench shifts non-zero value sums and zero sums by exactly 32 and 33 places in quantized and in recent
   lane cycles (ten sequences at the end of the extremes case), so that swapping or dropping either shift in
   the value lanes, or letting the forwarded slices of a recent token take the stored sum at those shifts,
@@ -82,9 +87,11 @@ started at the key-lane index register that the decoded selects replace.
   (`tests/model/test_accuracy.py`).
 - The threshold-voltage stage's timer figures drift during its swaps while its paths do not
   (`runs/r21_threshold_voltage.rst`); the stage reports its paths' figures.
-- Two mutants survive the bench: the query memory's chip enable stuck at 1 (`rtl/sram_256x32.v`),
-  equivalent at the ports, and `~rst_n` inverted in the enable of `u_value.u_gate_lane2`, which changes only
-  `m_axis_out_tdata` while `m_axis_out_tvalid` is low (`runs/m01_surviving_mutants.rst`).
+- One mutant survives both testbenches: the query memory's chip enable stuck at 1 (`rtl/sram_256x32.v`),
+  equivalent at the ports. The mutant with `~rst_n` inverted in the enable of `u_value.u_gate_lane2`
+  changes only `m_axis_out_tdata` while `m_axis_out_tvalid` is low and is caught by the second testbench
+  alone, which does not count at a release, so there the control figure stays 19 of 20
+  (`runs/m01_surviving_mutants.rst`).
 - The cell count (143,407 at synthesis of 6fb6804; 141,260 at 1134580) is well above the planned
   52,000 and below the sign-off ceiling of 156,000. The value lanes, the normalizer and the weight folder hold
   most of the cells and none of them scales with `LANES`; sixteen lanes would break both throughput limits,
@@ -100,7 +107,7 @@ Figures marked (est.) rest on the fakeram abstracts, which have typical timing o
 | cycles per 2-bit group | at most 128 | 127.67 (sign-off bench figure) | b4c4fd8 (RTL of 1134580), CI c44 |
 | outputs and log-sum-exp | the attention within BF16 rounding and the score quantization | bench run `test=accuracy`: 8,192 and 32,768 tokens of score 0.75 give 0x3F80 on every output and a log-sum-exp of 13.748199 and 15.748199 (exact 13.75 and 15.75); the token of weight 2^-32 and scale 2^24 at positions 0, 5 and 15 gives 0x3F80; 276 `STATUS` reads, one in every core period of the 24 cycles before the end of each burst, never show busy 0 with a result uncounted; model: 32,768 equal tokens give 0x3F80 on every output and a log-sum-exp 1.8e-3 below 0.75 + log2 N; at 2^17 tokens of value scales 2^-22 below the first, every sum within 2^-9.7 of V and L within 2^-16.3 (0.60 BF16 units of output error) | b78c751 (bench), 1134580 RTL, model tests in CI |
 | bench line / branch coverage | 90% | 99.9% / 99.7% (not reached: a running-sum guard count of 28 or more, a negative zero-term shift, which needs a token of p = 0, and two lines of the register port) | b4c4fd8 (RTL of 1134580), CI c44 |
-| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 (survivors as listed under Open) | b4c4fd8 (RTL of 1134580), CI c44 |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 20 of 20 with both testbenches; 29 of 30 / 19 of 20 by the design's bench alone, which binds at a release (survivors as listed under Open) | 89c90e1 (RTL of 1134580), CI c46 |
 | cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 141,260 | 1134580, r30 |
 | utilization at floorplan | 56% | 55.78% (core 256.608 x 171.180 um, die 260.928 x 175.500 um) | 1134580, r30 |
 | score latency | 12 cycles | 12 register stages (synthesized netlist) | 1134580, r30 |
