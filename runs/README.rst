@@ -879,14 +879,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - `make signoff` with the Makefile's defaults in a clean clone, from synthesis; stopped in the third
        iteration of detailed routing (42,175 and 6,133 violations after the first two, as in run r30);
        resumed there, detailed routing converged in eight iterations (4 h 42 min); stopped again ahead of
-       the routed-database round; interim sign-off of the routed database (slack, electrical)
+       the routed-database round; interim sign-off of the routed database (slack, electrical); round 1 at
+       14 threads (repair to +0.02 ps setup and +10.0 ps hold on the timer, detailed route of every signal
+       net in nine iterations and 4 h 04 min)
      - -21.0 after the tree's repair (estimates), as in run r30; -119.9 at SS on the routed database
        (sign-off, before the round)
      - -8.45 on the routed database (sign-off, before the round)
      - met at the 10 ps margin after the tree's repair (2,543 hold buffers); -42.3 at FF on the routed
        database (sign-off, 550 endpoints, before the round)
      - 0 after 12 extra iterations
-     - 0 (router), 1,091,027 um of wire
+     - 0 (router), 1,091,027 um of wire; 0 (router) after the round, 1,094,401 um
      - 141,260 cells at synthesis
      - r31_mended_rtl.rst
    * - c45

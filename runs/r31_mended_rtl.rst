@@ -107,8 +107,51 @@ starts from, not those of the layout to be signed:
 Each of these is what the round repairs, on parasitics extracted in the same way. Paths that touch the
 memories are estimates (their timing views are typical only).
 
+Round 1 of the routed-database stage
+------------------------------------
+
+On 2026-12-28 at 18:26 `make signoff NUM_CORES=14` resumed the work area at round 1, after it had taken in
+the records up to c129526 (a start at 12 threads a few minutes earlier was stopped in its first step). The
+round and every stage after it run at 14 threads, so that the round's detailed routing could finish in the
+time available; to rebuild this layout, `make signoff` runs to round 0 at 12 threads and `make signoff
+NUM_CORES=14` from round 1.
+
+Timed on sign-off's own extraction of round 0, the round started from the interim figures above (setup
+-119.92 ps, hold -42.34 ps, TNS -8.44 ns, 464 slew pins and 1 capacitance pin). Its repairs:
+
+- stage recovery: every stage within its ceiling (-26.6 to +62.2 ps), no cell moved back to RVT;
+- clock wires: 8 buffers on long clock wires, the worst of them on two leaves of `u_folder.pipe_clk`
+  (130.7 ps of slew at SS before) and on the roots of four weight-bank entry clocks; one balance buffer of
+  24.0 ps removed ahead of `u_unpacker.u_out_gate`;
+- slew and capacitance: 86 buffers in 65 nets and 4 cells resized, none left by the timer's count;
+- setup: 532 endpoints repaired to +0.02 ps on the timer (240 cells resized, 169 of them to a faster
+  threshold voltage, 106 buffers, 2 clones, pins swapped on 74 cells), in 385 s with hold;
+- hold: 154 buffers, worst +10.0 ps against the 10 ps margin.
+
+Legalization moved 2,873 changed cells and held 148,121 in place; 5,625 nets had changed pins. Every one of
+the 150,652 signal nets was then routed afresh along the updated global routes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42509.   (51 min)
+   [INFO DRT-0199]   Number of violations = 6312.    (1 h 17 min)
+   [INFO DRT-0199]   Number of violations = 4797.    (58 min)
+   [INFO DRT-0199]   Number of violations = 135.     (33 min)
+   [INFO DRT-0199]   Number of violations = 15.      (9 min)
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 13.      (13 min)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 51:58:59, elapsed time = 04:03:47, memory = 42795.27 (MB), peak = 47656.69 (MB)
+   Total wire length = 1094401 um.
+
+The route converged to no violation of the router's own in nine iterations and 4 h 04 min, with 3,374 um
+more wire than round 0. The extra two threads gained little: the first two iterations took 51 and 77 minutes
+against 62 and 73 at 12 threads, with 8 to 12 GB in swap throughout and a CI dry run beside the first hour.
+Fill followed, and the round's database (5_4_eco_1.odb) was written at 23:20.
+
 Not run
 -------
 
-The routed-database round, the threshold-voltage stage, fill, GDS, the hand-off views, `signoff run` on the
-final layout and the project's checks on the final layout.
+The threshold-voltage stage (started at 23:25 on the round's database), fill, GDS, the hand-off views,
+`signoff run` on the final layout and the project's checks on the final layout.

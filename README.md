@@ -41,9 +41,12 @@ clocks and electrical items on that database, which the round starts from, read 
 endpoints), setup met at TT and FF, in the shift mode and at the output budget, hold -42.3 ps at FF (550
 endpoints), data slew over its limit on 464 pins at SS, one pin over its capacitance limit, clock slew 76.7 ps
 at TT on one register pin, and port skew met
-(`runs/r31_eco0_signoff.txt`; est.: memory views typical only). `make signoff` in the work area now starts
-at the round. The round, the threshold-voltage stage, the views, `signoff run` on the final layout and the
-project's checks on the final layout have not run on this RTL.
+(`runs/r31_eco0_signoff.txt`; est.: memory views typical only). The round then ran at 14 threads: timed
+on sign-off's extraction of round 0, it added 8 clock-wire buffers, 86 slew buffers, 106 setup buffers and
+154 hold buffers and resized 244 cells, to setup +0.02 ps and hold +10.0 ps on the timer, and its detailed
+route of all 150,652 signal nets converged to no violation in nine iterations and 4 h 04 min (1,094,401 um).
+The threshold-voltage stage, the views, `signoff run` on the final layout and the project's checks on the
+final layout have not run on this RTL; the work area resumes at the threshold-voltage stage.
 
 Until run r31 has signed off, the figures of a layout below are run r29's, of the RTL before these changes,
 and `signoff/pending` holds run r29's misses, one row for each item that failed. Run r29's worst setup path
@@ -69,8 +72,8 @@ started at the key-lane index register that the decoded selects replace.
 
 ## Open
 
-- Sign-off of a layout of the current RTL: run r31 is routed, and its work area resumes at the round of
-  the routed-database stage. A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run
+- Sign-off of a layout of the current RTL: run r31 has finished the round of the routed-database stage,
+  and its work area resumes at the threshold-voltage stage. A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run
   r31's (estimate from the stages seen), so the layout is finished by resuming its work area.
 - Run r29's misses, each in `signoff/pending`: setup -57.5 ps at SS in the functional mode (49 endpoints,
   -1.22 ns in all), the output budget at `s_axis_kv_tready` (-7.8 ps at SS), port skew at SS (48.2 ps against
@@ -138,7 +141,7 @@ Python 3.
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `make picture` | the routed GDS drawn into `build/layout.png` |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23). On the slower machine of run r31, global routing took 21 minutes and each of the first two iterations of detailed routing 56 and 92 minutes at a peak of 47.8 GB, so that by the same ratio the whole target would take about 13 hours there (estimate) |
+| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23). On the slower machine of run r31, global routing took 21 minutes, detailed routing 4 h 42 min (peak 48.9 GB with swap) and the round 4 h 54 min at 14 threads (4 h 04 min of it detailed routing), so that the whole target takes about 13 hours there (estimate) |
 
 ## Repository
 
