@@ -881,7 +881,8 @@ Each run that decided something has a record beside this table. Slack is the wor
        resumed there, detailed routing converged in eight iterations (4 h 42 min); stopped again ahead of
        the routed-database round; interim sign-off of the routed database (slack, electrical); round 1 at
        14 threads (repair to +0.02 ps setup and +10.0 ps hold on the timer, detailed route of every signal
-       net in nine iterations and 4 h 04 min)
+       net in nine iterations and 4 h 04 min; then -59.44 ps setup, +2.82 ps hold and 19 slew pins on the
+       timer with sign-off's extraction)
      - -21.0 after the tree's repair (estimates), as in run r30; -119.9 at SS on the routed database
        (sign-off, before the round)
      - -8.45 on the routed database (sign-off, before the round)

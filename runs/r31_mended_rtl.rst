@@ -150,8 +150,19 @@ more wire than round 0. The extra two threads gained little: the first two itera
 against 62 and 73 at 12 threads, with 8 to 12 GB in swap throughout and a CI dry run beside the first hour.
 Fill followed, and the round's database (5_4_eco_1.odb) was written at 23:20.
 
+The threshold-voltage stage then extracted that database with `signoff run --only parasitics` and timed it
+on those files, at SS for setup and FF for hold, before any swap:
+
+.. code-block:: text
+
+   eco_vt: before: worst setup path -59.44 ps, worst hold path 2.82 ps, slew violations 19
+
+Against round 0 (-119.9 ps, -42.3 ps, 464 slew pins on the same timer and extraction) the round halved the
+worst setup path and cleared hold. These are the stage's own timer figures on sign-off's parasitics, not a
+sign-off run; they are estimates where paths touch the memories.
+
 Not run
 -------
 
-The threshold-voltage stage (started at 23:25 on the round's database), fill, GDS, the hand-off views,
+The threshold-voltage stage beyond its first timing (it was stopped in its swaps), fill, GDS, the hand-off views,
 `signoff run` on the final layout and the project's checks on the final layout.

@@ -30,7 +30,7 @@ The RTL at 1134580 differs from the RTL of every finished layout (6fb6804) in fo
 
 The model's tests, the bench (twelve runs, the accuracy run among them), coverage and mutants pass on this
 RTL (CI runs c42 to c46). Its layout is run r31, `make signoff` with the Makefile's defaults (one round of
-the routed-database stage, the threshold-voltage stage, 12 threads) in a clean clone of commit 51de303,
+the routed-database stage, the threshold-voltage stage, 12 threads; 14 from the round on) in a clean clone of commit 51de303,
 started on 2026-12-28 at 05:54. Run r30, the same layout started earlier, was lost with its machine during
 detailed routing. Run r31 repeated run r30's figures exactly through synthesis, placement, the tree, global
 routing and the first two iterations of detailed routing (42,175 and 6,133 violations), on a machine about
@@ -45,8 +45,10 @@ at TT on one register pin, and port skew met
 on sign-off's extraction of round 0, it added 8 clock-wire buffers, 86 slew buffers, 106 setup buffers and
 154 hold buffers and resized 244 cells, to setup +0.02 ps and hold +10.0 ps on the timer, and its detailed
 route of all 150,652 signal nets converged to no violation in nine iterations and 4 h 04 min (1,094,401 um).
-The threshold-voltage stage, the views, `signoff run` on the final layout and the project's checks on the
-final layout have not run on this RTL; the work area resumes at the threshold-voltage stage.
+Timed on sign-off's extraction of the round's database, the threshold-voltage stage read setup -59.44 ps,
+hold +2.82 ps and 19 slew pins before its swaps (est.). The rest of the threshold-voltage stage, the views,
+`signoff run` on the final layout and the project's checks on the final layout have not run on this RTL,
+and the work area resumes at the threshold-voltage stage, at 14 threads.
 
 Until run r31 has signed off, the figures of a layout below are run r29's, of the RTL before these changes,
 and `signoff/pending` holds run r29's misses, one row for each item that failed. Run r29's worst setup path
