@@ -882,15 +882,19 @@ Each run that decided something has a record beside this table. Slack is the wor
        the routed-database round; interim sign-off of the routed database (slack, electrical); round 1 at
        14 threads (repair to +0.02 ps setup and +10.0 ps hold on the timer, detailed route of every signal
        net in nine iterations and 4 h 04 min; then -59.44 ps setup, +2.82 ps hold and 19 slew pins on the
-       timer with sign-off's extraction)
+       timer with sign-off's extraction); the threshold-voltage stage (335 swaps for setup, 10 for slew),
+       fill, GDS, views, `signoff run` and the project's checks (all pass): the current layout
      - -21.0 after the tree's repair (estimates), as in run r30; -119.9 at SS on the routed database
-       (sign-off, before the round)
-     - -8.45 on the routed database (sign-off, before the round)
+       (sign-off, before the round); -22.1 after the threshold-voltage stage; sign-off: -22.1 at SS in the
+       functional mode (26 of 37,318 endpoints), TT, FF and the shift mode met
+     - -8.45 on the routed database (sign-off, before the round); sign-off: -0.226 functional
      - met at the 10 ps margin after the tree's repair (2,543 hold buffers); -42.3 at FF on the routed
-       database (sign-off, 550 endpoints, before the round)
+       database (sign-off, 550 endpoints, before the round); sign-off: +6.0 at FF, met at every corner in
+       both modes
      - 0 after 12 extra iterations
-     - 0 (router), 1,091,027 um of wire; 0 (router) after the round, 1,094,401 um
-     - 141,260 cells at synthesis
+     - 0 (router), 1,091,027 um of wire; 0 (router) after the round, 1,094,401 um; sign-off routing, lvs
+       and drc clean
+     - 141,260 cells at synthesis; 20,521 (sign-off, 150,991 placed cells)
      - r31_mended_rtl.rst
    * - c45
      - 7cdc0ec
@@ -907,6 +911,17 @@ Each run that decided something has a record beside this table. Slack is the wor
      - global placement (CI) with the second testbench in coverage and mutants, passed in 66.4 minutes at
        nice 10 beside run r31's round (mutants 29 of 30 and 20 of 20, by the design's bench alone 29 of 30
        and 19 of 20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c47
+     - 85cf862
+     - global placement (CI) with run r31's pending rows, passed in 62.7 minutes at nice 10 beside run
+       r31's final sign-off run
      - -
      - -
      - -

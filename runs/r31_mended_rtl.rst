@@ -161,8 +161,75 @@ Against round 0 (-119.9 ps, -42.3 ps, 464 slew pins on the same timer and extrac
 worst setup path and cleared hold. These are the stage's own timer figures on sign-off's parasitics, not a
 sign-off run; they are estimates where paths touch the memories.
 
+Threshold-voltage stage, fill and GDS
+-------------------------------------
+
+On 2026-12-29 at 02:35 `make signoff NUM_CORES=14` resumed the work area at the threshold-voltage stage,
+after it had taken in the records up to 088dce8 (the stage of the previous sitting had been stopped in its
+swaps, so it started again with its extraction). The stage swapped cells between flavours of one footprint on
+sign-off's extraction of round 1, with no cell moved and no net routed again; it ran its eight passes and
+stopped at its pass limit, inside its 45 minutes:
+
+.. code-block:: text
+
+   eco_vt: 4930 cells on clock paths stay as they are
+   eco_vt: before: worst setup path -59.44 ps, worst hold path 2.82 ps, slew violations 19
+   eco_vt: pass 1 (266 swaps): worst setup path -29.35 ps, worst hold path 2.82 ps, slew violations 8
+   eco_vt: pass 2 (33 swaps): worst setup path -26.55 ps, worst hold path 2.82 ps, slew violations 8
+   eco_vt: pass 3 (26 swaps): worst setup path -22.32 ps, worst hold path 2.82 ps, slew violations 8
+   eco_vt: pass 4 (8 swaps): worst setup path -22.12 ps, worst hold path 2.82 ps, slew violations 8
+   eco_vt: pass 8 (1 swaps): worst setup path -22.12 ps, worst hold path 2.82 ps, slew violations 8
+   eco_vt: 335 swaps for setup, 0 for hold, 10 for slew; SLVT 28742 of 150991 cells (19.04%)
+
+Passes 5 to 7 made 6, 3 and 2 swaps at the same figures. The stage's database became 5_route.odb; fill,
+the final report and the GDS (6_final.gds, 03:24) followed, then the hand-off views.
+
+Sign-off of the final layout
+----------------------------
+
+`make signoff` ran `signoff run` on every check after the views; its verdict was SIGNOFF FAIL, since
+`signoff/pending` still held run r29's rows (two of which matched nothing any more), the record held run
+r29's figures, and the work area had no copy of the locked limits beside it, so that the lock item had
+nothing to compare. With the pending rows renewed from that run's failing items and the locked limits in
+place, `signoff run --record --out build/signoff/final` ran again on the same layout
+(`runs/r31_signoff.txt`): SIGNOFF OPEN, 26 checks passed, slack and electrical open with every miss under a pending row, the record not applicable in a recording run (it wrote `runs/signoff.csv`); 1 h 10 min.
+
+The misses, with their causes:
+
+- setup/func/SS: -22.1 ps, 26 of 37,318 endpoints, -0.226 ns in all. The worst path runs from
+  `u_value.queue_read[0]_reg` through 17 logic levels (0.81 ns) of the token product to
+  `u_value.token_product[12]_reg`; its launch clock arrives at 0.517 ns, behind eight delay buffers that
+  the tree's balancing put on the ungated register tree, and its capture clock at 0.445 ns through the
+  token clock gate of the value unit, so that 72 ps of skew stand against it. The report's next four
+  endpoints are one more in the token product (-16.5 ps) and three in the normalizer's product pipeline
+  (-21.3 ps and above), launched from `u_normalizer.reciprocal[16]_reg`, whose clock also passes six delay
+  buffers, through a 42-load broadcast wire. TT (+128.8 ps), FF (+171.9 ps) and the
+  shift mode (+2,048.5 ps) are met.
+- slew in both modes: 8 pins over 0.32 ns at SS and 4 at TT and FF, worst 0.374 ns at `wire1987/A`, the
+  load of the long wire that the 16-drive buffer `wire1988` drives; next `wire4672/A` (0.333 ns), the
+  fanout-67 net of `load_slew4673`, and the data inputs of the cells that `u_sequencer.key_lane_index[1]_reg`
+  drives (0.331 ns).
+
+Met in the same run: hold at every corner in both modes (+6.0 ps at FF, at
+`u_folder.gen_bank[50].entry[6]_reg`), the output budget (+42.9 ps at `s_axis_kv_tready`, run r29's miss),
+port skew (31.4 ps at SS against 45.45 ps, run r29's miss), clock slew, capacitance (worst 18.24 fF
+against 23.04 fF), static drop (VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34%, est.), power 83.9 mW (est.),
+routing, lvs, drc, equivalence and gate-level simulation. Memory paths and power are estimates, since the
+fakeram views are typical only.
+
+Project checks on the final layout
+----------------------------------
+
+`make checks-final` passed every check on 6_final.odb (`runs/r31_checks.txt`): scan shift through all eight
+chains (17,938 scan flops, 5,168 shift cycles), fanout of the lane-wide registers (worst 22 loads on 2,692
+registers and clones against 24), SLVT share 19.04% against 28%, score latency of 12 register stages, the
+four-state reset simulation, clock gates in all 8 units (114 gates), stage balance at SS on sign-off's
+parasitics with the propagated clock (every stage +1.7 to +58.2 ps against a ceiling of 136.3 ps) and the
+floorplan check. The resumed `make signoff` took 2 h 12 min at 14 threads (peak 13.6 GB).
+
 Not run
 -------
 
-The threshold-voltage stage beyond its first timing (it was stopped in its swaps), fill, GDS, the hand-off views,
-`signoff run` on the final layout and the project's checks on the final layout.
+A second round of the routed-database stage, which would repair the setup paths and slew pins above, takes
+about 5 hours on this machine and did not fit in the time available; `make signoff NUM_CORES=14
+ECO_ROUNDS=2` in the work area starts it from round 1's database.

@@ -5,18 +5,20 @@ channels to a cache streamed in groups of 32 quantized tokens (2- or 4-bit codes
 a 256-bit AXI4-Stream port, and returns 128 BF16 outputs and a base-2 log-sum-exp on a 128-bit port. The
 block `attn_engine` is hardened flat in ASAP7 at 1.1 GHz with seven SRAM macros and 32 score and value lanes.
 
-![routed layout, run r29](runs/layout.png)
+![routed layout, run r31](runs/layout.png)
 
-The picture is the GDS of run r29, the last routed layout, drawn by `scripts/gds_picture.py` as `make picture`
+The picture is the GDS of run r31, the current layout, drawn by `scripts/gds_picture.py` as `make picture`
 runs it: M2 to M7 signal wiring, M8 and M9 supply straps. Key memories stand in the west corners, value
-memories in the east corners, and the scale, query and zero memories on the north edge. Run r29 is a layout of
-the RTL of commit 6fb6804, before the changes described under Status.
+memories in the east corners, and the scale, query and zero memories on the north edge.
 
 ## Status
 
-The block is not signed off.
+The block is not signed off: `signoff run` on run r31's final layout ends SIGNOFF OPEN, every miss under a
+row of `signoff/pending` (`runs/r31_signoff.txt`). Two items miss: setup at SS in the functional mode by
+22.1 ps (26 of 37,318 endpoints, -0.226 ns in all) and data slew on 8 pins at SS and 4 at TT and FF in each
+mode (worst 0.374 ns against 0.32 ns). Every other sign-off item and every project check passes.
 
-The RTL at 1134580 differs from the RTL of every finished layout (6fb6804) in four ways:
+The RTL at 1134580 differs from the RTL of the earlier layouts (6fb6804, runs r29 and before) in four ways:
 
 - the running sum is 32 bits wide and a rise of the maximum lowers its guard count before it shifts the sum,
   so it weights every token as the value sums do (specification, Online softmax);
@@ -28,36 +30,28 @@ The RTL at 1134580 differs from the RTL of every finished layout (6fb6804) in fo
   registers that drive the lane multiplexers, are cloned after placement and are counted by the fanout check
   through buffers, inverters and any shared decode.
 
-The model's tests, the bench (twelve runs, the accuracy run among them), coverage and mutants pass on this
-RTL (CI runs c42 to c46). Its layout is run r31, `make signoff` with the Makefile's defaults (one round of
-the routed-database stage, the threshold-voltage stage, 12 threads; 14 from the round on) in a clean clone of commit 51de303,
-started on 2026-12-28 at 05:54. Run r30, the same layout started earlier, was lost with its machine during
-detailed routing. Run r31 repeated run r30's figures exactly through synthesis, placement, the tree, global
-routing and the first two iterations of detailed routing (42,175 and 6,133 violations), on a machine about
-2.3 times slower. Resumed in its work area, its detailed routing converged to no violation in eight
-iterations and 4 h 42 min (1,091,027 um of wire, 0 antenna violations), and the routed database is round 0
-of the routed-database stage (`runs/r31_mended_rtl.rst`). An interim `signoff run` of its parasitics, slack,
-clocks and electrical items on that database, which the round starts from, read setup -119.9 ps at SS (539
-endpoints), setup met at TT and FF, in the shift mode and at the output budget, hold -42.3 ps at FF (550
-endpoints), data slew over its limit on 464 pins at SS, one pin over its capacitance limit, clock slew 76.7 ps
-at TT on one register pin, and port skew met
-(`runs/r31_eco0_signoff.txt`; est.: memory views typical only). The round then ran at 14 threads: timed
-on sign-off's extraction of round 0, it added 8 clock-wire buffers, 86 slew buffers, 106 setup buffers and
-154 hold buffers and resized 244 cells, to setup +0.02 ps and hold +10.0 ps on the timer, and its detailed
-route of all 150,652 signal nets converged to no violation in nine iterations and 4 h 04 min (1,094,401 um).
-Timed on sign-off's extraction of the round's database, the threshold-voltage stage read setup -59.44 ps,
-hold +2.82 ps and 19 slew pins before its swaps (est.). The rest of the threshold-voltage stage, the views,
-`signoff run` on the final layout and the project's checks on the final layout have not run on this RTL,
-and the work area resumes at the threshold-voltage stage, at 14 threads.
+Run r31 is the layout of that RTL: `make signoff` with the Makefile's defaults (one round of the
+routed-database stage, then the threshold-voltage stage) in a clean clone of commit 51de303, at 12 threads
+to the routed database and at 14 from the round on, resumed in its work area across three sittings
+(`runs/r31_mended_rtl.rst`). Detailed routing converged to no violation in eight iterations; the round,
+timed on sign-off's extraction of the routed database (setup -119.9 ps, hold -42.3 ps, 464 slew pins),
+buffered and resized to +0.02 ps setup and +10.0 ps hold on its timer and routed every signal net again to
+no violation; the threshold-voltage stage took setup from -59.44 ps to -22.12 ps on its timer with 335
+swaps and left 8 slew pins. Sign-off's figures match the stage's.
 
-Until run r31 has signed off, the figures of a layout below are run r29's, of the RTL before these changes,
-and `signoff/pending` holds run r29's misses, one row for each item that failed. Run r29's worst setup path
-started at the key-lane index register that the decoded selects replace.
+The worst setup path runs from `u_value.queue_read[0]_reg` through the value lanes' token product (17
+logic levels, 0.81 ns) to `u_value.token_product[12]_reg`, and its launch clock arrives 72 ps after its
+capture clock (0.517 ns against 0.445 ns at SS): the launching register is clocked from the ungated
+register tree, which the tree's balancing lengthened with eight delay buffers, the capturing one through
+the token clock gate of the value unit. Swapping threshold-voltage flavours found no
+further gain after its fourth pass. A second round of the routed-database stage, which would repair these
+paths and the slew pins, takes about 5 hours on this machine and did not fit in the time available; it is
+the next step (`make signoff NUM_CORES=14 ECO_ROUNDS=2` in the work area).
 
 ## Closed
 
 - Function on the RTL at 1134580: the model's tests, the bench (twelve runs, the accuracy run included),
-  line and branch coverage and mutants (CI run c44 on b4c4fd8).
+  line and branch coverage and mutants (CI run c44 on b4c4fd8; again in run r31's `signoff run` and CI dry run c47 on 85cf862).
 - A second testbench (`tb/reset_gate_tb.sv`, run by sign-off's coverage and mutants checks only) asserts
   both resets ten times, at power-up, while idle and in mid-traffic, and checks that every one of the 114
   clock gates is enabled at each edge of its clock while they are held (specification, Resets). It catches
@@ -67,25 +61,33 @@ started at the key-lane index register that the decoded selects replace.
   lane cycles (ten sequences at the end of the extremes case), so that swapping or dropping either shift in
   the value lanes, or letting the forwarded slices of a recent token take the stored sum at those shifts,
   fails it.
-- Run r29 (6fb6804 RTL): sign-off's routing, lvs, drc, clock slew, static drop (1.93% VDD, 1.34% VSS, est.),
-  setup at TT and FF and in the shift mode, hold at every corner in both modes, port skew at TT and FF, and 26
-  of sign-off's checks in all (`runs/r29_signoff.txt`); every project check (`runs/r29_checks.txt`), whose
-  fanout check counted through buffers and inverters only.
+- Run r31 (1134580 RTL), `signoff run` on the final layout: lock, routing, lvs, drc, equivalence, gate-level
+  simulation, setup at TT and FF and in the shift mode, the output budget (+42.9 ps at SS), hold at every
+  corner in both modes (+6.0 ps at FF), port skew (31.4 ps at SS against 45.45 ps), clock slew, capacitance,
+  static drop (1.93% VDD, 1.34% VSS, est.), with 26 of sign-off's checks passed in all (the record not applicable in that run, which wrote `runs/signoff.csv`)
+  (`runs/r31_signoff.txt`); every project check on the final database (`runs/r31_checks.txt`): scan shift
+  through all 8 chains, fanout (worst 22 loads on 2,692 registers and clones), SLVT share 19.04%, score
+  latency 12 stages, stage balance, reset simulation, clock gates in 8 of 8 units and the floorplan.
+- Hand-off views of run r31 (`make views`): GDS, scan netlist, SPEF, LEF, Liberty at SS and FF and the
+  resolved SDC of both modes, in `build/handoff` of the work area; they carry the two misses above.
+- Run r29's misses at the output budget and in port skew are gone in run r31, and their rows have left
+  `signoff/pending`.
 
 ## Open
 
-- Sign-off of a layout of the current RTL: run r31 has finished the round of the routed-database stage,
-  and its work area resumes at the threshold-voltage stage. A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run
-  r31's (estimate from the stages seen), so the layout is finished by resuming its work area.
-- Run r29's misses, each in `signoff/pending`: setup -57.5 ps at SS in the functional mode (49 endpoints,
-  -1.22 ns in all), the output budget at `s_axis_kv_tready` (-7.8 ps at SS), port skew at SS (48.2 ps against
-  45.45 ps on 4 of 683 port registers) and data slew in both modes at every corner (19, 24 and 29 pins at SS,
-  TT and FF).
+- Setup at SS in the functional mode: -22.1 ps on 26 of 37,318 endpoints (-0.226 ns in all), in
+  `signoff/pending`, cause and next step under Status. Attempts on this RTL's layout: the tree's repair
+  (-21.0 ps, estimates), round 1 of the routed-database stage (-59.44 ps on sign-off's extraction) and the
+  threshold-voltage stage (-22.1 ps, the best).
+- Data slew over 0.32 ns on 8 pins at SS and 4 at TT and FF in each mode, worst 0.374 ns at `wire1987/A`
+  (the long wire that `wire1988` drives), in `signoff/pending`; the round's repair counted none left on its
+  timer, and the threshold-voltage stage took 19 to 8.
+- A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run r31's
+  (estimate from the stages seen), so the layout is finished by resuming its work area.
 - Fanout of the lane-wide registers counted through buffers, inverters and the decodes that serve every
-  lane: met on placement (worst 22 loads on 2,692 registers and clones, runs p03 and r30); the final layout's
-  figure comes with run r31. The check takes a register bus of at most 8 bits as a select and a gate fed by a
-  bus wider than 64 bits as a lane gate, cut-offs chosen for 32 lanes; at 16 lanes the 16-bit bank select
-  counts as data, so the check is weaker there.
+  lane: met on the final layout (worst 22 loads). The check takes a register bus of at most 8 bits as a
+  select and a gate fed by a bus wider than 64 bits as a lane gate, cut-offs chosen for 32 lanes; at 16
+  lanes the 16-bit bank select counts as data, so the check is weaker there.
 - The accuracy that the specification states for the value sums is a bound against V (2^-7.8 at the limit
   of 2^17 tokens), not against each output; the model's worst case found so far, tokens of value scales
   2^-22 below the first, lands within 2^-9.7 of V and 0.60 BF16 units of the exact output at 2^17 tokens
@@ -115,17 +117,17 @@ Figures marked (est.) rest on the fakeram abstracts, which have typical timing o
 | mutants caught (all / control) | 85% / 70% | 29 of 30 / 20 of 20 with both testbenches; 29 of 30 / 19 of 20 by the design's bench alone, which binds at a release (survivors as listed under Open) | 89c90e1 (RTL of 1134580), CI c46 |
 | cells at synthesis | about 52,000 (sign-off ceiling 156,000) | 141,260 | 1134580, r30 |
 | utilization at floorplan | 56% | 55.78% (core 256.608 x 171.180 um, die 260.928 x 175.500 um) | 1134580, r30 |
-| score latency | 12 cycles | 12 register stages (synthesized netlist) | 1134580, r30 |
-| fanout of lane-wide registers | at most 24, counted through buffers, inverters and decodes | worst 22 on 2,692 registers and clones (placed database) | fdd868f RTL with the check of 1134580, p03 |
+| score latency | 12 cycles | 12 register stages (synthesized netlist; again on the final database) | 1134580, r30 and r31 |
+| fanout of lane-wide registers | at most 24, counted through buffers, inverters and decodes | worst 22 on 2,692 registers and clones (final database) | 1134580 RTL, r31 |
 | core clock, placed | 909 ps at SS | after placement repair -36.2 ps at `s_axis_kv_tready` (1 endpoint); after the tree's repair -21.0 ps (TNS -0.17 ns), hold met at its 10 ps margin with 2,543 hold buffers (est.) | 1134580, r30 |
-| core clock on the routed layout | 909 ps at SS, hold at every corner | setup -57.5 ps at SS in the functional mode (49 endpoints, -1.22 ns), TT, FF and the shift mode met; hold met at every corner in both modes (+5.8 ps at FF); output budget -7.8 ps at `s_axis_kv_tready` (est.: fakeram views typical only) | 6fb6804 RTL, r29 |
-| clocks, electrical | sign-off limits | port skew 48.2 ps at SS against 45.45 ps on 4 of 683 port registers, TT and FF met; clock slew met; data slew over 0.32 ns on 19, 24 and 29 pins at SS, TT and FF in each mode; no pin over its capacitance limit | 6fb6804 RTL, r29 |
-| stage balance at SS | 0 to 136 ps each stage | every stage within +3.8 to +109.7 ps (propagated clock) | 6fb6804 RTL, r29 |
-| SLVT share | at most 28% | 20.15% (final database) | 6fb6804 RTL, r29 |
-| clock gates | every unit | 8 of 8 units (final database) | 6fb6804 RTL, r29 |
-| static IR drop | within 3% per rail | VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34% at `u_scale_mem.u_macro` (sign-off, est.) | 6fb6804 RTL, r29 |
-| global and detailed routing, GDS | no overflow, clean | no overflow; no router violation after the round's detailed route (1 h 32 min); sign-off routing, lvs and drc clean | 6fb6804 RTL, r29 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed (open: slack, clocks, electrical, every miss under a pending row) | 6fb6804 RTL, r29 |
+| core clock on the routed layout | 909 ps at SS, hold at every corner | setup -22.1 ps at SS in the functional mode (26 of 37,318 endpoints, -0.226 ns), +128.8 ps at TT, +171.9 ps at FF, shift mode met; hold met at every corner in both modes (+6.0 ps at FF); output budget met (+42.9 ps at `s_axis_kv_tready`) (est.: fakeram views typical only) | 1134580 RTL, r31 |
+| clocks, electrical | sign-off limits | port skew 31.4 ps at SS against 45.45 ps, met at every corner; clock slew met; data slew over 0.32 ns on 8, 4 and 4 pins at SS, TT and FF in each mode (worst 0.374 ns); no pin over its capacitance limit | 1134580 RTL, r31 |
+| stage balance at SS | 0 to 136 ps each stage | every stage within +1.7 to +58.2 ps (propagated clock, sign-off parasitics) | 1134580 RTL, r31 |
+| SLVT share | at most 28% | 19.04% (final database) | 1134580 RTL, r31 |
+| clock gates | every unit | 8 of 8 units, 114 gates (final database) | 1134580 RTL, r31 |
+| static IR drop | within 3% per rail | VDD 1.93% at `u_zero_mem.u_macro`, VSS 1.34% at `u_scale_mem.u_macro` (sign-off, est.) | 1134580 RTL, r31 |
+| global and detailed routing, GDS | no overflow, clean | no overflow; no router violation after the round's detailed route (4 h 04 min, 1,094,401 um); sign-off routing, lvs and drc clean | 1134580 RTL, r31 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed (open: slack, electrical, every miss under a pending row; record not applicable in the recording run) | 1134580 RTL, r31 |
 
 ## Use
 
@@ -143,7 +145,7 @@ Python 3.
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `make picture` | the routed GDS drawn into `build/layout.png` |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23). On the slower machine of run r31, global routing took 21 minutes, detailed routing 4 h 42 min (peak 48.9 GB with swap) and the round 4 h 54 min at 14 threads (4 h 04 min of it detailed routing), so that the whole target takes about 13 hours there (estimate) |
+| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23). On the slower machine of run r31, global routing took 21 minutes, detailed routing 4 h 42 min (peak 48.9 GB with swap) the round 4 h 54 min at 14 threads (4 h 04 min of it detailed routing) and the rest, from the threshold-voltage stage through sign-off and the project's checks, 2 h 12 min, so that the whole target takes about 13 hours there (estimate) |
 
 ## Repository
 
