@@ -263,8 +263,9 @@ A transfer is a four-phase handshake on ``clk_reg``. The requester raises ``reg_
 ``reg_addr`` and ``reg_wdata`` stable, and holds them until it has seen ``reg_ack``. The block raises
 ``reg_ack`` with ``reg_rdata`` and ``reg_err`` valid, and holds them until ``reg_req`` falls. It then drops
 ``reg_ack``, and a new request may start in the cycle after ``reg_ack`` is seen low. For registers of the
-register domain, ``reg_ack`` rises at the first ``clk_reg`` edge that finds ``reg_req`` high. Requests that
-reach core state take a round trip through two synchronizers each way.
+register domain, ``reg_ack`` rises at the first ``clk_reg`` edge that finds ``reg_req`` high. A request
+raised in the first two ``clk_reg`` cycles after ``rst_reg_n`` rises can be acknowledged up to two edges
+later. Requests that reach core state take a round trip through two synchronizers each way.
 
 .. list-table:: Registers
    :header-rows: 1
