@@ -44,6 +44,7 @@ $(eval $(call stamp,grt,flow/grt_pre.tcl))
 $(eval $(call stamp,eco,flow/eco.tcl flow/stage_recover.tcl flow/clock_eco.tcl flow/clock_groups.tcl flow/grt_segments.tcl \
 	flow/scan_enable_eco.tcl))
 $(eval $(call stamp,vt,flow/eco_vt.tcl))
+$(eval $(call stamp,skew,flow/eco_skew.tcl))
 $(eval $(call stamp,final,flow/final_rc.tcl))
 
 .PHONY: FORCE
@@ -106,7 +107,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 # raising ECO_ROUNDS runs only the new rounds. Round 1 reads back the global routes of the global-route
 # stage (flow/grt_segments.tcl); a later round reads the guides that its input keeps from the previous
 # round's incremental global route. ECO_ROUNDS=0 keeps the routed database as it is.
-# The current layout is `make signoff` with these defaults: one round, then the threshold-voltage stage.
+# The current layout is `make signoff` with these defaults: one round, then the threshold-voltage and
+# clock-skew stages.
 ECO_ROUNDS ?= 1
 ECO_DIR = build/signoff/eco
 
@@ -146,7 +148,22 @@ $(FLOW_RESULTS)/5_4_vt.odb: $(FLOW_RESULTS)/5_4_eco_$(ECO_ROUNDS).odb $(STAMPS)/
 	ECO_INPUT=5_4_eco_$(ECO_ROUNDS).odb ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)_vt/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt
 
-ROUTED = $(if $(filter 1,$(ECO_VT)),5_4_vt,5_4_eco_$(ECO_ROUNDS))
+# CLOCK-SKEW STAGE
+# With ECO_SKEW=1, the threshold-voltage stage's database goes through flow/eco_skew.tcl, which swaps the
+# flavours of clock cells and registers against the skew of the setup paths that are left, on the same
+# parasitics (the two stages change no wire). It needs ECO_VT=1. Going back to ECO_SKEW=0 needs
+# 5_route.odb removed by hand, since it is newer than 5_4_vt.odb.
+ECO_SKEW ?= 1
+# The stage stops taking new candidates after SKEW_MINUTES.
+export SKEW_MINUTES ?= 90
+$(FLOW_RESULTS)/5_4_skew.odb: $(FLOW_RESULTS)/5_4_vt.odb $(STAMPS)/skew
+	ECO_INPUT=5_4_vt.odb ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)_vt/parasitics \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_4_skew
+
+ifeq ($(ECO_SKEW)$(ECO_VT),10)
+$(error ECO_SKEW=1 needs ECO_VT=1)
+endif
+ROUTED = $(if $(filter 1,$(ECO_SKEW)),5_4_skew,$(if $(filter 1,$(ECO_VT)),5_4_vt,5_4_eco_$(ECO_ROUNDS)))
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/$(ROUTED).odb
 	cp $< $@
 
