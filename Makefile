@@ -107,8 +107,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 # raising ECO_ROUNDS runs only the new rounds. Round 1 reads back the global routes of the global-route
 # stage (flow/grt_segments.tcl); a later round reads the guides that its input keeps from the previous
 # round's incremental global route. ECO_ROUNDS=0 keeps the routed database as it is.
-# The current layout is `make signoff` with these defaults: one round, then the threshold-voltage and
-# clock-skew stages.
+# With these defaults, `make signoff` runs one round, then the threshold-voltage and clock-skew stages.
 ECO_ROUNDS ?= 1
 ECO_DIR = build/signoff/eco
 

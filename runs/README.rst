@@ -883,7 +883,7 @@ Each run that decided something has a record beside this table. Slack is the wor
        14 threads (repair to +0.02 ps setup and +10.0 ps hold on the timer, detailed route of every signal
        net in nine iterations and 4 h 04 min; then -59.44 ps setup, +2.82 ps hold and 19 slew pins on the
        timer with sign-off's extraction); the threshold-voltage stage (335 swaps for setup, 10 for slew),
-       fill, GDS, views, `signoff run` and the project's checks (all pass): the current layout
+       fill, GDS, views, `signoff run` and the project's checks (all pass): the last finished layout
      - -21.0 after the tree's repair (estimates), as in run r30; -119.9 at SS on the routed database
        (sign-off, before the round); -22.1 after the threshold-voltage stage; sign-off: -22.1 at SS in the
        functional mode (26 of 37,318 endpoints), TT, FF and the shift mode met
@@ -929,3 +929,37 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c48
+     - 630907d
+     - global placement (CI), passed in 40.6 minutes at nice 10 beside run r32's clock-skew stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r32
+     - 1134580 (run r31's work area at 630907d)
+     - run r31's threshold-voltage database through the clock-skew stage (9 swaps), fill, GDS,
+       `signoff run` without the record and the project's checks (all pass); the recording sign-off run
+       did not finish and the work area was lost with the machine: not finished
+     - -22.12 before the stage, +0.31 after it (timer on sign-off's extraction); sign-off: +0.3 at SS in
+       the functional mode
+     - 0 (timer and sign-off)
+     - +2.82 on the timer; sign-off: +6.0 at FF
+     - -
+     - as run r31 (no net routed again)
+     - as run r31
+     - r32_clock_skew.rst
+   * - r33
+     - 1134580 (clone of 17c38db)
+     - `make signoff` with the Makefile's defaults in a clean clone on a new machine, to round 0 at 12
+       threads and on at 14, as run r31; in progress
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r32_clock_skew.rst

@@ -7,16 +7,20 @@ block `attn_engine` is hardened flat in ASAP7 at 1.1 GHz with seven SRAM macros 
 
 ![routed layout, run r31](runs/layout.png)
 
-The picture is the GDS of run r31, the current layout, drawn by `scripts/gds_picture.py` as `make picture`
+The picture is the GDS of run r31, the last finished layout, drawn by `scripts/gds_picture.py` as `make picture`
 runs it: M2 to M7 signal wiring, M8 and M9 supply straps. Key memories stand in the west corners, value
 memories in the east corners, and the scale, query and zero memories on the north edge.
 
 ## Status
 
-The block is not signed off: `signoff run` on run r31's final layout ends SIGNOFF OPEN, every miss under a
-row of `signoff/pending` (`runs/r31_signoff.txt`). Two items miss: setup at SS in the functional mode by
-22.1 ps (26 of 37,318 endpoints, -0.226 ns in all) and data slew on 8 pins at SS and 4 at TT and FF in each
-mode (worst 0.374 ns against 0.32 ns). Every other sign-off item and every project check passes.
+The block is not signed off. The last finished layout is run r31, and `signoff run` on its final layout ends
+SIGNOFF OPEN, with every miss under a row of `signoff/pending` (`runs/r31_signoff.txt`). Two items miss:
+
+- setup at SS in the functional mode, by 22.1 ps (26 of 37,318 endpoints, -0.226 ns in all);
+- data slew, on 8 pins at SS and on 4 at TT and FF in each mode (worst 0.374 ns against 0.32 ns).
+
+Every other sign-off item and every project check passes. The table of targets and results, the layout
+picture, `runs/signoff.csv` and the rows of `signoff/pending` are all run r31's.
 
 The RTL at 1134580 differs from the RTL of the earlier layouts (6fb6804, runs r29 and before) in four ways:
 
@@ -30,23 +34,37 @@ The RTL at 1134580 differs from the RTL of the earlier layouts (6fb6804, runs r2
   registers that drive the lane multiplexers, are cloned after placement and are counted by the fanout check
   through buffers, inverters and any shared decode.
 
-Run r31 is the layout of that RTL: `make signoff` with the Makefile's defaults (one round of the
-routed-database stage, then the threshold-voltage stage) in a clean clone of commit 51de303, at 12 threads
-to the routed database and at 14 from the round on, resumed in its work area across three sittings
-(`runs/r31_mended_rtl.rst`). Detailed routing converged to no violation in eight iterations; the round,
-timed on sign-off's extraction of the routed database (setup -119.9 ps, hold -42.3 ps, 464 slew pins),
-buffered and resized to +0.02 ps setup and +10.0 ps hold on its timer and routed every signal net again to
-no violation; the threshold-voltage stage took setup from -59.44 ps to -22.12 ps on its timer with 335
-swaps and left 8 slew pins. Sign-off's figures match the stage's.
+Run r31 is the layout of that RTL. It is `make signoff` with the defaults of commit 51de303: one round of
+the routed-database stage, then the threshold-voltage stage. The run used 12 threads up to the routed
+database and 14 from the round on, and its work area was resumed across three sittings
+(`runs/r31_mended_rtl.rst`). Up to the threshold-voltage stage, no file that a stage reads has changed
+since then, so `make signoff ECO_SKEW=0` takes the same steps at later commits. Detailed routing converged
+to no violation in eight iterations. The round started from sign-off's extraction of the routed database
+(setup -119.9 ps, hold -42.3 ps, 464 slew pins). It buffered and resized to +0.02 ps setup and +10.0 ps hold
+on its timer, then routed every signal net again to no violation. The threshold-voltage stage made 335 swaps,
+which took setup from -59.44 ps to -22.12 ps on its timer, and left 8 slew pins. Sign-off's figures match
+the stage's.
 
 The worst setup path runs from `u_value.queue_read[0]_reg` through the value lanes' token product (17
-logic levels, 0.81 ns) to `u_value.token_product[12]_reg`, and its launch clock arrives 72 ps after its
-capture clock (0.517 ns against 0.445 ns at SS): the launching register is clocked from the ungated
-register tree, which the tree's balancing lengthened with eight delay buffers, the capturing one through
-the token clock gate of the value unit. Swapping threshold-voltage flavours found no
-further gain after its fourth pass. A second round of the routed-database stage, which would repair these
-paths and the slew pins, takes about 5 hours on this machine and did not fit in the time available; it is
-the next step (`make signoff NUM_CORES=14 ECO_ROUNDS=2` in the work area).
+logic levels, 0.81 ns) to `u_value.token_product[12]_reg`. Its launch clock arrives 72 ps after its capture
+clock (0.517 ns against 0.445 ns at SS). The launching register is clocked from the ungated register tree,
+which the tree's balancing lengthened with eight delay buffers. The capturing register is clocked through
+the value unit's token clock gate.
+
+Since commit 630907d, the Makefile's defaults add the clock-skew stage (`flow/eco_skew.tcl`) after the
+threshold-voltage stage. The stage swaps flavours of clock cells and registers against that skew, and no net
+is routed again. Run r32 put run r31's threshold-voltage database through it (`runs/r32_clock_skew.rst`) and
+kept 9 swaps. Without the record, sign-off then read on run r32's final layout:
+
+- setup met at SS, worst +0.3 ps;
+- hold worst +6.0 ps at FF;
+- data slew over the limit on 5 pins at SS and on 4 at TT and FF;
+- every project check passed.
+
+Run r32 did not finish: its recording sign-off run had not ended when its session ended, and its work area
+was lost with its machine. It therefore has no record, views or picture. Run r33 is building the current
+defaults from a clean clone of commit 17c38db on the new machine, as run r31 did. It was in synthesis when
+this README was written. Until a layout built by the defaults finishes, run r31 stays the layout of record.
 
 ## Closed
 
@@ -69,21 +87,33 @@ the next step (`make signoff NUM_CORES=14 ECO_ROUNDS=2` in the work area).
   through all 8 chains, fanout (worst 22 loads on 2,692 registers and clones), SLVT share 19.04%, score
   latency 12 stages, stage balance, reset simulation, clock gates in 8 of 8 units and the floorplan.
 - Hand-off views of run r31 (`make views`): GDS, scan netlist, SPEF, LEF, Liberty at SS and FF and the
-  resolved SDC of both modes, in `build/handoff` of the work area; they carry the two misses above.
+  resolved SDC of both modes. They were made in `build/handoff` of run r31's work area, which was lost with
+  its machine, and they carry the two misses above. `make views` makes them again on a rebuilt layout.
 - Run r29's misses at the output budget and in port skew are gone in run r31, and their rows have left
   `signoff/pending`.
 
 ## Open
 
 - Setup at SS in the functional mode: -22.1 ps on 26 of 37,318 endpoints (-0.226 ns in all), in
-  `signoff/pending`, cause and next step under Status. Attempts on this RTL's layout: the tree's repair
-  (-21.0 ps, estimates), round 1 of the routed-database stage (-59.44 ps on sign-off's extraction) and the
-  threshold-voltage stage (-22.1 ps, the best).
+  `signoff/pending`. The cause is under Status. Attempts on this RTL's layout:
+  - the tree's repair: -21.0 ps (estimates);
+  - round 1 of the routed-database stage: -59.44 ps on sign-off's extraction;
+  - the threshold-voltage stage: -22.1 ps, the best finished;
+  - the clock-skew stage: +0.3 ps on sign-off's reading, in run r32, which did not finish.
+
+  The row stays until a finished layout meets the item. A margin of 0.3 ps is thin, and it is an estimate:
+  paths through the memories rest on typical-only views.
 - Data slew over 0.32 ns on 8 pins at SS and 4 at TT and FF in each mode, worst 0.374 ns at `wire1987/A`
-  (the long wire that `wire1988` drives), in `signoff/pending`; the round's repair counted none left on its
-  timer, and the threshold-voltage stage took 19 to 8.
+  (the far end of the long wire that `wire1988` drives), in `signoff/pending`. The round's repair measures
+  such nets by their Steiner trees and counted none left on its timer. The threshold-voltage stage took 19
+  pins to 8, and the clock-skew stage took 8 to 5 at SS (run r32). A trial that split the four long nets
+  with buffers and routed them again read no slew pin on its timer, but its detailed routing did not finish
+  and the script did not land (`runs/r32_clock_skew.rst`).
+- No layout built by the Makefile's current defaults has finished: run r32 lost its work area before its
+  recording sign-off run ended, and run r33 is under way (Status).
 - A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run r31's
-  (estimate from the stages seen), so the layout is finished by resuming its work area.
+  (estimate from the stages seen), so the layout is finished by resuming its work area across sessions, and
+  a lost work area costs the whole run.
 - Fanout of the lane-wide registers counted through buffers, inverters and the decodes that serve every
   lane: met on the final layout (worst 22 loads). The check takes a register bus of at most 8 bits as a
   select and a gate fed by a bus wider than 64 bits as a lane gate, cut-offs chosen for 32 lanes; at 16
@@ -139,13 +169,13 @@ Python 3.
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement in `build/flow-ci`, the placed checks, `signoff run --early` and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make gds` | the flow up to each stage, in `build/flow`; a stage reruns when the content of its inputs changes |
-| `make route` | detailed routing, then `ECO_ROUNDS` (default 1) rounds of the routed-database stage (`flow/eco.tcl`) and, with `ECO_VT=1` (default), the threshold-voltage stage (`flow/eco_vt.tcl`); round N writes `5_4_eco_N.odb` from round N-1's database, so raising `ECO_ROUNDS` runs only the new rounds; each round extracts its input with `signoff run --only parasitics`, times it on those files, buffers long or slow clock wires and balances the port registers' clocks (`flow/clock_eco.tcl`, the ungated tree's in the first round only), rebuilds a deep scan-enable tree (`flow/scan_enable_eco.tcl`), repairs slew, setup and hold, and routes every signal net afresh along the updated global routes; round 1 reads back the global-route stage's routes, a later round the guides of the previous one (later rounds last ran at commit c2ab536, run r29) |
+| `make route` | detailed routing, then `ECO_ROUNDS` (default 1) rounds of the routed-database stage (`flow/eco.tcl`) and, with `ECO_VT=1` (default), the threshold-voltage stage (`flow/eco_vt.tcl`) and, with `ECO_SKEW=1` (default, needs `ECO_VT=1`), the clock-skew stage (`flow/eco_skew.tcl`); round N writes `5_4_eco_N.odb` from round N-1's database, so raising `ECO_ROUNDS` runs only the new rounds; each round extracts its input with `signoff run --only parasitics`, times it on those files, buffers long or slow clock wires and balances the port registers' clocks (`flow/clock_eco.tcl`, the ungated tree's in the first round only), rebuilds a deep scan-enable tree (`flow/scan_enable_eco.tcl`), repairs slew, setup and hold, and routes every signal net afresh along the updated global routes; round 1 reads back the global-route stage's routes, a later round the guides of the previous one (later rounds last ran at commit c2ab536, run r29) |
 | `make views` | GDS, scan netlist, SPEF, LEF, Liberty at SS and FF, and resolved SDC of both modes, in `build/handoff` |
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `make picture` | the routed GDS drawn into `build/layout.png` |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23). On the slower machine of run r31, global routing took 21 minutes, detailed routing 4 h 42 min (peak 48.9 GB with swap) the round 4 h 54 min at 14 threads (4 h 04 min of it detailed routing) and the rest, from the threshold-voltage stage through sign-off and the project's checks, 2 h 12 min, so that the whole target takes about 13 hours there (estimate) |
+| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23). On the slower machine of run r31, global routing took 21 minutes, detailed routing 4 h 42 min (peak 48.9 GB with swap) the round 4 h 54 min at 14 threads (4 h 04 min of it detailed routing) and the rest, from the threshold-voltage stage through sign-off and the project's checks, 2 h 12 min (run r31); the clock-skew stage, which run r31 did not have, took 30 to 40 minutes there at 14 threads (run r32), so that the whole target takes about 13 to 14 hours there (estimate) |
 
 ## Repository
 
