@@ -952,6 +952,17 @@ Each run that decided something has a record beside this table. Slack is the wor
      - as run r31 (no net routed again)
      - as run r31
      - r32_clock_skew.rst
+   * - c50
+     - 1ff8047
+     - global placement (CI) with run r31's pending rows, passed in 30.6 minutes at nice 10 beside run
+       r33's synthesis, placement and tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r33
      - 1134580 (clone of 17c38db)
      - `make signoff` with the Makefile's defaults in a clean clone on a new machine, to round 0 at 12

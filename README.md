@@ -174,6 +174,7 @@ Python 3.
 | `make timing-placed` | placed timing at SS and the stage-balance report |
 | `make checks-placed` | scan shift through every chain, fanout, SLVT share, score latency, reset simulation, clock gates per unit |
 | `make picture` | the routed GDS drawn into `build/layout.png` |
+| `PICTURE_DB=DB PICTURE_BOXES=F openroad -exit scripts/layout_dump.tcl`, then `PICTURE_BOXES=F PICTURE_PNG=P $PYTHON_EXE scripts/layout_picture.py` | by hand, outside make and CI: a placed database drawn with its registers coloured by unit; ran at 1ff8047 on run r33's `3_place.odb` |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
 | `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23). On the slower machine of run r31, global routing took 21 minutes, detailed routing 4 h 42 min (peak 48.9 GB with swap) the round 4 h 54 min at 14 threads (4 h 04 min of it detailed routing) and the rest, from the threshold-voltage stage through sign-off and the project's checks, 2 h 12 min (run r31); the clock-skew stage, which run r31 did not have, took 30 to 40 minutes there at 14 threads (run r32), so that the whole target takes about 13 to 14 hours there (estimate) |
 
