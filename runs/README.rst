@@ -973,4 +973,4 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
-     - r32_clock_skew.rst
+     - r33_rebuild.rst

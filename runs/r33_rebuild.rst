@@ -1,0 +1,37 @@
+Run r33: the current defaults rebuilt from a clean clone, in progress
+======================================================================
+
+Run r33 rebuilds the layout that the Makefile's defaults now describe: one round of the routed-database
+stage, the threshold-voltage stage and the clock-skew stage. It runs from synthesis in a clean clone of
+commit 17c38db, on a new machine. The machine of runs r31 and r32 was replaced, together with their work
+area. The thread counts are those of run r31, since the flow repeats exactly only at a fixed count:
+
+- `make build/flow/results/asap7/attn_engine/base/5_4_eco_0.odb` at 12 threads, up to the routed database;
+- `make signoff NUM_CORES=14` from round 1 on.
+
+The run was started on 2026-12-29 at 22:47. Later commits change only records and the README, and no file
+that a stage of the flow reads.
+
+Stages seen so far
+------------------
+
++----------------------------------------------+---------------------------+---------------------------+
+| stage                                        | run r31                   | run r33                   |
++==============================================+===========================+===========================+
+| cells at synthesis                           | 141,260                   | 141,260                   |
++----------------------------------------------+---------------------------+---------------------------+
+| utilization at the floorplan                 | 55.78%                    | 55.78%                    |
++----------------------------------------------+---------------------------+---------------------------+
+| setup after placement repair (estimates)     | -36.2 ps, 1 endpoint      | -36.2 ps, 1 endpoint      |
+|                                              | (`s_axis_kv_tready`)      | (`s_axis_kv_tready`)      |
++----------------------------------------------+---------------------------+---------------------------+
+| setup after the tree's repair (estimates)    | -21.0 ps                  | -20.97 ps                 |
++----------------------------------------------+---------------------------+---------------------------+
+| hold buffers of the tree's repair            | 2,543                     | 2,543                     |
++----------------------------------------------+---------------------------+---------------------------+
+| global routing wire length                   | 1,375,554 um              | 1,375,554 um              |
++----------------------------------------------+---------------------------+---------------------------+
+
+The tree took 25 minutes, with CI dry run c50 running beside it at nice 10, and global routing took 17
+minutes. Run r31's machine took 22 and 21 minutes, and run r30's 14 and 9. Detailed routing started at
+23:58.
