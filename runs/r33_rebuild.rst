@@ -33,5 +33,26 @@ Stages seen so far
 +----------------------------------------------+---------------------------+---------------------------+
 
 The tree took 25 minutes, with CI dry run c50 running beside it at nice 10, and global routing took 17
-minutes. Run r31's machine took 22 and 21 minutes, and run r30's 14 and 9. Detailed routing started at
-23:58.
+minutes. Run r31's machine took 22 and 21 minutes, and run r30's 14 and 9.
+
+Detailed routing started at 23:58 and repeated run r31's iterations exactly. It converged to no violation
+of the router's own in the same eight iterations, in 2 h 15 min of routing (2 h 25 min for the stage, peak
+48.9 GB), against 4 h 29 min on run r31's machine:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42175.   (37 min)
+   [INFO DRT-0199]   Number of violations = 6133.    (43 min)
+   [INFO DRT-0199]   Number of violations = 4873.    (29 min)
+   [INFO DRT-0199]   Number of violations = 201.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 24:14:43, elapsed time = 02:15:03, memory = 41291.43 (MB), peak = 47792.30 (MB)
+   Total wire length = 1091027 um.
+   [INFO ANT-0001] Found 0 pin violations.
+   Design area 27700 um^2 63% utilization.
+
+Fill followed, and the routed database became round 0 (`5_4_eco_0.odb`). `make signoff NUM_CORES=14`
+started round 1 at about 02:25.
