@@ -966,7 +966,8 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - r33
      - 1134580 (clone of 17c38db)
      - `make signoff` with the Makefile's defaults in a clean clone on a new machine, to round 0 at 12
-       threads and on at 14, as run r31; in progress
+       threads and on at 14, as run r31; repeated run r31's figures through round 1's repair, then lost
+       with its machine during the round's detailed routing: not finished
      - -
      - -
      - -
@@ -974,3 +975,25 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - r33_rebuild.rst
+   * - c51
+     - b2d3939
+     - global placement (CI) with run r31's pending rows, at nice 10 beside run r34's synthesis and
+       placement, on the replaced machine; in progress
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r34
+     - 1134580 (clone of b2d3939)
+     - `make signoff` with the Makefile's defaults in a clean clone, to round 0 at 12 threads and on at
+       14, as runs r31 and r33; in progress
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r34_rebuild.rst

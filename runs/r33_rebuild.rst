@@ -1,5 +1,5 @@
-Run r33: the current defaults rebuilt from a clean clone, in progress
-======================================================================
+Run r33: the current defaults rebuilt from a clean clone, lost in round 1
+=========================================================================
 
 Run r33 rebuilds the layout that the Makefile's defaults now describe: one round of the routed-database
 stage, the threshold-voltage stage and the clock-skew stage. It runs from synthesis in a clean clone of
@@ -56,3 +56,11 @@ of the router's own in the same eight iterations, in 2 h 15 min of routing (2 h 
 
 Fill followed, and the routed database became round 0 (`5_4_eco_0.odb`). `make signoff NUM_CORES=14`
 started round 1 at about 02:25.
+
+Round 1 read sign-off's extraction of the routed database as run r31's round did: setup -119.92 ps, hold
+-42.34 ps and 464 slew pins. Its repair added 86 buffers for slew, 106 for setup and 154 for hold, the
+same counts as run r31's round, and its detailed routing was in its first iteration at 02:59.
+
+The machine was then replaced, and the work area went with it before the round ended. Run r33 therefore
+has no round-1 database, final layout, sign-off record, views or picture. Run r34 starts the same build
+again from synthesis (`runs/r34_rebuild.rst`).

@@ -1,0 +1,27 @@
+Run r34: the current defaults rebuilt from a clean clone, in progress
+======================================================================
+
+Run r34 rebuilds the layout that the Makefile's defaults describe: one round of the routed-database stage,
+the threshold-voltage stage and the clock-skew stage. Run r33 built the same layout until its machine was
+replaced in round 1 (`runs/r33_rebuild.rst`). Run r34 starts again from synthesis, in a clean clone of
+commit b2d3939 on the new machine. Commits after 17c38db change only records and the README, and no file
+that a stage of the flow reads. The thread counts are those of runs r31 and r33, since the flow repeats
+exactly only at a fixed count:
+
+- `make build/flow/results/asap7/attn_engine/base/5_4_eco_0.odb NUM_CORES=12`, up to the routed database;
+- `make signoff NUM_CORES=14` from round 1 on.
+
+The run was started on 2026-12-30 at 03:20, with CI dry run c51 beside it at nice 10.
+
+Stages seen so far
+------------------
+
++----------------------------------------------+---------------------------+---------------------------+
+| stage                                        | run r31                   | run r34                   |
++==============================================+===========================+===========================+
+| cells at synthesis                           | 141,260                   | 141,260                   |
++----------------------------------------------+---------------------------+---------------------------+
+| utilization at the floorplan                 | 55.78%                    | 55.78%                    |
++----------------------------------------------+---------------------------+---------------------------+
+
+Synthesis took 3 minutes and the floorplan 2.

@@ -62,9 +62,11 @@ kept 9 swaps. Without the record, sign-off then read on run r32's final layout:
 - every project check passed.
 
 Run r32 did not finish: its recording sign-off run had not ended when its session ended, and its work area
-was lost with its machine. It therefore has no record, views or picture. Run r33 is building the current
-defaults from a clean clone of commit 17c38db on the new machine, as run r31 did. It was in synthesis when
-this README was written. Until a layout built by the defaults finishes, run r31 stays the layout of record.
+was lost with its machine. It therefore has no record, views or picture. Run r33 built the current defaults
+from a clean clone of commit 17c38db and repeated run r31's figures up to round 1, where its machine was
+replaced and its work area lost (`runs/r33_rebuild.rst`). Run r34 builds them again from a clean clone of
+commit b2d3939 (`runs/r34_rebuild.rst`). It was in placement when this README was written. Until a layout
+built by the defaults finishes, run r31 stays the layout of record.
 
 ## Closed
 
@@ -109,8 +111,8 @@ this README was written. Until a layout built by the defaults finishes, run r31 
   pins to 8, and the clock-skew stage took 8 to 5 at SS (run r32). A trial that split the four long nets
   with buffers and routed them again read no slew pin on its timer, but its detailed routing did not finish
   and the script did not land (`runs/r32_clock_skew.rst`).
-- No layout built by the Makefile's current defaults has finished: run r32 lost its work area before its
-  recording sign-off run ended, and run r33 is under way (Status).
+- No layout built by the Makefile's current defaults has finished: runs r32 and r33 lost their work areas
+  with their machines, and run r34 is under way (Status).
 - A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run r31's
   (estimate from the stages seen), so the layout is finished by resuming its work area across sessions, and
   a lost work area costs the whole run.
