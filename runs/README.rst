@@ -977,8 +977,8 @@ Each run that decided something has a record beside this table. Slack is the wor
      - r33_rebuild.rst
    * - c51
      - b2d3939
-     - global placement (CI) with run r31's pending rows, at nice 10 beside run r34's synthesis and
-       placement, on the replaced machine; in progress
+     - global placement (CI) with run r31's pending rows, passed in 19.0 minutes at nice 10 beside run
+       r34's synthesis and placement, on the replaced machine
      - -
      - -
      - -

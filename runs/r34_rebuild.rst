@@ -23,5 +23,15 @@ Stages seen so far
 +----------------------------------------------+---------------------------+---------------------------+
 | utilization at the floorplan                 | 55.78%                    | 55.78%                    |
 +----------------------------------------------+---------------------------+---------------------------+
+| setup after placement repair (estimates)     | -36.2 ps, 1 endpoint      | -36.17 ps, 1 endpoint     |
+|                                              | (`s_axis_kv_tready`)      | (`s_axis_kv_tready`)      |
++----------------------------------------------+---------------------------+---------------------------+
+| setup after the tree's repair (estimates)    | -21.0 ps                  | -20.97 ps                 |
++----------------------------------------------+---------------------------+---------------------------+
+| hold buffers of the tree's repair            | 2,543                     | 2,543                     |
++----------------------------------------------+---------------------------+---------------------------+
+| global routing wire length                   | 1,375,554 um              | 1,375,554 um              |
++----------------------------------------------+---------------------------+---------------------------+
 
-Synthesis took 3 minutes and the floorplan 2.
+Synthesis took 3 minutes, the floorplan 2, placement 12 (CI dry run c51 beside it), the tree 12 and
+global routing 9. Detailed routing started at 03:58.
