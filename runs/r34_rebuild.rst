@@ -34,4 +34,24 @@ Stages seen so far
 +----------------------------------------------+---------------------------+---------------------------+
 
 Synthesis took 3 minutes, the floorplan 2, placement 12 (CI dry run c51 beside it), the tree 12 and
-global routing 9. Detailed routing started at 03:58.
+global routing 9. Detailed routing started at 03:58 and repeated run r31's iterations exactly. It
+converged to no violation of the router's own in the same eight iterations, in 1 h 51 min of routing
+(1 h 59 min for the stage, peak 47.8 GB with 32 GB of swap beside 47 GB of memory):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42175.   (26 min)
+   [INFO DRT-0199]   Number of violations = 6133.    (34 min)
+   [INFO DRT-0199]   Number of violations = 4873.    (25 min)
+   [INFO DRT-0199]   Number of violations = 201.     (16 min)
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 20:01:02, elapsed time = 01:51:28, memory = 42032.54 (MB), peak = 47842.59 (MB)
+   Total wire length = 1091027 um.
+   [INFO ANT-0001] Found 0 pin violations.
+   Design area 27700 um^2 63% utilization.
+
+Fill followed, and the routed database became round 0 (`5_4_eco_0.odb`). `make signoff NUM_CORES=14`
+started round 1 at 05:58.

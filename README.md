@@ -65,7 +65,7 @@ Run r32 did not finish: its recording sign-off run had not ended when its sessio
 was lost with its machine. It therefore has no record, views or picture. Run r33 built the current defaults
 from a clean clone of commit 17c38db and repeated run r31's figures up to round 1, where its machine was
 replaced and its work area lost (`runs/r33_rebuild.rst`). Run r34 builds them again from a clean clone of
-commit b2d3939 (`runs/r34_rebuild.rst`). It was in placement when this README was written. Until a layout
+commit b2d3939 (`runs/r34_rebuild.rst`). It repeated run r31's figures through detailed routing and was in round 1 when this README was written. Until a layout
 built by the defaults finishes, run r31 stays the layout of record.
 
 ## Closed
@@ -113,9 +113,9 @@ built by the defaults finishes, run r31 stays the layout of record.
   and the script did not land (`runs/r32_clock_skew.rst`).
 - No layout built by the Makefile's current defaults has finished: runs r32 and r33 lost their work areas
   with their machines, and run r34 is under way (Status).
-- A whole `make signoff` takes about 6.5 hours on run r30's machine and about 13 hours on run r31's
-  (estimate from the stages seen), so the layout is finished by resuming its work area across sessions, and
-  a lost work area costs the whole run.
+- A whole `make signoff` takes about 6.5 to 7 hours on the present machine (estimate from the stages seen,
+  Use), so the layout is finished by resuming its work area across sittings, and a lost work area costs the
+  whole run, as it did runs r32 and r33.
 - Fanout of the lane-wide registers counted through buffers, inverters and the decodes that serve every
   lane: met on the final layout (worst 22 loads). The check takes a register bus of at most 8 bits as a
   select and a gate fed by a bus wider than 64 bits as a lane gate, cut-offs chosen for 32 lanes; at 16
@@ -178,7 +178,7 @@ Python 3.
 | `make picture` | the routed GDS drawn into `build/layout.png` |
 | `PICTURE_DB=DB PICTURE_BOXES=F openroad -exit scripts/layout_dump.tcl`, then `PICTURE_BOXES=F PICTURE_PNG=P $PYTHON_EXE scripts/layout_picture.py` | by hand, outside make and CI: a placed database drawn with its registers coloured by unit; ran at 1ff8047 on run r33's `3_place.odb` |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. At 12 threads: 17 minutes from synthesis to placement, 14 for the tree and 9 for global routing (run r30), 1 h 35 min for detailed routing (peak about 48 GB), about 2 h 20 min for the round (extraction 7 to 11, repair 20, detailed routing 1 h 45 min), 20 for the threshold-voltage stage, 15 for the final stage, GDS and views, 30 for sign-off and 10 for the project's checks (run r23). On the slower machine of run r31, global routing took 21 minutes, detailed routing 4 h 42 min (peak 48.9 GB with swap) the round 4 h 54 min at 14 threads (4 h 04 min of it detailed routing) and the rest, from the threshold-voltage stage through sign-off and the project's checks, 2 h 12 min (run r31); the clock-skew stage, which run r31 did not have, took 30 to 40 minutes there at 14 threads (run r32), so that the whole target takes about 13 to 14 hours there (estimate) |
+| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. On the present machine at 12 threads: 3 minutes for synthesis, 2 for the floorplan, 12 for placement, 12 for the tree, 9 for global routing and 2 h 00 to 2 h 25 min for detailed routing (peak 47.8 GB, so 48 GB of memory needs swap) (runs r33 and r34); at 14 threads, about 35 minutes for the round's extraction and repair (run r33). The rest has not run on this machine; on earlier machines the round's detailed routing took 1 h 45 min and 4 h 04 min, the threshold-voltage stage 20 minutes, the clock-skew stage 30 to 40, the final stage, GDS and views 15, sign-off 30 and the project's checks 10 (runs r23, r31 and r32), so the whole target takes about 6.5 to 7 hours here (estimate) |
 
 ## Repository
 
