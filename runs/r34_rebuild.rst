@@ -55,3 +55,9 @@ converged to no violation of the router's own in the same eight iterations, in 1
 
 Fill followed, and the routed database became round 0 (`5_4_eco_0.odb`). `make signoff NUM_CORES=14`
 started round 1 at 05:58.
+
+Round 1 read sign-off's extraction of the routed database as run r31's round did (05:58 to 06:11): setup
+-119.92 ps, hold -42.34 ps and 464 slew pins. Its repair (to 06:18) added 86 buffers for slew, 106 for
+setup and 154 for hold, the counts of runs r31 and r33, and ended at +0.022 ps setup and +10.004 ps hold on
+its timer. The round's detailed routing started at about 06:20, and its first iteration ended with 42,509
+violations after 22 minutes.
