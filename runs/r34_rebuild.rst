@@ -61,3 +61,22 @@ Round 1 read sign-off's extraction of the routed database as run r31's round did
 setup and 154 for hold, the counts of runs r31 and r33, and ended at +0.022 ps setup and +10.004 ps hold on
 its timer. The round's detailed routing started at about 06:20, and its first iteration ended with 42,509
 violations after 22 minutes.
+The route then repeated run r31's round exactly and converged to no violation in the same nine iterations,
+in 1 h 35 min against 4 h 04 min on run r31's machine:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42509.   (22 min)
+   [INFO DRT-0199]   Number of violations = 6312.
+   [INFO DRT-0199]   Number of violations = 4797.
+   [INFO DRT-0199]   Number of violations = 135.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:47:53, elapsed time = 01:34:39, memory = 41384.64 (MB), peak = 47849.04 (MB)
+   Total wire length = 1094401 um.
+
+Round 1 wrote `5_4_eco_1.odb` at about 07:58, two hours after it started, and the threshold-voltage stage
+started with sign-off's extraction of it.

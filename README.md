@@ -65,7 +65,8 @@ Run r32 did not finish: its recording sign-off run had not ended when its sessio
 was lost with its machine. It therefore has no record, views or picture. Run r33 built the current defaults
 from a clean clone of commit 17c38db and repeated run r31's figures up to round 1, where its machine was
 replaced and its work area lost (`runs/r33_rebuild.rst`). Run r34 builds them again from a clean clone of
-commit b2d3939 (`runs/r34_rebuild.rst`). It repeated run r31's figures through detailed routing and was in round 1 when this README was written. Until a layout
+commit b2d3939 (`runs/r34_rebuild.rst`). It repeated run r31's figures through round 1, and was in the threshold-voltage stage when this README was
+written. Until a layout
 built by the defaults finishes, run r31 stays the layout of record.
 
 ## Closed
@@ -113,7 +114,7 @@ built by the defaults finishes, run r31 stays the layout of record.
   and the script did not land (`runs/r32_clock_skew.rst`).
 - No layout built by the Makefile's current defaults has finished: runs r32 and r33 lost their work areas
   with their machines, and run r34 is under way (Status).
-- A whole `make signoff` takes about 6.5 to 7 hours on the present machine (estimate from the stages seen,
+- A whole `make signoff` takes about 6.5 hours on the present machine (estimate from the stages seen,
   Use), so the layout is finished by resuming its work area across sittings, and a lost work area costs the
   whole run, as it did runs r32 and r33.
 - Fanout of the lane-wide registers counted through buffers, inverters and the decodes that serve every
@@ -178,7 +179,7 @@ Python 3.
 | `make picture` | the routed GDS drawn into `build/layout.png` |
 | `PICTURE_DB=DB PICTURE_BOXES=F openroad -exit scripts/layout_dump.tcl`, then `PICTURE_BOXES=F PICTURE_PNG=P $PYTHON_EXE scripts/layout_picture.py` | by hand, outside make and CI: a placed database drawn with its registers coloured by unit; ran at 1ff8047 on run r33's `3_place.odb` |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. On the present machine at 12 threads: 3 minutes for synthesis, 2 for the floorplan, 12 for placement, 12 for the tree, 9 for global routing and 2 h 00 to 2 h 25 min for detailed routing (peak 47.8 GB, so 48 GB of memory needs swap) (runs r33 and r34); at 14 threads, about 35 minutes for the round's extraction and repair (run r33). The rest has not run on this machine; on earlier machines the round's detailed routing took 1 h 45 min and 4 h 04 min, the threshold-voltage stage 20 minutes, the clock-skew stage 30 to 40, the final stage, GDS and views 15, sign-off 30 and the project's checks 10 (runs r23, r31 and r32), so the whole target takes about 6.5 to 7 hours here (estimate) |
+| `make signoff` | the whole flow from synthesis to GDS and the views, `signoff run` on every check, then the project's checks on the final layout; it stops before sign-off when the layout cannot be built, and started again it resumes at the first stage whose inputs changed or that did not finish. On the present machine at 12 threads: 3 minutes for synthesis, 2 for the floorplan, 12 for placement, 12 for the tree, 9 for global routing and 2 h 00 to 2 h 25 min for detailed routing (peak 47.8 GB, so 48 GB of memory needs swap) (runs r33 and r34); at 14 threads, 2 h 00 min for the round (20 minutes for extraction and repair, 1 h 35 min for detailed routing) (run r34). The rest has not run to its end on this machine; on earlier machines the threshold-voltage stage took 20 minutes, the clock-skew stage 30 to 40, the final stage, GDS and views 15, sign-off 30 and the project's checks 10 (runs r23 and r32), so the whole target takes about 6.5 hours here (estimate) |
 
 ## Repository
 
