@@ -986,6 +986,17 @@ Each run that decided something has a record beside this table. Slack is the wor
      - -
      - -
      - -
+   * - c52
+     - 7bd55d7
+     - global placement (CI) with run r31's pending rows, passed in 19.4 minutes at nice 10 beside run
+       r34's threshold-voltage stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r34
      - 1134580 (clone of b2d3939)
      - `make signoff` with the Makefile's defaults in a clean clone, to round 0 at 12 threads and on at

@@ -78,5 +78,14 @@ in 1 h 35 min against 4 h 04 min on run r31's machine:
    [INFO DRT-0267] cpu time = 19:47:53, elapsed time = 01:34:39, memory = 41384.64 (MB), peak = 47849.04 (MB)
    Total wire length = 1094401 um.
 
-Round 1 wrote `5_4_eco_1.odb` at about 07:58, two hours after it started, and the threshold-voltage stage
-started with sign-off's extraction of it.
+Round 1 wrote `5_4_eco_1.odb` at about 07:58, two hours after it started. The threshold-voltage stage
+(07:58 to 08:19) repeated run r31's stage exactly:
+
+.. code-block:: text
+
+   eco_vt: before: worst setup path -59.44 ps, worst hold path 2.82 ps, slew violations 19
+   eco_vt: pass 1 (266 swaps): worst setup path -29.35 ps, worst hold path 2.82 ps, slew violations 8
+   eco_vt: pass 4 (8 swaps): worst setup path -22.12 ps, worst hold path 2.82 ps, slew violations 8
+   eco_vt: 335 swaps for setup, 0 for hold, 10 for slew; SLVT 28742 of 150991 cells (19.04%)
+
+The clock-skew stage started at 08:19.
