@@ -1000,8 +1000,9 @@ Each run that decided something has a record beside this table. Slack is the wor
    * - r34
      - 1134580 (clone of b2d3939)
      - `make signoff` with the Makefile's defaults in a clean clone, to round 0 at 12 threads and on at
-       14, as runs r31 and r33; in progress
-     - -
+       14, as runs r31 and r33; repeats run r31 through the threshold-voltage stage and run r32 through
+       the clock-skew stage; in progress (final stage, before GDS, views and sign-off)
+     - +0.31 after the clock-skew stage (its timer on sign-off's extraction); no sign-off yet
      - -
      - -
      - -

@@ -88,4 +88,13 @@ Round 1 wrote `5_4_eco_1.odb` at about 07:58, two hours after it started. The th
    eco_vt: pass 4 (8 swaps): worst setup path -22.12 ps, worst hold path 2.82 ps, slew violations 8
    eco_vt: 335 swaps for setup, 0 for hold, 10 for slew; SLVT 28742 of 150991 cells (19.04%)
 
-The clock-skew stage started at 08:19.
+The clock-skew stage (08:19 to 08:39) repeated run r32's stage: 9 swaps kept, setup +0.31 ps, hold
++2.82 ps and 5 slew pins on its timer, as run r32's reading before its sign-off:
+
+.. code-block:: text
+
+   eco_skew: 9 swaps kept, after: worst setup path 0.31 ps, 0 failing endpoints summing 0.00 ps, worst hold path 2.82 ps, slew violations 5
+
+These are the stage's timer figures on sign-off's extraction of its input, not sign-off's figures. The final
+stage (fill, reports, GDS and views) started at 08:39; sign-off and the project's checks on the final
+layout follow it in the same `make signoff`.

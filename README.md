@@ -61,12 +61,13 @@ kept 9 swaps. Without the record, sign-off then read on run r32's final layout:
 - data slew over the limit on 5 pins at SS and on 4 at TT and FF;
 - every project check passed.
 
-Run r32 did not finish: its recording sign-off run had not ended when its session ended, and its work area
+Run r32 did not finish: its recording sign-off run had not ended when its sitting ended, and its work area
 was lost with its machine. It therefore has no record, views or picture. Run r33 built the current defaults
 from a clean clone of commit 17c38db and repeated run r31's figures up to round 1, where its machine was
 replaced and its work area lost (`runs/r33_rebuild.rst`). Run r34 builds them again from a clean clone of
-commit b2d3939 (`runs/r34_rebuild.rst`). It repeated run r31's figures through the threshold-voltage stage (335 swaps, -22.12 ps on its timer), and
-was in the clock-skew stage when this README was written. Until a layout
+commit b2d3939 (`runs/r34_rebuild.rst`). It repeated run r31's figures through the threshold-voltage stage (335 swaps, -22.12 ps on its timer) and
+run r32's through the clock-skew stage (9 swaps, +0.31 ps and 5 slew pins on its timer), and was in the
+final stage, before GDS, views and sign-off, when this README was written. Until a layout
 built by the defaults finishes, run r31 stays the layout of record.
 
 ## Closed
